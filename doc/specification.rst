@@ -1,0 +1,498 @@
+Turnstone RSU specification
+===========================
+
+The RSU is the vector radix-sort unit of one analytics cluster. It sorts a
+segment of up to 32768 records of 64 bits by their 32-bit key, least
+significant 8-bit digit first, at four records a cycle on a 1.06 GHz core clock
+(0.943 ns) in ASAP7. There is one unit in each cluster and 16 on a chip. The
+ports, registers and their behaviour are specified in the interface
+description. This document is the plan: units, pipeline, memories, clocks,
+partitions, floorplan and power, with the sizes and margins derived from the
+requirements.
+
+Operation
+---------
+
+A segment runs five passes over its records:
+
+#. The histogram pass reads the source region and counts digit 0 of every key.
+#. Scatter passes 1 to 4 each read the current region, write every record to
+   its place in the other region by digit p - 1, and count digit p of every
+   key for the next pass (pass 4 counts nothing).
+
+Between passes, each slice runs an exclusive prefix scan over its 64 buckets,
+``rsu_chain`` adds the four slice totals into slice base offsets, and every
+bucket's offset is loaded with the destination base plus its prefix. A record's
+destination is its bucket's offset plus its rank among the records of its
+vector that share its digit and come in a lower lane. Every bucket's offset then
+advances by the vector's count of its digit. Records are taken in input order,
+lane 0 first, so the sort is stable.
+
+Each pass reads N/4 beats. With no back-pressure a segment takes 5N/4 cycles
+plus the hand-overs, which we budget as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-over
+     - Cycles
+   * - Histogram clear at segment start (overlaps the first reads)
+     - 64 + 4
+   * - Histogram pipeline drain, scan, chain and base load, per pass (4)
+     - 6 + 64 + 2 + 6 = 78
+   * - Last scatter beat to the segment's completion
+     - 11
+   * - Total
+     - about 400 of the 500 allowed
+
+The next pass's first beat reaches the unit before its offsets are loaded as
+long as the load latency is under about 50 cycles, because its reads may be
+issued 8 cycles after the previous pass's last scatter beat, about 20 cycles
+after its last record arrived. We budget for a load latency of 40 cycles.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``rsu_regport``
+     - top
+     - Register-port handshake on ``clk_reg``, the crossing into ``clk``, and
+       the registers of the core domain.
+   * - ``rsu_desc_queue``
+     - top
+     - Four-entry descriptor queue with the entry checks.
+   * - ``rsu_sequencer``
+     - top
+     - Segment and pass control, completion status.
+   * - ``rsu_reader``
+     - top
+     - Read requests, the record-stream input register and ``rec_ready``.
+   * - ``rsu_digit``
+     - top
+     - Digit extraction, rank, and the broadcast register to the slices.
+   * - ``rsu_chain``
+     - top
+     - Slice base offsets from the slice totals.
+   * - ``rsu_stage_fifo``
+     - top
+     - Address merge, 64-entry staging FIFO in five SRAMs, prefetch buffer,
+       output register and the scatter port.
+   * - ``rsu_slice``
+     - hardened, four copies
+     - Buckets 64k to 64k + 63 of slice k.
+   * - ``rsu_hist_lane``
+     - slice, four copies
+     - Histogram of one lane in one SRAM.
+   * - ``rsu_scan``
+     - slice
+     - Exclusive prefix scan and clear of the histogram SRAMs.
+   * - ``rsu_offset_table``
+     - slice
+     - 64 offsets of 16 bits in flops, four read ports.
+   * - ``rsu_sram_64x64``
+     - wrapper
+     - ``fakeregfile_64x64``, 1R1W, 64 words of 64 bits.
+   * - ``rsu_clock_gate``
+     - wrapper
+     - ICG cell with its test enable on ``scan_en``.
+   * - ``rsu_sync``
+     - wrapper
+     - Two-flop synchronizer.
+
+Record path
+-----------
+
+Cycle 0 is the cycle in which a beat is accepted (``rec_valid && rec_ready``).
+Each row names the register or SRAM write that takes place at the end of that
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Stage at the end of the cycle
+   * - 0
+     - ``rsu_reader``
+     - input register
+   * - 1
+     - ``rsu_digit``, ``rsu_stage_fifo``
+     - digit, rank and lane-valid register; record SRAM write
+   * - 2
+     - ``rsu_digit``
+     - broadcast register
+   * - 3
+     - ``rsu_slice``
+     - slice input register
+   * - 4
+     - ``rsu_offset_table``
+     - offset read register and offset advance; histogram SRAM read
+   * - 5
+     - ``rsu_offset_table``
+     - rank added, slice output register; histogram SRAM write
+   * - 6
+     - ``rsu_stage_fifo``
+     - merge register
+   * - 7
+     - ``rsu_stage_fifo``
+     - address SRAM write, entry valid
+   * - 8
+     - ``rsu_stage_fifo``
+     - SRAM read sampled
+   * - 9
+     - ``rsu_stage_fifo``
+     - output register
+   * - 10
+     - scatter port
+     - first offer
+
+Revision A offers a record in cycle 10. One stage may be added in revision A
+(first offer in cycle 11) and none later, because revision B's scatter hole can
+delay a beat that finds no entry ahead of it by one more cycle and the limit is
+12. No SRAM word is read on the edge that writes it, except where a bypass
+discards the read data.
+
+Internal interfaces
+-------------------
+
+Lane l of a 4-lane bus is in bits w*l + w - 1 : w*l, where w is the width of one
+lane. All signals are on ``clk``. A pulse lasts one cycle.
+
+Reset tree
+~~~~~~~~~~
+
+``rst_n`` is synchronized by ``rsu_sync`` in ``rsu_top`` (``reset_sync``), then
+delayed by three flops into ``reset_early``, ``reset_core`` and
+``reset_late``, all active high. ``reset_core`` resets the logic and the
+slices (through a flop per slice, ``rst_n`` of ``rsu_slice``). The handshake
+flops of the ports (``rd_valid``, ``rec_ready``, ``sc_valid``) are reset by
+``reset_port = reset_early | reset_core | reset_late``, so they enter reset one
+edge before the logic and leave it one edge after. The register domain does
+the same with ``rst_reg_n`` for ``reg_ack``. Every clock gate's enable is
+forced on while its domain's ``reset_core`` is asserted.
+
+``rsu_slice``
+~~~~~~~~~~~~~
+
+Every input is driven by a top-level flop and every output comes from a slice
+flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, from a top-level flop.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 6, 6
+     - Scan; six chains.
+   * - ``slice_index``
+     - in
+     - 2
+     - k, tied at the top. The slice owns digits with bits 7:6 equal to k.
+   * - ``bc_scatter``
+     - in
+     - 4
+     - Lane takes part in the offset read and advance (scatter passes).
+   * - ``bc_hist``
+     - in
+     - 4
+     - Lane takes part in the histogram.
+   * - ``bc_digit``
+     - in
+     - 32
+     - Current digit of each lane.
+   * - ``bc_rank``
+     - in
+     - 8
+     - Rank of each lane, 0 to 3.
+   * - ``bc_next``
+     - in
+     - 32
+     - Next digit of each lane.
+   * - ``bc_half``
+     - in
+     - 1
+     - Half of the histogram word being built (0: bits 31:0, 1: bits 63:32).
+   * - ``ctl_clear``
+     - in
+     - 1
+     - Pulse: write 0 to both halves of all 64 words of every lane SRAM.
+   * - ``ctl_scan``
+     - in
+     - 1
+     - Pulse: scan half ``ctl_half`` and clear it behind the scan.
+   * - ``ctl_half``
+     - in
+     - 1
+     - Half to scan, held stable during the scan.
+   * - ``ctl_base_load``
+     - in
+     - 1
+     - Pulse: add ``ctl_base`` to every offset.
+   * - ``ctl_base``
+     - in
+     - 16
+     - Base offset of this slice.
+   * - ``addr_own``
+     - out
+     - 4
+     - Lane's digit is owned here and the lane scatters.
+   * - ``addr_data``
+     - out
+     - 64
+     - Destination of each owned lane, 0 for the others.
+   * - ``done``
+     - out
+     - 1
+     - Pulse at the end of a clear or a scan.
+   * - ``total``
+     - out
+     - 16
+     - Sum of all counts of the half just scanned, valid with ``done`` after a
+       scan and held until the next scan starts.
+
+A broadcast vector takes the same cycles in every slice, so ``rsu_stage_fifo``
+merges the four slices' outputs with an OR. After ``ctl_clear`` the slice
+raises ``done`` within 70 cycles. After ``ctl_scan``, which the sequencer sends
+no earlier than the cycle after the last histogram write, the slice raises
+``done`` within 70 cycles, with the local exclusive prefix of every bucket
+loaded into its offset. ``ctl_base_load`` must come at least one cycle after
+``done`` and at least 3 cycles before the first vector of the pass reaches the
+slice input register.
+
+``rsu_hist_lane``
+~~~~~~~~~~~~~~~~~
+
+The read-modify-write of one count a cycle. The SRAM read address is taken
+from the slice input register (cycle 3), the read is sampled at the end of
+cycle 4, and the count plus 1 is written with the half's 32-bit mask at the end
+of cycle 5. When the record in cycle 4 hits the bucket that is written at the
+end of cycle 4, the SRAM read returns unknown data, and the written value is
+forwarded instead (one-deep bypass). During a clear or a scan the lane's SRAM
+ports belong to ``rsu_scan``.
+
+``rsu_scan``
+~~~~~~~~~~~~
+
+For b = 0 to 63, reads word b of the four lane SRAMs, adds the four counts of
+the scanned half, writes the running exclusive prefix into offset b, and writes
+0 into the scanned half of word b one cycle after the read data returns. It
+never writes a word on the edge that reads it. A clear writes 0 to all 64 words
+with the full mask. Counts are 32 bits in the SRAM. Prefixes and the total are
+16 bits, because N is at most 32768.
+
+``rsu_offset_table``
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the 64 buckets holds a 16-bit offset. In a cycle with a vector in the
+slice input register, bucket b compares the four lanes' digits (bits 7:6 equal
+to ``slice_index``, bits 5:0 equal to b, ``bc_scatter`` set), counts them (0 to
+4) and adds the count through its 16-bit adder and hold mux. ``ctl_base_load``
+adds the base through the same adder. The scan writes a bucket's prefix
+directly. Each read port l selects the offset of lane l's digit (64 to 1,
+before the advance) into the offset read register at the end of cycle 4, and
+adds the rank into the slice output register at the end of cycle 5.
+
+Top-level units
+~~~~~~~~~~~~~~~
+
+``rsu_reader`` issues the reads of a pass from ``pass_base`` for
+``ceil(N/4)`` beats once ``read_go`` is high, keeps at most 48 outstanding, and
+holds the input register. Its ``rec_ready`` is high only when the sequencer
+allows acceptance for this pass, the staging FIFO grants room, and beats of the
+pass remain to be taken. The input register carries ``beat_valid``,
+``beat_data``, ``beat_lanes`` (lanes within the segment) and ``beat_last``.
+
+``rsu_digit`` takes the input register's keys and the pass's digit select and
+gives, one register later, each lane's current and next digit, rank and lane
+valid, then the broadcast register (``bc_*``). In the histogram pass
+``bc_scatter`` is 0 and ``bc_next`` is digit 0. In scatter pass p, ``bc_digit``
+is digit p - 1 and ``bc_next`` is digit p. Revision B's signed-key change acts
+here alone: it inverts key bit 31 where digit 3 is extracted.
+
+``rsu_chain`` registers the four slice totals and gives base k = destination
+base + the sum of totals 0 to k - 1, with ``ctl_base_load`` two cycles after
+the sequencer's request.
+
+``rsu_stage_fifo`` allocates an entry at the end of cycle 1 for every
+scattering beat and writes its four records into the lane SRAMs. The merged
+addresses of the entry are written into the address SRAM at the end of cycle
+7, in the same order, and the entry becomes valid. It grants the reader room
+when at least 12 entries are free (the beats that can be in flight between
+the grant and allocation). The output register and a two-entry prefetch buffer
+sit behind the SRAMs. SRAM reads are issued from registered state alone, ahead
+of need. The output register loads from the prefetch buffer, or straight from
+the SRAM read data when the prefetch buffer is empty, the source being chosen
+by registered state. ``sc_ready`` drives only the output register's enable and
+the prefetch buffer's read pointer and count. The strobes of a pass's one
+partial beat are held in flops with its entry index, because the address word
+has no spare bits.
+
+``rsu_sequencer`` starts a segment from the queue head when idle and
+``CONTROL.HOLD`` is clear, orders the clear, the passes, the scans and the base
+loads, and counts accepted scatter beats to know when a pass is complete. It
+allows the next pass's reads no earlier than 8 cycles after the previous
+pass's last scatter beat, and allows acceptance only once the new offsets are
+loaded.
+
+Memories
+--------
+
+All 21 memories are ``fakeregfile_64x64`` (8.36 x 28 um, pins on the left edge
+on M4, separate read and write clocks, both on ``clk``), behind the wrapper
+``rsu_sram_64x64``. Writes take a 64-bit bit mask. The read data appears
+218 ps after the read clock edge (typical view, derated 10% at sign-off), so
+figures that depend on it are estimates. Read-during-write to one address
+returns unknown data in our model and is never relied on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - Contents
+   * - histogram
+     - 16 (4 a slice)
+     - word b: two 32-bit counts of bucket b, built and consumed in alternate
+       passes
+   * - record
+     - 4
+     - one lane of each staged beat
+   * - address
+     - 1
+     - the four 16-bit destinations of each staged beat
+
+Clocks, resets and scan
+-----------------------
+
+``clk`` has one tree in each level. The SRAM clock pins are disconnected before
+tree building and joined to the register tree after it, so that SRAMs are not
+clocked early. ``clk_reg`` clocks only the register side of ``rsu_regport``.
+
+A register request crosses into ``clk`` as a four-phase level handshake
+through ``rsu_sync``, with the address, data and direction held in ``clk_reg``
+flops until the acknowledge returns (a qualified crossing). The read data is
+held in ``clk`` flops while the core's acknowledge is high and is captured on
+the register side when the synchronized acknowledge rises. ``CORE_IN_RESET``
+is ``rst_n`` synchronized into ``clk_reg``.
+
+Full scan. Chains never mix clocks and never end on a synchronizer's first
+stage. Every chain is at most 500 flops. The slice has six chains on its own
+ports, stitched by location after the first global placement, and the top
+passes them to its own scan ports.
+
+Partitions and floorplan
+------------------------
+
+The four slices are one hardened block placed 2 x 2 in the middle of the die,
+the south row R0 and the north row MX, so every slice's pins face the
+horizontal channel between the rows. Data flows west to east:
+
+* West band: the ``rec_`` and ``rd_`` pins and the input register, with
+  ``rsu_digit``, ``rsu_reader``, ``rsu_desc_queue`` and ``rsu_sequencer``.
+  ``rsu_regport`` sits at its south end, over the ``reg_`` pins on the south
+  edge.
+* Channel between the slice rows, at most 12 um: the digit broadcast going
+  east, the slices' addresses returning and ``rsu_chain``.
+* North and south bands along the outer slice edges: lanes 0 and 1 of the
+  record data along the north band, lanes 2 and 3 along the south band,
+  because top-level wires cannot cross a slice (slices route to M6, and M7 is
+  vertical).
+* East band: the five staging SRAMs in a column, the prefetch buffer and the
+  output register, with the ``sc_`` pins on the east edge.
+
+Inside a slice the four SRAMs stand along the edge away from the pins, with
+their pins facing the logic, and the offset table sits between them and the
+pin edge. The slice starts at 52% utilization. Sizes are derived from the first
+synthesis in the floorplan notes.
+
+Power
+-----
+
+ASAP7 rails run on M1 and M2. Each slice has M5 and M6 straps and its supply
+pins on M6. The top has M5 and M6 straps over its own area and M7 straps over
+the whole die that join the slices' M6 pins. Every SRAM has a macro grid with
+M5 straps on its M4 supply pins, joined to M6 and M7, and at least two straps
+of each rail across it. The static drop limit of 3% a rail is shared as 1%
+inside a slice and 2% at the top. The top is fed where the cluster grid meets
+its M7 straps, at a stated pitch.
+
+Each SRAM counts as 1.5 mW. The kit's SRAM view states 1.345 pJ for every edge
+of both clock pins, which would count about 7.2 mW, so the flow gives sign-off a
+run-time copy of the view without its internal power tables, with its timing
+unchanged. Power and drop figures are estimates.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Grant: ``sc_ready`` (613 ps after the mean clock edge) to the output
+       register enable and the prefetch pointer and count, about 340 loads
+     - 943 - 613 - 28 = 302 ps including setup
+   * - Offset advance: compare, count, 16-bit add, hold mux
+     - one cycle from the slice input register
+   * - Offset read: 64 to 1 in each of four ports
+     - one cycle, registered before the rank is added
+   * - Histogram update: SRAM read (218 ps + 10%), bypass mux, 32-bit increment,
+       write setup (50 ps)
+     - about 530 of 943 ps
+   * - Record stream and read request
+     - 420 ps outside, 495 ps inside after uncertainty
+   * - Register port on ``clk_reg``
+     - 2.5 ns outside, 2.47 ns inside
+
+Partition boundaries are registered on both sides, so a wire between the top
+and a slice has a whole cycle less the clock-to-output and setup times. Timing
+is signed off at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also at
+FF.
+
+Spare cells and revision B
+--------------------------
+
+Each level carries spare cells of about 2% of its cell area, in groups of scan
+flops, NAND, NOR, inverters, XOR, AO22 and ties, on a grid that puts every
+placeable point within 25 um of a group. The top has two larger groups, one
+beside ``rsu_digit`` and one beside the output register, each with at least
+six scan flops, four XOR gates and about ten other gates. Spare inputs are
+tied, and each spare flop's clock pin is tied low through a tie cell with the
+connection on M2 or above, so that no clock pin floats in revision A. The
+revision B scripts remove that connection when they join a flop to a clock
+leaf.
+
+Revision B makes two changes:
+
+* Signed keys. ``CONTROL.SIGNED`` is a spare flop in the core domain written
+  through the register port. A second spare flop copies it when a segment
+  starts, and that copy inverts key bit 31 where ``rsu_digit`` extracts the
+  current and the next digit. A write therefore applies to segments that start
+  after it.
+* Scatter hole. A 4-bit count of consecutive accepted beats and a flop that
+  drops ``sc_valid`` for one cycle after the 16th. The drop gates the
+  registered valid, never ``sc_ready``.
+
+Sizes
+-----
+
+The requirements estimate about 20,000 cells a slice and 15,000 at the top,
+with 256 buckets per pass. The counts of the first synthesis, and the bucket
+count chosen from them, are recorded in the floorplan notes.
