@@ -1,0 +1,62 @@
+export DESIGN_NAME = rsu_slice
+export DESIGN_NICKNAME = rsu_slice
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RSU_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# LIBRARIES
+# Synthesis maps with RVT first, so RVT gives the taps, ties and fillers.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# NETLIST AND CONSTRAINTS
+export SDC_FILE ?= $(RSU_ROOT)/constraints/rsu_slice.sdc
+
+# FLOORPLAN
+export RSU_UTILIZATION = 0.52
+export RSU_ASPECT = 1.55
+export RSU_CORE_MARGIN = 0.54
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_slice.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# MACROS
+# Rows stop this far from every macro, and the same halo is the keep-out for placement.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export RSU_MACRO_HALO = 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros_slice.tcl
+
+# TAPS AND POWER
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_slice.tcl
+
+# PINS
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins_slice.tcl
+
+# ROUTING LAYERS
+# The limits let a slice route to M6 only, so the top can cross it on M7.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.65
+export RSU_SCAN_CHAINS = 6
+export RSU_SCAN_MAX_LENGTH = 500
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export RSU_SPARE_SHARE = 0.02
+export RSU_SPARE_REACH = 25
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
+export SKIP_REPORT_METRICS = 1

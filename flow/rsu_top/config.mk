@@ -1,0 +1,68 @@
+export DESIGN_NAME = rsu_top
+export DESIGN_NICKNAME = rsu_top
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RSU_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# LIBRARIES
+# The slice enters as the LEF and timing views of its own placed layout.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export RSU_PARTITION = rsu_slice
+export RSU_PARTITION_CHAINS = 6
+SLICE_RESULTS = $(RSU_ROOT)/build/rsu_slice/flow/results/asap7/rsu_slice/base
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(SLICE_RESULTS)/rsu_slice.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_RESULTS)/rsu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_RESULTS)/rsu_slice_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# NETLIST AND CONSTRAINTS
+export SDC_FILE ?= $(RSU_ROOT)/constraints/rsu_top.sdc
+
+# FLOORPLAN
+# The die is 1.6 times as wide as it is high. Its height holds the two slice rows, the channel
+# between them and a band for record lanes outside each row.
+export RSU_ASPECT = 1.6
+export RSU_CHANNEL = 10
+export RSU_BAND = 5
+export RSU_SLICE_GAP = 2
+export RSU_EAST_LOGIC = 10
+export RSU_UTILIZATION_MAX = 0.6
+export RSU_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_top.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+
+# MACROS
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export RSU_MACRO_HALO = 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros_top.tcl
+
+# TAPS AND POWER
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
+
+# PINS
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins_top.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.6
+export RSU_SCAN_CHAINS = 8
+export RSU_SCAN_MAX_LENGTH = 500
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export RSU_SPARE_SHARE = 0.02
+export RSU_SPARE_REACH = 25
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
+export SKIP_REPORT_METRICS = 1
