@@ -1,0 +1,86 @@
+PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= $(shell command -v openroad)
+PNR_CORES ?= 8
+
+RSU_SLICE_NETLIST ?= $(PNR_ROOT)/build/rsu_slice/synth/rsu_slice.v
+RSU_TOP_NETLIST ?= $(PNR_ROOT)/build/rsu_top/synth/rsu_top.v
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. Scan flops are
+# allowed here, because the flow swaps them in and repair may size them.
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DFFASRHQN*
+
+pnr_work = $(PNR_ROOT)/build/$(1)/flow
+pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
+
+# ORFS would rebuild every stage when the netlist is newer than its own copy, so the copies are
+# made here and ORFS takes them as up to date (-o).
+pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(call pnr_work,$(1)) \
+  FLOW_VARIANT=base \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(PNR_CORES) \
+  SYNTH_NETLIST_FILES=$(2) \
+  DONT_USE_CELLS='$(PNR_DONT_USE)' \
+  -o $(call pnr_results,$(1))/1_2_yosys.v \
+  -o $(call pnr_results,$(1))/1_2_yosys.sdc
+
+.PHONY: pnr-slice pnr-slice-ci pnr-slice-views pnr-top pnr-clean
+
+# NETLIST AND CONSTRAINTS
+define pnr_inputs
+$(call pnr_results,$(1))/1_2_yosys.v: $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call pnr_results,$(1))/1_2_yosys.sdc: $(3)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call pnr_inputs,rsu_slice,$(RSU_SLICE_NETLIST),$(PNR_ROOT)/constraints/rsu_slice.sdc))
+$(eval $(call pnr_inputs,rsu_top,$(RSU_TOP_NETLIST),$(PNR_ROOT)/constraints/rsu_top.sdc))
+
+# SLICE
+pnr-slice: $(call pnr_results,rsu_slice)/3_place.odb
+	$(call pnr_picture,rsu_slice,$(RSU_SLICE_NETLIST))
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/scripts/check_floorplan.tcl \
+	  CHECK_STAGE=3_place RUN_LOG_NAME_STEM=check_floorplan
+
+$(call pnr_results,rsu_slice)/3_place.odb: $(call pnr_results,rsu_slice)/1_2_yosys.v \
+    $(call pnr_results,rsu_slice)/1_2_yosys.sdc
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) place
+
+pnr-slice-ci: $(call pnr_results,rsu_slice)/1_2_yosys.v $(call pnr_results,rsu_slice)/1_2_yosys.sdc
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) $(call pnr_results,rsu_slice)/3_3_place_gp.odb
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/scripts/check_floorplan.tcl \
+	  CHECK_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=check_floorplan_ci
+
+# SLICE VIEWS
+# Each corner's view is written in a session of its own, so that the fast view does not take the
+# slow clock-to-output.
+SLICE_VIEWS = $(addprefix $(call pnr_results,rsu_slice)/rsu_slice,.lef _slow.lib _fast.lib)
+pnr-slice-views: $(SLICE_VIEWS)
+
+$(SLICE_VIEWS) &: $(call pnr_results,rsu_slice)/3_place.odb
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/views.tcl \
+	  CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/views.tcl \
+	  CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+
+# TOP
+pnr-top: $(SLICE_VIEWS) $(call pnr_results,rsu_top)/1_2_yosys.v $(call pnr_results,rsu_top)/1_2_yosys.sdc
+	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) place
+	$(call pnr_picture,rsu_top,$(RSU_TOP_NETLIST))
+	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/scripts/check_floorplan.tcl \
+	  CHECK_STAGE=3_place RUN_LOG_NAME_STEM=check_floorplan
+
+# PICTURES
+# laypnr draws nothing, so openroad draws the placed DEF.
+pnr_picture = QT_QPA_PLATFORM=offscreen $(call pnr_flow,$(1),$(2)) run \
+  OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/picture.tcl \
+  RUN_LOG_NAME_STEM=picture PICTURE=$(PNR_ROOT)/build/$(1)/$(1)_placed.png
+
+pnr-clean:
+	rm -rf $(call pnr_work,rsu_slice) $(call pnr_work,rsu_top)

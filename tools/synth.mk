@@ -1,0 +1,88 @@
+SYNTH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+SYNTH_THREADS ?= 4
+export SYNTH_THREADS
+
+# Timing views of the slice for the top, once the layout has written them; without them the
+# slice is a black box whose pins synthesis times by a guess.
+SYNTH_TOP_VIEWS ?=
+
+# RTL LISTS
+# The design files name the RTL. Until they exist every file in rtl/ is read, which is
+# harmless because synthesis keeps only what the top instantiates.
+synth_sources = $(if $(wildcard $(SYNTH_ROOT)/$(1)),$(shell cd $(SYNTH_ROOT) && $(PYTHON) -c \
+  'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith(("sim/", "tb/"))))' $(1)),$(patsubst $(SYNTH_ROOT)/%,%,$(sort $(wildcard $(SYNTH_ROOT)/rtl/*.sv))))
+
+# LEVELS
+# $(1) level, $(2) design file, $(3) black boxes, $(4) their views. The stamp holds the hash of
+# every input and is rewritten only when that changes, so a touch alone rebuilds nothing.
+define synth_level
+$(1)_SYNTH_DIR := $(SYNTH_ROOT)/build/$(1)/synth
+$(1)_SOURCES := $$(call synth_sources,$(2))
+
+$$($(1)_SYNTH_DIR)/inputs.sha256: synth-always
+	@mkdir -p $$(@D)
+	@cd $(SYNTH_ROOT) && { $(GATESYN) --version; echo "black boxes: $(3)"; echo "views: $(4)"; \
+	  sha256sum $$($(1)_SOURCES) constraints/$(1).sdc tools/synth.tcl /opt/signoff/sdc.tcl $(4); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): synthesis inputs changed"; fi
+
+$$($(1)_SYNTH_DIR)/$(1).v: $$($(1)_SYNTH_DIR)/inputs.sha256
+	printf '%s\n' $$($(1)_SOURCES) > $$(@D)/sources.f
+	cd $(SYNTH_ROOT) && SYNTH_MACRO_LIBS='$(4)' $(GATESYN) tools/synth.tcl $(1) $$(@D) constraints/$(1).sdc $$(@D)/sources.f $(3) \
+	  > $$(@D)/synth.log 2>&1 || { rm -f $$@; tail -20 $$(@D)/synth.log; exit 1; }
+	ln -sf $(1).v $$(@D)/synth.v
+	@grep -h 'FLOW-04[0-6]' $$(@D)/synth.log || true
+endef
+
+$(eval $(call synth_level,rsu_slice,designs/rsu_slice.json,,))
+$(eval $(call synth_level,rsu_top,design.json,rsu_slice,$(SYNTH_TOP_VIEWS)))
+
+.PHONY: synth-always synth-slice synth-top eqcheck-slice eqcheck-slice-placed
+
+synth-always:
+
+synth-slice: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
+	@cat $(rsu_slice_SYNTH_DIR)/counts.txt
+
+synth-top: $(rsu_top_SYNTH_DIR)/rsu_top.v
+	@cat $(rsu_top_SYNTH_DIR)/counts.txt
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs in in/. Scan outputs come off both sides, and scan_en is held at 0.
+# $(1) netlist.
+define eqcheck_run
+	@set -e; \
+	build=$$(realpath $(SYNTH_ROOT)/build); test -n "$$build"; \
+	synth=$(rsu_slice_SYNTH_DIR); work=$$build/rsu_slice/synth/eqcheck; \
+	rm -rf $$work; mkdir -p $$work/in; \
+	cd $(SYNTH_ROOT); \
+	$(GATESYN) ref --top rsu_slice $$(sed 's/^/--lib /' $$synth/libraries.txt) --remove-port scan_out \
+	  --findings $$work/in/ref.findings -o $$work/in/ref.v $$(cat $$synth/sources.f) > $$work/ref.log 2>&1; \
+	$(PYTHON) tools/eqcheck/remove_ports.py $(1) $$work/in/net.v rsu_slice scan_out; \
+	cp -r $$synth/stages $$work/in/stages; \
+	sed -e "s|@LIBRARIES@|$$(sed "s/.*/'&'/" $$synth/libraries.txt | paste -sd, -)|" \
+	  -e 's|@THREADS@|$(SYNTH_THREADS)|' tools/eqcheck/rsu_slice.yaml > $$work/job.yaml; \
+	echo "eqcheck: $(1) against the RTL in $$work"; \
+	cd $$work; status=0; $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+	grep -h 'Verdict\|Found difference\|suspect' run.log || true; exit $$status
+endef
+
+EQ_NETLIST ?= $(rsu_slice_SYNTH_DIR)/rsu_slice.v
+
+eqcheck-slice: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
+	$(call eqcheck_run,$(EQ_NETLIST))
+
+# The placed layout comes as DEF and is written out as a netlist by the open tools. Scan flops,
+# spares and taps need nothing more in the job.
+OPENROAD ?= openroad
+EQ_DEF ?= $(SYNTH_ROOT)/build/rsu_slice/flow/results/asap7/rsu_slice/base/3_place.def
+EQ_PLACED_NETLIST = $(rsu_slice_SYNTH_DIR)/placed/rsu_slice.v
+
+eqcheck-slice-placed: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
+	mkdir -p $(dir $(EQ_PLACED_NETLIST))
+	EQ_DEF=$(EQ_DEF) EQ_PLACED_NETLIST=$(EQ_PLACED_NETLIST) $(OPENROAD) -no_init -exit \
+	  $(SYNTH_ROOT)/tools/eqcheck/def_to_verilog.tcl > $(dir $(EQ_PLACED_NETLIST))/def_to_verilog.log 2>&1
+	$(call eqcheck_run,$(EQ_PLACED_NETLIST))
