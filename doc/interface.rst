@@ -57,8 +57,11 @@ Core reset (``rst_n``) alone:
   is asserted (it shares the reset). No response to a read issued before the
   reset is delivered afterwards.
 * A register request that needs core state is held without acknowledge until
-  the core leaves reset, and is then carried out. ``RESET_STATUS`` answers at
-  once.
+  the core leaves reset, and is then carried out once. A request that the core
+  had carried out before the reset is acknowledged and not repeated, and a
+  read then returns the data from before the reset. Its effect is cleared by
+  the reset like any earlier write, so a descriptor pushed just as ``rst_n``
+  falls may be lost. ``RESET_STATUS`` answers at once.
 
 Register reset (``rst_reg_n``) alone:
 
@@ -232,11 +235,14 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 inputs are sampled on ``clk_reg``. ``reg_ack`` and ``reg_rdata`` come from
 flops.
 
-Addresses 0x00 and 0x01 are answered in the register domain, within a few
-``clk_reg`` cycles. Every other address is carried out in the core domain,
-which takes a round trip through two synchronizers each way, about 4
-``clk_reg`` cycles and 4 ``clk`` cycles. Register accesses are carried out one
-at a time in the order the master issues them.
+Addresses 0x00 and 0x01 are answered in the register domain, with
+``reg_ack`` high on the third ``clk_reg`` edge after ``reg_req`` is sampled
+high. Every other address is carried out in the core domain through two
+synchronizers each way, with ``reg_ack`` high from the sixth edge on. A new
+request is taken only after the previous acknowledge has fallen on both sides,
+so register accesses are carried out one at a time, in order. This relies on
+``clk`` being at least 1.5 times as fast as ``clk_reg``, which holds with a
+ratio of 5.3.
 
 Registers
 ---------

@@ -168,8 +168,10 @@ Reset tree
 
 ``rst_n`` is synchronized by ``rsu_sync`` in ``rsu_top`` (``reset_sync``), then
 delayed by three flops into ``reset_early``, ``reset_core`` and
-``reset_late``, all active high. ``reset_core`` resets the logic and the
-slices (through a flop per slice, ``rst_n`` of ``rsu_slice``). The handshake
+``reset_late``, all active high. ``reset_core`` resets the logic of the top.
+Each slice's ``rst_n`` comes from a flop of its own loaded from
+``reset_sync``, and the slice registers it once more, so the slices are in
+reset in exactly the cycles of ``reset_core``. The handshake
 flops of the ports (``rd_valid``, ``rec_ready``, ``sc_valid``) are reset by
 ``reset_port = reset_early | reset_core | reset_late``, so they enter reset one
 edge before the logic and leave it one edge after. The register domain does
@@ -268,13 +270,15 @@ flop.
        scan and held until the next scan starts.
 
 A broadcast vector takes the same cycles in every slice, so ``rsu_stage_fifo``
-merges the four slices' outputs with an OR. After ``ctl_clear`` the slice
-raises ``done`` within 70 cycles. After ``ctl_scan``, which the sequencer sends
-no earlier than the cycle after the last histogram write, the slice raises
-``done`` within 70 cycles, with the local exclusive prefix of every bucket
-loaded into its offset. ``ctl_base_load`` must come at least one cycle after
-``done`` and at least 3 cycles before the first vector of the pass reaches the
-slice input register.
+merges the four slices' outputs with an OR. The control inputs pass the slice
+input register with the broadcast. The slice raises ``done`` 66 cycles after
+``ctl_clear``, and 68 cycles after ``ctl_scan``, with the local exclusive
+prefix of every bucket loaded into its offset. The sequencer sends
+``ctl_scan`` in cycle 7 of the pass's last beat, after its last histogram
+write. ``ctl_base_load`` must come at least one cycle after ``done`` and at
+least one cycle before the first vector of the pass is on ``bc_``. The
+sequencer allows acceptance in the cycle after it, so the first vector reaches
+the slice input register 5 cycles after the base load.
 
 ``rsu_hist_lane``
 ~~~~~~~~~~~~~~~~~
@@ -303,9 +307,11 @@ with the full mask. Counts are 32 bits in the SRAM. Prefixes and the total are
 Each of the 64 buckets holds a 16-bit offset. In a cycle with a vector in the
 slice input register, bucket b compares the four lanes' digits (bits 7:6 equal
 to ``slice_index``, bits 5:0 equal to b, ``bc_scatter`` set), counts them (0 to
-4) and adds the count through its 16-bit adder and hold mux. ``ctl_base_load``
-adds the base through the same adder. The scan writes a bucket's prefix
-directly. Each read port l selects the offset of lane l's digit (64 to 1,
+4) and adds the count through its 16-bit adder. ``ctl_base_load`` adds the
+base through a second adder, which is smaller and faster than a shared adder
+with an operand mux because a base load and a vector never meet. The scan
+writes a bucket's prefix directly, and a clock gate for each bucket holds the
+value in every other cycle. Each read port l selects the offset of lane l's digit (64 to 1,
 before the advance) into the offset read register at the end of cycle 4, and
 adds the rank into the slice output register at the end of cycle 5.
 
@@ -334,8 +340,11 @@ the sequencer's request.
 scattering beat and writes its four records into the lane SRAMs. The merged
 addresses of the entry are written into the address SRAM at the end of cycle
 7, in the same order, and the entry becomes valid. It grants the reader room
-when at least 12 entries are free (the beats that can be in flight between
-the grant and allocation). The output register and a two-entry prefetch buffer
+from a flop when at least 12 entries are free. At most 3 beats can be
+allocated after the grant is decided (the grant flop, ``rec_ready`` and the
+input register), so 4 would do; the other 8 leave room for a register added
+later on the long wires to the east band. An entry is freed when its SRAM read
+is issued, so neither the free count nor the grant depends on ``sc_ready``. The output register and a two-entry prefetch buffer
 sit behind the SRAMs. SRAM reads are issued from registered state alone, ahead
 of need. The output register loads from the prefetch buffer, or straight from
 the SRAM read data when the prefetch buffer is empty, the source being chosen
@@ -347,9 +356,11 @@ has no spare bits.
 ``rsu_sequencer`` starts a segment from the queue head when idle and
 ``CONTROL.HOLD`` is clear, orders the clear, the passes, the scans and the base
 loads, and counts accepted scatter beats to know when a pass is complete. It
-allows the next pass's reads no earlier than 8 cycles after the previous
-pass's last scatter beat, and allows acceptance only once the new offsets are
-loaded.
+allows the next pass's reads, and reports completion, 9 edges after the
+previous pass's last scatter beat was accepted (one more than the crossbar's
+visibility delay), and allows acceptance only once the new offsets are loaded.
+The reads of scatter pass 1 follow the histogram pass's reads at once, because
+the histogram pass writes nothing.
 
 Memories
 --------
@@ -494,5 +505,33 @@ Sizes
 -----
 
 The requirements estimate about 20,000 cells a slice and 15,000 at the top,
-with 256 buckets per pass. The counts of the first synthesis, and the bucket
-count chosen from them, are recorded in the floorplan notes.
+with 256 buckets per pass, and accept 128 to 256 buckets. The first synthesis
+of the full design gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Clock gates
+     - SLVT
+     - Largest unit
+   * - ``rsu_slice``
+     - 11,497
+     - 1,529
+     - 73
+     - 6.4%
+     - ``rsu_offset_table``, 9,897
+   * - ``rsu_top`` (slices as blocks)
+     - 7,983
+     - 2,728
+     - 22
+     - 4.5%
+     - ``rsu_stage_fifo``, 2,779
+
+Fewer buckets would only shrink the design further, so we keep 256 buckets,
+the nearest to the estimate, and correct the planned size to about 12,000
+cells a slice and 8,000 at the top before scan, clock tree and repair, about
+56,000 in all. The locked cell limits (40,000 a slice and 30,000 at the top)
+leave ample room.

@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in it,
+each working concrete cases through it. Every finding below was checked and the
+plan changed. A second reading of the plan added S1 to S5. The last column
+names the testbench run, assertion or sign-off check that covers each one.
+Layout checks marked "at GDS" have not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Reads issued from registered state with a two-entry prefetch give 3
+       beats in 4 cycles, so a sort takes about 19N/12 cycles.
+     - high
+     - The output register loads straight from the SRAM read data when the
+       prefetch buffer is empty, selected by registered state.
+     - ``test=workload`` (``sort_cycles``), the full-rate assertion in every
+       run
+   * - R2
+     - The address SRAM is read on the edge that writes it, so the first
+       record of every pass gets an unknown address.
+     - high
+     - The read is sampled one edge after the write. First offer in cycle 10.
+     - every run's scatter check, ``record_latency_max``
+   * - R3
+     - The next pass starts on the last scatter beat while the scan still runs,
+       so early beats meet stale offsets. The scan and the pass share the
+       histogram read port.
+     - high
+     - Reads go out early, but ``rec_ready`` stays low until the new offsets
+       are loaded. The scan owns the read port while it runs.
+     - ``test=latency`` (load latency 1), ``test=workload`` (latency 40)
+   * - R4
+     - The scan clears a count on the edge that reads it.
+     - medium
+     - The clear is written one edge after the read.
+     - every full sort; the SRAM model returns inverted data on such a read
+   * - R5
+     - ``sort_cycles`` counted from the first read leaves out the histogram
+       clear.
+     - low
+     - The figure counts from the descriptor's acceptance.
+     - ``test=workload``
+   * - R6
+     - Lanes beyond the segment in the last beat are counted in the histogram
+       and the offsets.
+     - medium
+     - A lane-valid bit gates rank, count and histogram. The partial beat's
+       strobes are held beside the FIFO.
+     - ``test=sizes`` (N = 0 to 5 with foreign trailing words)
+   * - R7
+     - A synchronous reset takes hold three edges late while the port
+       handshakes stay high, so a beat is lost.
+     - high
+     - Port handshake flops enter reset one edge before the logic and leave it
+       one edge after.
+     - ``test=reset_core``, ``test=reset_reg``
+   * - R8
+     - A core reset with reads outstanding lets the next segment take old
+       responses.
+     - high
+     - ``rst_n`` is the cluster's core reset and the load unit drops its
+       responses. Stated in the integration notes.
+     - ``test=reset_core``
+   * - R9
+     - Gated flops miss the synchronous reset during a long scatter stall.
+     - medium
+     - Every clock gate's enable is forced on during reset.
+     - ``test=reset_core`` (reset during a stall with a full FIFO)
+   * - R10
+     - A status copy in ``clk_reg`` goes stale after either reset alone.
+     - medium
+     - Core state is read from the core at the time of the read.
+     - ``test=reset_core``, ``test=reset_reg``
+   * - R11
+     - Revision B's scatter hole adds about 2,000 cycles and breaks the
+       latency bound.
+     - high
+     - Both figures leave out the hole, which is the crossbar's flow control.
+     - the bench's figure definitions; revision B's runs (not built yet)
+   * - R12
+     - The kit's SRAM view counts about 7.2 mW a macro.
+     - high
+     - Sign-off reads a copy of the view without its internal power tables.
+     - ``scripts/sram_view.tcl``; sign-off power and ir at GDS
+   * - R13
+     - The top's SRAM column fed by M7 alone drops about 2.5%.
+     - medium
+     - Macro grids with M5 straps on every SRAM and M5/M6 straps over the
+       top's own area.
+     - sign-off grid and ir at the top, at GDS
+   * - R14
+     - A uniform spare grid leaves too few cells for revision B beside the
+       output register.
+     - medium
+     - Two larger spare groups beside ``rsu_digit`` and the output register.
+       AO22 stands in for a multiplexer.
+     - the placement check's spare-cell figures; revision B scripts (not built
+       yet)
+   * - S1
+     - The top's drop check would leave out the slices' current.
+     - high
+     - None needed: sign-off counts a hardened block's power from its own run
+       unless ``macro_mw`` overrides it.
+     - sign-off ir at the top, at GDS
+   * - S2
+     - Setting the signed-key bit during a sort corrupts the running segment.
+     - high
+     - A write to ``CONTROL.SIGNED`` applies to segments that start after it.
+       A second spare flop copies the bit at segment start.
+     - revision B's bench run (not built yet)
+   * - S3
+     - The next pass can read a word before the crossbar makes the last
+       scatter write visible.
+     - high
+     - Writes are visible 8 cycles after acceptance. The next pass's first
+       read and the completion wait for that.
+     - every run (the bench's memory applies writes 8 cycles late and flags
+       early reads)
+   * - S4
+     - Two added pipeline stages leave revision B at 13 cycles of latency.
+     - medium
+     - Revision A may add one stage at most. It uses none and offers in
+       cycle 10.
+     - ``record_latency_max`` at most 11 in every run
+   * - S5
+     - Spare flops ship with floating clock pins.
+     - medium
+     - Each spare flop's clock pin is tied low through a tie cell.
+     - the spare-cell script and the placement check
