@@ -511,6 +511,24 @@ foreach row [$block getRows] {
     set farthest [expr {max($farthest, $nearest)}]
   }
 }
+# Every spare flop's clock pin is tied low, so that none floats in revision A.
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_} [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set tied 0
+  if {$clock_net ne "NULL"} {
+    foreach driver [$clock_net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    lappend faults "[$inst getName] has no tied clock"
+  }
+}
 set share [expr {$logic_area > 0 ? $spare_area / $logic_area : 0}]
 if {$farthest > $::env(RSU_SPARE_REACH)} {
   lappend faults [format "a row point lies %.1f um from the nearest group" $farthest]
