@@ -1,0 +1,57 @@
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+
+include tools/synth.mk
+include tools/pnr.mk
+-include scripts/checks.mk
+
+.PHONY: all views lock bench bench-slice early early-slice early-top eqcheck-ci place-ci ci clean
+
+all: pnr-top
+
+# VIEWS
+# Sign-off takes the SRAM's timing view without its internal power tables.
+SRAM_VIEW = build/views/fakeregfile_64x64.lib
+
+views: $(SRAM_VIEW)
+
+$(SRAM_VIEW): scripts/sram_view.tcl
+	mkdir -p $(@D)
+	tclsh scripts/sram_view.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@
+
+# FUNCTION
+lock:
+	$(SIGNOFF) lock
+
+bench: $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/rsu_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j $(SIGNOFF_JOBS)
+
+bench-slice: $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/rsu_slice.toml --only lock,design --out build/signoff/ci_slice -j $(SIGNOFF_JOBS)
+
+# SLICE THROUGH GLOBAL PLACEMENT
+SLICE_RESULTS = $(call pnr_results,rsu_slice)
+SLICE_GP_DEF = $(SLICE_RESULTS)/3_3_place_gp.def
+
+place-ci: pnr-slice-ci
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl \
+	  DEF_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=write_def_gp
+
+eqcheck-ci: place-ci
+	$(MAKE) --no-print-directory eqcheck-slice-placed EQ_DEF=$(SLICE_GP_DEF)
+
+# EARLY SIGN-OFF
+early: early-slice early-top
+
+early-slice: place-ci $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/rsu_slice.toml --early $(SLICE_GP_DEF) --out build/signoff/early_slice -j $(SIGNOFF_JOBS)
+
+early-top: synth-top $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/rsu_top.toml --early build/rsu_top/synth/rsu_top.v --out build/signoff/early_top -j $(SIGNOFF_JOBS)
+
+# CONTINUOUS INTEGRATION
+ci: bench bench-slice synth-slice place-ci eqcheck-ci early
+
+clean:
+	rm -rf build/*
