@@ -44,6 +44,7 @@
    "+test=workload",
    "+test=backpressure +seed=1",
    "+test=backpressure +seed=2",
+   "+test=backpressure +seed=3",
    "+test=sizes +seed=3",
    "+test=digits +seed=4",
    "+test=latency +seed=5",
