@@ -5,6 +5,12 @@ report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -
   -digits 1 > $report
 report_checks -path_delay max -corner slow -group_path_count 3 -sort_by_slack \
   -fields {slew capacitance fanout} -digits 1 >> $report
+# GRANT PATH
+# The crossbar's grant arrives 613 ps into the cycle and steers the output register.
+if {[llength [get_ports -quiet sc_ready]]} {
+  report_checks -path_delay max -corner slow -from [get_ports sc_ready] -group_path_count 3 \
+    -fields {slew capacitance fanout} -digits 1 > $::env(REPORTS_DIR)/3_place_grant.rpt
+}
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 report_design_area
