@@ -1,0 +1,74 @@
+Verification plan
+=================
+
+The unit is verified at its ports by one self-checking testbench,
+``tb/rsu_tb.sv``, written from the interface description and checked against
+the reference model in ``model/rsu_model.sv``. The same runs serve the sign-off
+command's bench, gate-level, coverage and mutant checks at both levels, since
+each slice is tested where it stands.
+
+Testbench
+---------
+
+The testbench holds a 65536-word scratchpad. Its load unit returns beats in
+request order after a set latency (0 to 40 cycles) with random gaps, and drops
+every outstanding response when ``rst_n`` is asserted. Its crossbar applies a
+scatter write to the scratchpad 8 cycles after acceptance and flags any read of
+a word whose write is not yet visible. Its register master runs the four-phase
+handshake on ``clk_reg``.
+
+Every run checks every scatter beat of every pass against the model (address,
+data and strobe), the final contents of the source region, the port rules
+(stable while waiting, no transfer while the logic behind a port is in reset,
+at most 48 reads outstanding), one beat a cycle at full rate, and a first offer
+at most 11 cycles after acceptance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``test=workload``
+     - one sort of 4096 records with no back-pressure and a load latency of
+       40, printing ``sort_cycles``, ``sort_records`` and
+       ``record_latency_max``
+   * - ``test=backpressure`` (three seeds)
+     - random back-pressure on the read requests, the record stream and the
+       scatter port
+   * - ``test=sizes``
+     - N = 0 to 5 with foreign words beyond the segment, segments ending at
+       word 65535, and the largest segment, N = 32768
+   * - ``test=digits``
+     - equal digits within one vector and long runs to one bucket in one lane
+   * - ``test=latency``
+     - load latency 1, so that a pass's first beats arrive before its offsets
+       are loaded
+   * - ``test=reset_core``
+     - ``rst_n`` alone with reads outstanding and during a long scatter stall
+       with a full FIFO, with an access in the first cycle after the reset
+       ends, and register reads afterwards
+   * - ``test=reset_reg``
+     - ``rst_reg_n`` alone during a register access, with a request in the
+       first cycle after it ends
+   * - ``test=registers``
+     - every register, every descriptor error, a full queue and ``HOLD``
+
+Revision B
+----------
+
+Revision B's bench adds two runs before its scripts are signed off:
+
+* Signed keys: keys of both signs sorted with ``CONTROL.SIGNED`` set, and the
+  bit written while a segment runs, which must change only segments that start
+  after the write.
+* Scatter hole: a sustained sort in which every 17th cycle after 16 accepted
+  beats carries no beat, with the figures taken as the interface defines them.
+
+Own checks
+----------
+
+Beside the sign-off command, the project runs a scan shift through every
+chain at both levels, a four-state simulation in which no control output is
+unknown after reset, flat timing across the hierarchy, and the target checks
+of the floorplan (utilization, channels, SLVT share, spare cells and their
+reach).
