@@ -263,7 +263,8 @@ module rsu_stage_fifo #(
     logic [80:0] read_word;
     logic [80:0] slot0_word;
     logic [80:0] slot1_word;
-    logic [80:0] output_word;
+    logic [79:0] output_word;
+    logic        output_strobe;
     logic        slot0_clock;
     logic        slot1_clock;
     logic        output_clock;
@@ -301,17 +302,30 @@ module rsu_stage_fifo #(
 
     always_ff @(posedge output_clock) begin
       if (!prefetch_used) begin
-        output_word <= read_word;
+        output_word <= read_word[79:0];
       end else if (prefetch_head) begin
-        output_word <= slot1_word;
+        output_word <= slot1_word[79:0];
       end else begin
-        output_word <= slot0_word;
+        output_word <= slot0_word[79:0];
+      end
+    end
+
+    // The strobe is reset so that no control output is unknown after reset.
+    always_ff @(posedge output_clock) begin
+      if (reset_core) begin
+        output_strobe <= 1'b0;
+      end else if (!prefetch_used) begin
+        output_strobe <= read_word[80];
+      end else if (prefetch_head) begin
+        output_strobe <= slot1_word[80];
+      end else begin
+        output_strobe <= slot0_word[80];
       end
     end
 
     assign sc_data[64 * lane +: 64] = output_word[63:0];
     assign sc_addr[16 * lane +: 16] = output_word[79:64];
-    assign sc_strb[lane] = output_word[80];
+    assign sc_strb[lane] = output_strobe;
   end
 
   // sc_valid drives the pin alone, so that a gate can later be put after it.
