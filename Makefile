@@ -4,7 +4,8 @@ SIGNOFF_JOBS ?= 4
 
 include tools/synth.mk
 include tools/pnr.mk
--include scripts/checks.mk
+include tools/poppy.mk
+include scripts/checks.mk
 
 .PHONY: all views lock bench bench-slice early early-slice early-top eqcheck-ci place-ci ci clean
 
