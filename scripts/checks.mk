@@ -7,9 +7,17 @@ CHECKS_STA ?= sta -no_splash -exit -threads $(CHECKS_THREADS)
 CHECKS_VERILATOR ?= verilator
 CHECKS_YOSYS ?= yosys
 
-.PHONY: flat-timing scan-flush four-state target-checks checks checks-fail-once
+.PHONY: flat-timing scan-flush four-state target-checks drop-split checks checks-fail-once
 
-checks: flat-timing scan-flush four-state target-checks
+checks: flat-timing scan-flush four-state target-checks drop-split
+
+# DROP SPLIT
+# The levels' drops add, so their sum is held to the 3% as well as each to its share.
+DROP_SLICE_REPORT ?= $(CHECKS_ROOT)/build/signoff/rsu_slice/report.json
+DROP_TOP_REPORT ?= $(CHECKS_ROOT)/build/signoff/rsu_top/report.json
+
+drop-split:
+	tclsh $(CHECKS_ROOT)/scripts/drop_split.tcl $(DROP_SLICE_REPORT) $(DROP_TOP_REPORT)
 
 # KIT
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -215,4 +223,7 @@ checks-fail-once: $(CHECKS_OUT)/rsu_slice/chains.txt
 	  $(call checks_expect_failure,top $$case, \
 	    $(CHECKS_MAKE) target-checks CHECKS_OUT=$(CHECKS_BAD)/$$case TOP_DEF=$(CHECKS_BAD)/$$case.def); \
 	done
+	@$(call checks_expect_failure,drop split with the top over its share, \
+	  tclsh $(CHECKS_ROOT)/scripts/drop_split.tcl $(CHECKS_ROOT)/tests/cases/drop_split_slice.json \
+	  $(CHECKS_ROOT)/tests/cases/drop_split_top_over.json)
 	@echo "checks-fail-once: every check rejected its bad input"
