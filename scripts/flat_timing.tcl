@@ -73,6 +73,42 @@ if {[setting FLAT_CLOCK_TREE 0]} {
 }
 read_sdc [setting FLAT_SDC]
 
+# CLOCK LATENCY AND SKEW
+# Latency at every register and SRAM clock pin of clk, taken apart by level, and the skew within
+# each group and across the hierarchy.
+if {[setting FLAT_CLOCK_TREE 0] && $mode eq "func"} {
+  set groups [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+      lappend failures "no clock arrival at [get_full_name $pin]"
+      continue
+    }
+    set name [get_full_name $pin]
+    set level [expr {[regexp {^u_slice[0-3]/} $name] ? "slices" : "top"}]
+    set kind [expr {[get_property [get_cells -of_objects $pin] is_memory] ? "sram" : "flop"}]
+    dict lappend groups "$level $kind" [list $early $late]
+    if {$kind eq "flop"} {
+      dict lappend groups "all flop" [list $early $late]
+    }
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set earliest 1e9
+    set latest -1e9
+    set sum 0.0
+    set arrivals [dict get $groups $group]
+    foreach arrival $arrivals {
+      lassign $arrival early late
+      set earliest [expr {min($earliest, $early)}]
+      set latest [expr {max($latest, $late)}]
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+    }
+    puts [format "flat_timing: %s clock %-11s %5d pins, latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+      $corner $group [llength $arrivals] $earliest $latest [expr {$sum / [llength $arrivals]}] [expr {$latest - $earliest}]]
+  }
+}
+
 # WORST SLACK
 set setup [worst_slack -max]
 set hold [worst_slack -min]
