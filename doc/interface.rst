@@ -42,8 +42,10 @@ Clocks and resets
 
 Each reset is synchronized in its own domain with two flops and then drives a
 synchronous reset tree, so a reset takes hold within four edges of its own
-clock and needs that clock to run. A reset of one domain alone clears only that
-domain.
+clock and needs that clock to run. Each reset must be held low for at least
+five edges of its own clock. A shorter pulse may be missed, and a register
+write issued right after it may be carried out twice. A reset of one domain
+alone clears only that domain.
 
 Core reset (``rst_n``) alone:
 
