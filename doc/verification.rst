@@ -39,7 +39,9 @@ at most 11 cycles after acceptance.
      - N = 0 to 5 with foreign words beyond the segment, segments ending at
        word 65535, and the largest segment, N = 32768
    * - ``test=digits``
-     - equal digits within one vector and long runs to one bucket in one lane
+     - equal digits within one vector, long runs to one bucket in one lane, a
+       segment whose lanes each count 8192 records in one bucket, and a skewed
+       sort whose local prefixes pass 8192
    * - ``test=latency``
      - load latency 1, so that a pass's first beats arrive before its offsets
        are loaded
@@ -52,6 +54,16 @@ at most 11 cycles after acceptance.
        first cycle after it ends
    * - ``test=registers``
      - every register, every descriptor error, a full queue and ``HOLD``
+   * - ``test=queue``
+     - short segments pushed as the running one completes, so that pushes
+       meet the sequencer's pop, many of them re-sorting the region just
+       written
+   * - ``test=reset_restart``
+     - ``rst_n`` alone during the histogram clear and during the scans, then
+       a new segment as early as the register port allows. This run clocks
+       ``clk_reg`` at 1.6 ns, within the clock ratio that the interface
+       allows, because at 5 ns the new segment cannot start before a leftover
+       clear or scan would have ended.
 
 Revision B
 ----------
