@@ -15,8 +15,12 @@ lib = "build/views/fakeregfile_64x64.lib"
 model = ["sim/fakeregfile_64x64.sv"]
 
 # SLICE
+# Views of the routed slice, each corner written in a session of its own.
 [[macro]]
 name = "rsu_slice"
+lef = "build/rsu_slice/flow/results/asap7/rsu_slice/base/rsu_slice.lef"
+gds = "build/rsu_slice/final/rsu_slice.gds"
+lib = { slow = "build/rsu_slice/flow/results/asap7/rsu_slice/base/rsu_slice_slow.lib", typical = "build/rsu_slice/flow/results/asap7/rsu_slice/base/rsu_slice_typical.lib", fast = "build/rsu_slice/flow/results/asap7/rsu_slice/base/rsu_slice_fast.lib" }
 
 # OTHER PORTS
 # The specification budgets the functional ports in func and the scan ports in
@@ -44,3 +48,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_regport.u_core_reset_sync.stage1"]
+reason = "the core reset pin is asynchronous and feeds a two-flop synchronizer in each domain that reads it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.stage1"]
+reason = "the register-port reset pin is asynchronous and feeds a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.core_request", "u_regport.core_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.request_addr", "u_regport.request_write", "u_regport.request_wdata"]
+reason = "held in clk_reg flops from before the request level rises until the acknowledge returns; the core uses them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.core_rdata"]
+to = ["u_regport.reg_rdata"]
+reason = "held in clk flops while the acknowledge is high; the register side loads reg_rdata when the synchronized acknowledge rises"
