@@ -195,7 +195,9 @@ foreach inst $macros {
       lappend faults "pins of [$inst getName] face [$other getName]"
     }
   }
-  if {$level eq "rsu_slice" && [$box yMin] != [$core yMin]} {
+  # The SRAMs rise from the core edge by less than a row to put their pins on tracks.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  if {$level eq "rsu_slice" && [$box yMin] - [$core yMin] >= $row_height} {
     lappend faults "[$inst getName] is not on the south edge, away from the pins"
   }
 }

@@ -15,6 +15,8 @@ export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+# The typical corner serves only the slice's timing view for the sign-off.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
 # NETLIST AND CONSTRAINTS
@@ -33,6 +35,8 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export RSU_MACRO_HALO = 2
+# The flow's macro step puts soft blockages of this halo round macros that the script placed.
+export MACRO_PLACE_HALO = $(RSU_MACRO_HALO) $(RSU_MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros_slice.tcl
 
 # TAPS AND POWER
@@ -58,5 +62,18 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export RSU_SPARE_SHARE = 0.02
 export RSU_SPARE_REACH = 25
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/spares_cover.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, after the constraints are read again with the tree built.
+# SDC_FILE is gone by then, so the path goes under a name of its own.
+export RSU_SDC = $(RSU_ROOT)/constraints/rsu_slice.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold inside the slice reads a few ps worse in flat timing at the top than alone.
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl

@@ -19,6 +19,7 @@ export ADDITIONAL_LEFS = $(SRAM_LEF) $(SLICE_RESULTS)/rsu_slice.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_RESULTS)/rsu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_RESULTS)/rsu_slice_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
 
 # NETLIST AND CONSTRAINTS
 export SDC_FILE ?= $(RSU_ROOT)/constraints/rsu_top.sdc
@@ -40,6 +41,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export RSU_MACRO_HALO = 2
+# The flow's macro step puts soft blockages of this halo round macros that the script placed.
+export MACRO_PLACE_HALO = $(RSU_MACRO_HALO) $(RSU_MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros_top.tcl
 
 # TAPS AND POWER
@@ -64,5 +67,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export RSU_SPARE_SHARE = 0.02
 export RSU_SPARE_REACH = 25
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/spares_cover.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, after the constraints are read again with the tree built.
+# SDC_FILE is gone by then, so the path goes under a name of its own.
+export RSU_SDC = $(RSU_ROOT)/constraints/rsu_top.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+# The sign-off's extraction read the clock gate enables about 16 ps slower than the flow's.
+export SETUP_SLACK_MARGIN = 20
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl

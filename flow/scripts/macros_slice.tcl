@@ -32,6 +32,7 @@ foreach inst $srams {
   set x [expr {$core_llx + ($pair + 1) * $channel + $pair * $pair_width}]
   set x [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width + ($index % 2) * $width}]
   set orientation [expr {$index % 2 ? "MY" : "R0"}]
-  place_inst -name [$inst getName] -location [list $x $core_lly] -orientation $orientation -status FIXED
+  # place_macro lifts the SRAM until its M4 pins lie on tracks, or the router finds no access.
+  place_macro -macro_name [$inst getName] -location [list $x $core_lly] -orientation $orientation
   incr index
 }

@@ -39,10 +39,11 @@ foreach entry [lsort -integer -index 0 $slices] {
   lassign $entry index inst
   set column [expr {$index % 2}]
   set x [snap [expr {$west_x + $column * ($slice_width + $::env(RSU_SLICE_GAP))}] $core_llx $site_width]
+  # place_macro shifts each block until its pins lie on tracks, or the router finds no access.
   if {$index < 2} {
-    place_inst -name [$inst getName] -location [list $x $south_y] -orientation R0 -status FIXED
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation R0
   } else {
-    place_inst -name [$inst getName] -location [list $x $north_y] -orientation MX -status FIXED
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation MX
   }
 }
 
@@ -110,6 +111,6 @@ set x [snap [expr {$core_urx - $::env(RSU_EAST_LOGIC) - $halo - $sram_width}] $c
 set index 0
 foreach entry $ranked {
   set y [snap [expr {$top_y - $index * ($sram_height + $spacing)}] $core_lly $row_height]
-  place_inst -name [[lindex $entry 2] getName] -location [list $x $y] -orientation MY -status FIXED
+  place_macro -macro_name [[lindex $entry 2] getName] -location [list $x $y] -orientation MY
   incr index
 }

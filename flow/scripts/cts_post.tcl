@@ -1,0 +1,177 @@
+set block [ord::get_db_block]
+
+# REGISTER LEAVES
+# Walks the tree from a clock root through buffers and inverters only, so that no leaf lies
+# behind a clock gate, and returns each net that clocks registers with an even count of
+# inverters above it.
+proc register_leaves {root} {
+  set leaves {}
+  set queue [list [list $root 0]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[regexp {^(BUF|HB)} $name]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $inverted]
+      } elseif {[regexp {^(INV|CKINV)} $name]} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      } elseif {[$master isSequential] && ![string match ICG* $name] && ![$master isBlock]} {
+        incr registers
+      }
+    }
+    if {$registers && !$inverted} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc rise_arrival {iterm} {
+  set inst [$iterm getInst]
+  set pin [get_pins "[get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+# SRAM CLOCK PINS
+# The clock pins of one SRAM load 50 fF, far more than a leaf of registers, so they get a buffer
+# of their own at the pins. It is driven from the nearest register leaf or a level above it,
+# whichever brings the SRAM edge closest to the mean arrival at the registers.
+set pins_by_inst [dict create]
+foreach entry $::detached_clock_pins {
+  lassign $entry iterm root_name
+  dict lappend pins_by_inst [[$iterm getInst] getName] $entry
+}
+set joined {}
+set index 0
+dict for {inst_name entries} $pins_by_inst {
+  lassign [lindex $entries 0] first_iterm root_name
+  set leaves {}
+  set register_pins {}
+  foreach net [register_leaves [$block findNet $root_name]] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend leaves $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend register_pins $iterm
+      }
+    }
+  }
+  if {![llength $leaves]} {
+    utl::error FLW 922 "Clock tree: $root_name has no buffered register leaf for $inst_name."
+  }
+  set target 0.0
+  foreach iterm $register_pins {
+    set target [expr {$target + [rise_arrival $iterm]}]
+  }
+  set target [expr {$target / [llength $register_pins]}]
+
+  lassign [$first_iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach net $leaves {
+    lassign [[net_driver $net] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+
+  # Candidates: the leaf and up to three buffered levels above it.
+  set candidates [list $best]
+  set net $best
+  for {set level 0} {$level < 3} {incr level} {
+    set driver [[net_driver $net] getInst]
+    set net [[$driver findITerm A] getNet]
+    set upper [net_driver $net]
+    if {$upper eq "NULL" || ![regexp {^(BUF|HB)} [[[$upper getInst] getMaster] getName]]} {
+      break
+    }
+    lappend candidates $net
+  }
+
+  regexp {_([A-Z]+)$} [[[[net_driver $best] getInst] getMaster] getName] -> flavour
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour] "clkbuf_sram_$index"]
+  set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  foreach entry $entries {
+    [lindex $entry 0] connect $sram_net
+  }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+
+  set chosen ""
+  set chosen_gap 1e18
+  foreach net $candidates {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set gap [expr {[rise_arrival $first_iterm] - $target}]
+    if {abs($gap) < abs($chosen_gap)} {
+      set chosen $net
+      set chosen_gap $gap
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $chosen
+  lappend joined [format "%s: from %s, %+.1f against the mean register arrival" $inst_name [$chosen getName] $chosen_gap]
+  incr index
+}
+utl::info FLW 923 "Clock tree: [llength $joined] SRAMs clocked from the register tree."
+foreach line $joined {
+  puts "  $line"
+}
+detailed_placement
+
+# SCAN ENABLE TREE
+# The scan stitch keeps its enable buffers from the placer's buffer removal. Their leaves drive
+# too many SE pins for the slew limit, so they are freed here for repair_design to split.
+foreach inst [$block getInsts] {
+  if {[string match scan_en_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+  }
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(RSU_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
