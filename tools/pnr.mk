@@ -11,6 +11,10 @@ RSU_TOP_NETLIST ?= $(PNR_ROOT)/build/rsu_top/synth/rsu_top.v
 # allowed here, because the flow swaps them in and repair may size them.
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DFFASRHQN*
 
+# The tree builder spends skew on timing unless -max_skew bounds it, and sign-off holds the port
+# registers to 30 ps of the mean arrival.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+
 pnr_work = $(PNR_ROOT)/build/$(1)/flow
 pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
 
@@ -24,10 +28,13 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(PNR_CORES) \
   SYNTH_NETLIST_FILES=$(2) \
   DONT_USE_CELLS='$(PNR_DONT_USE)' \
+  CTS_ARGS='$(PNR_CTS_ARGS)' \
   -o $(call pnr_results,$(1))/1_2_yosys.v \
   -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
 .PHONY: pnr-slice pnr-slice-ci pnr-slice-views pnr-top pnr-clean
+.PHONY: pnr-slice-cts pnr-slice-grt pnr-slice-route pnr-slice-final
+.PHONY: pnr-top-cts pnr-top-grt pnr-top-route pnr-top-final
 
 # NETLIST AND CONSTRAINTS
 define pnr_inputs
@@ -57,24 +64,79 @@ pnr-slice-ci: $(call pnr_results,rsu_slice)/1_2_yosys.v $(call pnr_results,rsu_s
 	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/scripts/check_floorplan.tcl \
 	  CHECK_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=check_floorplan_ci
 
-# SLICE VIEWS
-# Each corner's view is written in a session of its own, so that the fast view does not take the
-# slow clock-to-output.
-SLICE_VIEWS = $(addprefix $(call pnr_results,rsu_slice)/rsu_slice,.lef _slow.lib _fast.lib)
-pnr-slice-views: $(SLICE_VIEWS)
+# SLICE CLOCK TREE, ROUTING AND FINISH
+# The flow redoes a stage only when its input database is newer, so after a change to a stage's
+# hooks its results (4_* for the tree, 5_* for routing) are removed first.
+pnr_final = $(PNR_ROOT)/build/$(1)/final
 
-$(SLICE_VIEWS) &: $(call pnr_results,rsu_slice)/3_place.odb
+pnr-slice-cts: $(call pnr_results,rsu_slice)/3_place.odb
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) cts
+
+pnr-slice-grt: $(call pnr_results,rsu_slice)/3_place.odb
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) grt
+
+pnr-slice-route: $(call pnr_results,rsu_slice)/3_place.odb
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) route
+
+pnr-slice-final: $(call pnr_results,rsu_slice)/3_place.odb
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) finish
+	$(call pnr_export,rsu_slice,$(RSU_SLICE_NETLIST))
+
+# The DEF is written from the final database, and the GDS is the flow's merge of it.
+define pnr_export
+	mkdir -p $(call pnr_final,$(1))
+	$(call pnr_flow,$(1),$(2)) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/export.tcl \
+	  RUN_LOG_NAME_STEM=export EXPORT_DEF=$(call pnr_final,$(1))/$(1).def
+	cp $(call pnr_results,$(1))/6_final.gds $(call pnr_final,$(1))/$(1).gds
+endef
+
+$(call pnr_final,rsu_slice)/rsu_slice.def:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) pnr-slice-final
+
+# SLICE VIEWS
+# Each corner's view is written in a session of its own from the routed slice, so that the fast
+# view does not take the slow clock-to-output.
+SLICE_VIEWS = $(addprefix $(call pnr_results,rsu_slice)/rsu_slice,.lef _slow.lib _fast.lib)
+SLICE_TYPICAL_VIEW = $(call pnr_results,rsu_slice)/rsu_slice_typical.lib
+pnr-slice-views: $(SLICE_VIEWS) $(SLICE_TYPICAL_VIEW)
+
+$(SLICE_VIEWS) &: $(call pnr_final,rsu_slice)/rsu_slice.def
 	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/views.tcl \
 	  CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/views.tcl \
 	  CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 
+# The top's flow times the slice at the slow and fast corners only, and the sign-off adds the
+# typical one.
+$(SLICE_TYPICAL_VIEW): $(call pnr_final,rsu_slice)/rsu_slice.def
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/views.tcl \
+	  CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+
 # TOP
-pnr-top: $(SLICE_VIEWS) $(call pnr_results,rsu_top)/1_2_yosys.v $(call pnr_results,rsu_top)/1_2_yosys.sdc
-	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) place
+# The flow does not see the slice's views change, so the top starts again from its netlist
+# whenever they do.
+pnr-top: $(call pnr_results,rsu_top)/3_place.odb
 	$(call pnr_picture,rsu_top,$(RSU_TOP_NETLIST))
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/scripts/check_floorplan.tcl \
 	  CHECK_STAGE=3_place RUN_LOG_NAME_STEM=check_floorplan
+
+$(call pnr_results,rsu_top)/3_place.odb: $(SLICE_VIEWS) $(call pnr_results,rsu_top)/1_2_yosys.v \
+    $(call pnr_results,rsu_top)/1_2_yosys.sdc
+	rm -f $(call pnr_results,rsu_top)/1_synth.* $(call pnr_results,rsu_top)/[2-6]_*
+	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) place
+
+pnr-top-cts: $(call pnr_results,rsu_top)/3_place.odb
+	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) cts
+
+pnr-top-grt: $(call pnr_results,rsu_top)/3_place.odb
+	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) grt
+
+pnr-top-route: $(call pnr_results,rsu_top)/3_place.odb
+	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) route
+
+pnr-top-final: $(call pnr_results,rsu_top)/3_place.odb
+	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) finish
+	$(call pnr_export,rsu_top,$(RSU_TOP_NETLIST))
 
 # PICTURES
 # laypnr draws nothing, so openroad draws the placed DEF.
