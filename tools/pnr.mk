@@ -144,5 +144,13 @@ pnr_picture = QT_QPA_PLATFORM=offscreen $(call pnr_flow,$(1),$(2)) run \
   OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/picture.tcl \
   RUN_LOG_NAME_STEM=picture PICTURE=$(PNR_ROOT)/build/$(1)/$(1)_placed.png
 
+# The routed pictures show every routing layer of the final DEF.
+.PHONY: pnr-pictures
+pnr-pictures: $(call pnr_final,rsu_slice)/rsu_slice.def
+	$(call pnr_picture,rsu_slice,$(RSU_SLICE_NETLIST)) PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=picture_routed \
+	  PICTURE_LAYERS='M2 M3 M4 M5 M6' PICTURE=$(PNR_ROOT)/build/rsu_slice/rsu_slice_routed.png
+	$(call pnr_picture,rsu_top,$(RSU_TOP_NETLIST)) PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=picture_routed \
+	  PICTURE_LAYERS='M2 M3 M4 M5 M6 M7' PICTURE=$(PNR_ROOT)/build/rsu_top/rsu_top_routed.png
+
 pnr-clean:
 	rm -rf $(call pnr_work,rsu_slice) $(call pnr_work,rsu_top)
