@@ -1,0 +1,33 @@
+name,figure,value
+rsu_slice,bench_record_latency_max,10
+rsu_slice,bench_sort_cycles,5537
+rsu_slice,bench_sort_records,4096
+rsu_slice,cell_area_um2,1874.42
+rsu_slice,core_area_um2,4546.16
+rsu_slice,die_area_um2,4698.03
+rsu_slice,excepted_endpoints,0
+rsu_slice,exceptions,1
+rsu_slice,hold_slack_ns,0.008275
+rsu_slice,period_ns,0.943
+rsu_slice,power_mw,8.23236
+rsu_slice,setup_slack_ns,0.029609
+rsu_slice,synth_cells,11493
+rsu_slice,timed_endpoints,7580
+rsu_slice,wire_length_um,84831.2
+rsu_top,bench_record_latency_max,10
+rsu_top,bench_sort_cycles,5537
+rsu_top,bench_sort_records,4096
+rsu_top,cell_area_um2,2245.38
+rsu_top,core_area_um2,32702.1
+rsu_top,die_area_um2,33510.2
+rsu_top,excepted_endpoints,644
+rsu_top,exceptions,7
+rsu_top,hold_slack_ns,0.0027
+rsu_top,max_delays_ns,10.943
+rsu_top,period_ns,0.943
+rsu_top,power_mw,49.6895
+rsu_top,setup_slack_ns,0.01417
+rsu_top,sort_cycles_over_bound,-83
+rsu_top,synth_cells,7847
+rsu_top,timed_endpoints,13410
+rsu_top,wire_length_um,177271
