@@ -8,6 +8,7 @@ include tools/poppy.mk
 include scripts/checks.mk
 
 .PHONY: all views lock bench bench-slice early early-slice early-top eqcheck-ci place-ci ci clean
+.PHONY: layout signoff signoff-slice signoff-top release
 
 all: pnr-top
 
@@ -53,6 +54,24 @@ early-top: synth-top $(SRAM_VIEW)
 
 # CONTINUOUS INTEGRATION
 ci: bench bench-slice synth-slice place-ci eqcheck-ci early
+
+# LAYOUT AND SIGN-OFF
+# Both levels from synthesis to GDS, the top's hold ECO, the pictures, the whole sign-off of each
+# level (the top's reads the slice's verdict) and the project's own checks.
+layout: pnr-slice pnr-slice-final pnr-slice-views pnr-top pnr-top-final pnr-top-eco pnr-pictures
+
+signoff-slice: $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/rsu_slice.toml --out build/signoff/rsu_slice -j $(SIGNOFF_JOBS)
+
+signoff-top: $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/rsu_top.toml --out build/signoff/rsu_top -j $(SIGNOFF_JOBS)
+
+signoff: signoff-slice
+	$(MAKE) --no-print-directory signoff-top
+
+release: layout
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory checks
 
 clean:
 	rm -rf build/*

@@ -65,8 +65,10 @@ FLAT_CORNERS ?= slow fast
 FLAT_MODES ?= func shift
 FLAT_SDC ?= $(CHECKS_ROOT)/constraints/rsu_top.sdc
 FLAT_CLOCK_TREE ?= $(if $(wildcard $(call checks_final,rsu_top)/rsu_top.def),1,0)
-checks_spef = $(CHECKS_ROOT)/build/signoff/$(1)/parasitics/$(2).spef
-checks_extracted = $(and $(wildcard $(call checks_spef,rsu_slice,$(1))),$(wildcard $(call checks_spef,rsu_top,$(1))))
+# Sign-off names its extracted corners by process: SS for slow and FF for fast.
+checks_process = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,$(1)))
+checks_spef = $(CHECKS_ROOT)/build/signoff/$(1)/parasitics/$(call checks_process,$(2)).spef
+checks_extracted = $(if $(and $(wildcard $(call checks_spef,rsu_slice,$(1))),$(wildcard $(call checks_spef,rsu_top,$(1)))),$(call checks_spef,rsu_slice,$(1)) $(call checks_spef,rsu_top,$(1)))
 
 flat-timing: $(CHECKS_OUT)/rsu_slice/netlist.v $(CHECKS_OUT)/rsu_top/netlist.v
 	mkdir -p $(CHECKS_OUT)/flat
@@ -79,8 +81,8 @@ flat-timing: $(CHECKS_OUT)/rsu_slice/netlist.v $(CHECKS_OUT)/rsu_top/netlist.v
 	  esac; \
 	  if [ -n "$$extracted" ]; then \
 	    parasitics=extracted; \
-	    top_spef=$(CHECKS_ROOT)/build/signoff/rsu_top/parasitics/$$corner.spef; \
-	    slice_spef=$(CHECKS_ROOT)/build/signoff/rsu_slice/parasitics/$$corner.spef; \
+	    top_spef=$$(echo $$extracted | cut -d' ' -f2); \
+	    slice_spef=$$(echo $$extracted | cut -d' ' -f1); \
 	  else \
 	    parasitics=estimated; \
 	    top_spef=$(CHECKS_OUT)/rsu_top/estimated.spef; \

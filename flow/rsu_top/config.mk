@@ -83,3 +83,7 @@ export SETUP_SLACK_MARGIN = 20
 
 # FINISH
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl
+
+# HOLD ECO
+# Flat timing read the scan input's hold path into u_reader 6 ps worse than the top alone did.
+export ECO_HOLD_MARGIN = 12
