@@ -138,18 +138,35 @@ pnr-top-final: $(call pnr_results,rsu_top)/3_place.odb
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) finish
 	$(call pnr_export,rsu_top,$(RSU_TOP_NETLIST))
 
+# TOP HOLD ECO
+# The routed top is mended on its database as a variant of its own, and its final report, GDS and
+# exports are made from that. The exports then replace those of the base layout.
+pnr_eco_results = $(call pnr_work,rsu_top)/results/asap7/rsu_top/eco
+.PHONY: pnr-top-eco
+pnr-top-eco: $(call pnr_results,rsu_top)/6_final.odb
+	rm -rf $(pnr_eco_results) $(call pnr_work,rsu_top)/logs/asap7/rsu_top/eco $(call pnr_work,rsu_top)/reports/asap7/rsu_top/eco
+	mkdir -p $(pnr_eco_results) $(call pnr_work,rsu_top)/logs/asap7/rsu_top/eco $(call pnr_work,rsu_top)/reports/asap7/rsu_top/eco
+	cp $(call pnr_results,rsu_top)/1_2_yosys.* $(pnr_eco_results)/
+	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=eco_hold ECO_SOURCE=$(call pnr_results,rsu_top)
+	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=eco do-6_report do-gds
+	mkdir -p $(call pnr_final,rsu_top)
+	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/export.tcl \
+	  RUN_LOG_NAME_STEM=export EXPORT_DEF=$(call pnr_final,rsu_top)/rsu_top.def
+	cp $(pnr_eco_results)/6_final.gds $(call pnr_final,rsu_top)/rsu_top.gds
+
 # PICTURES
 # laypnr draws nothing, so openroad draws the placed DEF.
 pnr_picture = QT_QPA_PLATFORM=offscreen $(call pnr_flow,$(1),$(2)) run \
   OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/picture.tcl \
   RUN_LOG_NAME_STEM=picture PICTURE=$(PNR_ROOT)/build/$(1)/$(1)_placed.png
 
-# The routed pictures show every routing layer of the final DEF.
+# The routed pictures show every routing layer of the final DEF, the top's after its ECO.
 .PHONY: pnr-pictures
 pnr-pictures: $(call pnr_final,rsu_slice)/rsu_slice.def
 	$(call pnr_picture,rsu_slice,$(RSU_SLICE_NETLIST)) PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=picture_routed \
 	  PICTURE_LAYERS='M2 M3 M4 M5 M6' PICTURE=$(PNR_ROOT)/build/rsu_slice/rsu_slice_routed.png
-	$(call pnr_picture,rsu_top,$(RSU_TOP_NETLIST)) PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=picture_routed \
+	$(call pnr_picture,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=eco PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=picture_routed \
 	  PICTURE_LAYERS='M2 M3 M4 M5 M6 M7' PICTURE=$(PNR_ROOT)/build/rsu_top/rsu_top_routed.png
 
 pnr-clean:
