@@ -110,7 +110,8 @@ Layout checks marked "at GDS" have not run yet.
      - high
      - None needed: sign-off counts a hardened block's power from its own run
        unless ``macro_mw`` overrides it.
-     - sign-off ir at the top, at GDS
+     - sign-off power and ir at the top (r04): 41.14 mW of the top's
+       49.69 mW lie in the four slices and five SRAMs, and the drop is 1.45%
    * - S2
      - Setting the signed-key bit during a sort corrupts the running segment.
      - high

@@ -442,7 +442,8 @@ the whole die that join the slices' M6 pins. Every SRAM has a macro grid with
 M5 straps on its M4 supply pins, joined to M6 and M7, and at least two straps
 of each rail across it. The static drop limit of 3% a rail is shared as 1%
 inside a slice and 2% at the top. The top is fed where the cluster grid meets
-its M7 straps, at a stated pitch.
+its M7 straps, every 21.6 um along and across them, which gives 77 feed points
+for each net.
 
 Each SRAM counts as 1.5 mW. The kit's SRAM view states 1.345 pJ for every edge
 of both clock pins, which would count about 7.2 mW, so the flow gives sign-off a

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run names the commit it was made from. Slack is at the slow corner with
-ideal clocks up to placement. Hold, overflow and DRC counts come with the clock
+ideal clocks up to placement, and from r04 on it is sign-off's, with
+extracted parasitics. Hold, overflow and DRC counts come with the clock
 tree and routing. Area is standard-cell area without macros.
 
 .. list-table::
@@ -74,5 +75,38 @@ tree and routing. Area is standard-cell area without macros.
      - \-
      - \-
      - ``r03_first_mutants.rst``
+   * - r04
+     - ``731819e``
+     - ``rsu_slice``
+     - GDS, ``SIGNOFF PASS``
+     - 0 (+29.6)
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 1,874
+     - ``r04_first_full_pass.rst``
+   * - r04
+     - ``731819e``, sign-off at ``1a56bc0``
+     - ``rsu_top``
+     - GDS, ``SIGNOFF PASS``
+     - 0 (+14.2)
+     - 0
+     - +2.7 ps
+     - 1,519
+     - 0
+     - 2,245
+     - ``r04_first_full_pass.rst``
+   * - r04 ECO
+     - ``83ea4cb``
+     - ``rsu_top``
+     - GDS after the hold ECO, ``SIGNOFF PASS``
+     - 0 (+14.4)
+     - 0
+     - +14.9 ps
+     - \-
+     - 0
+     - 2,276
+     - ``r04_first_full_pass.rst``
 
 Positive figures in brackets are the worst slack where no path fails.
