@@ -23,7 +23,10 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+# ECO_HOLD_ARGS holds the layout tool's own options for this repair (see tools/), such as the
+# one that keeps it to the ends under the margin rather than padding those that meet it.
+set extra_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose {*}$extra_args
 
 # Cells that were there keep their places, so that only the new ones are legalized.
 set added {}
