@@ -15,6 +15,10 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DFFASRHQN*
 # registers to 30 ps of the mean arrival.
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
 
+# laypnr's hold repair pads ends that already meet the margin unless told otherwise. On the routed
+# top that padding took 591 buffers for 27 ends under the margin; kept to those ends it took 11.
+PNR_ECO_HOLD_ARGS = -hold_missed_only
+
 pnr_work = $(PNR_ROOT)/build/$(1)/flow
 pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
 
@@ -37,15 +41,32 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: pnr-top-cts pnr-top-grt pnr-top-route pnr-top-final
 
 # NETLIST AND CONSTRAINTS
+# A copy is replaced only when its content differs, so that a newer date alone restarts nothing.
 define pnr_inputs
 $(call pnr_results,$(1))/1_2_yosys.v: $(2)
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cmp -s $$< $$@ || cp $$< $$@
 
 $(call pnr_results,$(1))/1_2_yosys.sdc: $(3)
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cmp -s $$< $$@ || cp $$< $$@
 endef
+# SETTINGS
+# The stamp holds the hash of the level's settings, the layout scripts and this file, and is
+# rewritten only when that changes, so that a fresh checkout rebuilds nothing on dates alone and a
+# changed setting starts the level again from placement.
+define pnr_settings
+$(call pnr_work,$(1))/settings.sha256: pnr-always
+	@mkdir -p $$(@D)
+	@cd $(PNR_ROOT) && { $(LAYPNR) -version 2>/dev/null | head -1; \
+	  sha256sum flow/$(1)/config.mk flow/scripts/*.tcl scripts/check_floorplan.tcl tools/pnr.mk; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): layout settings changed"; fi
+endef
+$(eval $(call pnr_settings,rsu_slice))
+$(eval $(call pnr_settings,rsu_top))
+.PHONY: pnr-always
+pnr-always:
+
 $(eval $(call pnr_inputs,rsu_slice,$(RSU_SLICE_NETLIST),$(PNR_ROOT)/constraints/rsu_slice.sdc))
 $(eval $(call pnr_inputs,rsu_top,$(RSU_TOP_NETLIST),$(PNR_ROOT)/constraints/rsu_top.sdc))
 
@@ -56,7 +77,8 @@ pnr-slice: $(call pnr_results,rsu_slice)/3_place.odb
 	  CHECK_STAGE=3_place RUN_LOG_NAME_STEM=check_floorplan
 
 $(call pnr_results,rsu_slice)/3_place.odb: $(call pnr_results,rsu_slice)/1_2_yosys.v \
-    $(call pnr_results,rsu_slice)/1_2_yosys.sdc
+    $(call pnr_results,rsu_slice)/1_2_yosys.sdc $(call pnr_work,rsu_slice)/settings.sha256
+	rm -f $(call pnr_results,rsu_slice)/1_synth.* $(call pnr_results,rsu_slice)/[2-6]_*
 	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) place
 
 pnr-slice-ci: $(call pnr_results,rsu_slice)/1_2_yosys.v $(call pnr_results,rsu_slice)/1_2_yosys.sdc
@@ -82,12 +104,17 @@ pnr-slice-final: $(call pnr_results,rsu_slice)/3_place.odb
 	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) finish
 	$(call pnr_export,rsu_slice,$(RSU_SLICE_NETLIST))
 
-# The DEF is written from the final database, and the GDS is the flow's merge of it.
+# The DEF is written from the final database, and the GDS is the flow's merge of it. Each replaces
+# the exported file only when its content differs, so that the views and the top behind them are
+# made again only for a changed layout.
 define pnr_export
 	mkdir -p $(call pnr_final,$(1))
 	$(call pnr_flow,$(1),$(2)) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/export.tcl \
-	  RUN_LOG_NAME_STEM=export EXPORT_DEF=$(call pnr_final,$(1))/$(1).def
-	cp $(call pnr_results,$(1))/6_final.gds $(call pnr_final,$(1))/$(1).gds
+	  RUN_LOG_NAME_STEM=export EXPORT_DEF=$(call pnr_final,$(1))/$(1).def.new
+	cmp -s $(call pnr_final,$(1))/$(1).def.new $(call pnr_final,$(1))/$(1).def \
+	  && rm $(call pnr_final,$(1))/$(1).def.new || mv $(call pnr_final,$(1))/$(1).def.new $(call pnr_final,$(1))/$(1).def
+	cmp -s $(call pnr_results,$(1))/6_final.gds $(call pnr_final,$(1))/$(1).gds \
+	  || cp $(call pnr_results,$(1))/6_final.gds $(call pnr_final,$(1))/$(1).gds
 endef
 
 $(call pnr_final,rsu_slice)/rsu_slice.def:
@@ -121,7 +148,7 @@ pnr-top: $(call pnr_results,rsu_top)/3_place.odb
 	  CHECK_STAGE=3_place RUN_LOG_NAME_STEM=check_floorplan
 
 $(call pnr_results,rsu_top)/3_place.odb: $(SLICE_VIEWS) $(call pnr_results,rsu_top)/1_2_yosys.v \
-    $(call pnr_results,rsu_top)/1_2_yosys.sdc
+    $(call pnr_results,rsu_top)/1_2_yosys.sdc $(call pnr_work,rsu_top)/settings.sha256
 	rm -f $(call pnr_results,rsu_top)/1_synth.* $(call pnr_results,rsu_top)/[2-6]_*
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) place
 
@@ -148,7 +175,7 @@ pnr-top-eco: $(call pnr_results,rsu_top)/6_final.odb
 	mkdir -p $(pnr_eco_results) $(call pnr_work,rsu_top)/logs/asap7/rsu_top/eco $(call pnr_work,rsu_top)/reports/asap7/rsu_top/eco
 	cp $(call pnr_results,rsu_top)/1_2_yosys.* $(pnr_eco_results)/
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=eco_hold ECO_SOURCE=$(call pnr_results,rsu_top)
+	  RUN_LOG_NAME_STEM=eco_hold ECO_SOURCE=$(call pnr_results,rsu_top) ECO_HOLD_ARGS='$(PNR_ECO_HOLD_ARGS)'
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=eco do-6_report do-gds
 	mkdir -p $(call pnr_final,rsu_top)
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/export.tcl \
