@@ -5,13 +5,16 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(RSU_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
+# The port budgets count from the register whose clock arrival is nearest the mean, which the
+# constraints choose as they are read. With the extracted wires loaded first, that is the
+# register that sign-off chooses.
+set ::clock_tree_built 1
+read_sdc $::env(RSU_SDC)
+set_propagated_clock [all_clocks]
 puts "eco_hold: before, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
 
 set block [ord::get_db_block]
