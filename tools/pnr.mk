@@ -52,14 +52,18 @@ $(call pnr_results,$(1))/1_2_yosys.sdc: $(3)
 	cmp -s $$< $$@ || cp $$< $$@
 endef
 # SETTINGS
-# The stamp holds the hash of the level's settings, the layout scripts and this file, and is
-# rewritten only when that changes, so that a fresh checkout rebuilds nothing on dates alone and a
-# changed setting starts the level again from placement.
+# The stamp holds the tool's version, the settings given here, and the hash of the level's
+# config.mk and of the hook scripts that it names, with the two that these source. It is rewritten only when that changes, so that
+# a fresh checkout rebuilds nothing on dates alone and a changed setting starts the level again
+# from placement.
 define pnr_settings
 $(call pnr_work,$(1))/settings.sha256: pnr-always
 	@mkdir -p $$(@D)
 	@cd $(PNR_ROOT) && { $(LAYPNR) -version 2>/dev/null | head -1; \
-	  sha256sum flow/$(1)/config.mk flow/scripts/*.tcl scripts/check_floorplan.tcl tools/pnr.mk; } > $$@.new
+	  echo "dont use: $(PNR_DONT_USE)"; echo "clock tree: $(PNR_CTS_ARGS)"; \
+	  sha256sum flow/$(1)/config.mk $$$$(grep -o 'scripts/[A-Za-z0-9_]*\.tcl' flow/$(1)/config.mk | sort -u | sed 's|^|flow/|') \
+	    flow/scripts/spare_cells.tcl flow/scripts/place_report.tcl; \
+	  } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): layout settings changed"; fi
 endef
 $(eval $(call pnr_settings,rsu_slice))
