@@ -109,4 +109,38 @@ tree and routing. Area is standard-cell area without macros.
      - 2,276
      - ``r04_first_full_pass.rst``
 
+   * - r05
+     - ``a795582``
+     - ``rsu_slice``
+     - GDS, ``SIGNOFF PASS`` (rebuilt, equal to r04)
+     - 0 (+29.6)
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 1,874
+     - ``r05_rebuild_and_eco.rst``
+   * - r05
+     - ``a795582``
+     - ``rsu_top``
+     - GDS after the hold ECO, ``SIGNOFF PASS``
+     - 0 (+14.1)
+     - 0
+     - +7.5 ps
+     - 1,410
+     - 0
+     - 2,245
+     - ``r05_rebuild_and_eco.rst``
+   * - r05 trial
+     - ``a795582`` with placement density 0.45
+     - ``rsu_top``
+     - GDS, ``SIGNOFF FAIL`` (port-register skew)
+     - 0 (+8.4)
+     - 0
+     - +11.5 ps
+     - 438
+     - 0
+     - 2,238
+     - ``r05_rebuild_and_eco.rst``
+
 Positive figures in brackets are the worst slack where no path fails.

@@ -17,17 +17,17 @@ rsu_slice,wire_length_um,84831.2
 rsu_top,bench_record_latency_max,10
 rsu_top,bench_sort_cycles,5537
 rsu_top,bench_sort_records,4096
-rsu_top,cell_area_um2,2275.89
+rsu_top,cell_area_um2,2245.39
 rsu_top,core_area_um2,32702.1
 rsu_top,die_area_um2,33510.2
 rsu_top,excepted_endpoints,644
 rsu_top,exceptions,7
-rsu_top,hold_slack_ns,0.014932
+rsu_top,hold_slack_ns,0.007517
 rsu_top,max_delays_ns,10.943
 rsu_top,period_ns,0.943
-rsu_top,power_mw,49.7062
-rsu_top,setup_slack_ns,0.014405
+rsu_top,power_mw,49.6899
+rsu_top,setup_slack_ns,0.014076
 rsu_top,sort_cycles_over_bound,-83
 rsu_top,synth_cells,7847
 rsu_top,timed_endpoints,13410
-rsu_top,wire_length_um,177733
+rsu_top,wire_length_um,177281
