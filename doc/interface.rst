@@ -291,7 +291,7 @@ ignore writes, and are answered by the core.
      - RW
      - 0
      - Bit 1 ``HOLD``: no new segment is started while set. Bit 0 is reserved
-       for revision B (``SIGNED``).
+       in revision A and is ``SIGNED`` in revision B (see Revision B).
    * - 0x08
      - ``DESC_SRC``
      - RW
@@ -375,6 +375,48 @@ Writes that meet
   ``HOLD`` does not stop a running segment.
 * Revision B adds ``CONTROL.SIGNED``. A write to it applies to segments that
   start after the write, never to a running one.
+
+Revision B
+----------
+
+Revision B adds two functions to revision A. Everything else on the ports and
+in the registers stays as above.
+
+Signed keys
+~~~~~~~~~~~
+
+``CONTROL`` bit 0 is ``SIGNED`` (RW, reset 0, cleared by ``rst_n``, kept
+through ``rst_reg_n``). It reads back through the register port as written.
+A segment copies ``SIGNED`` in the cycle in which it starts (``QUEUED`` falls
+and ``BUSY`` rises). While the copy is 1, key bit 31 is inverted wherever a
+digit is taken from a key, so digit 3 is taken from bits 31:24 with bit 31
+inverted, in the histogram of pass 3's next digit and in pass 4. Keys then sort
+as two's-complement numbers, with equal keys in input order. Records leave the
+unit as they came, with their keys unchanged. A write to ``SIGNED`` while a
+segment runs applies to the segments that start after the write.
+
+Scatter hole
+~~~~~~~~~~~~
+
+After the 16th beat accepted on the scatter port since the last hole,
+``sc_valid`` is low for the next cycle (the hole), whatever the unit holds to
+offer. A beat that was offered is held and offered again, unchanged, in the
+cycle after the hole. The count of accepted beats follows these rules:
+
+* Only accepted beats count. A cycle with ``sc_valid`` low or ``sc_ready`` low
+  neither counts nor clears the count, so the 16 beats need not be accepted on
+  consecutive edges.
+* A pass's last beat counts as one beat, partial or not. The count runs on
+  across passes and segments.
+* The hole is taken in the cycle after the 16th acceptance even when no beat
+  is waiting, and the count restarts from zero after it.
+* ``rst_n`` clears the count. ``rst_reg_n`` alone leaves it unchanged.
+
+With ``sc_ready`` held high the port therefore carries at most 16 beats in 17
+cycles. The hole is the crossbar's flow control, like a low ``sc_ready``, so
+the throughput bound below and the bound on the first offer of a record (11
+cycles) leave out hole cycles and apply to records that find no entry waiting
+ahead of them in the staging FIFO.
 
 Throughput
 ----------
