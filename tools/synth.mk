@@ -16,30 +16,36 @@ synth_sources = $(if $(wildcard $(SYNTH_ROOT)/$(1)),$(shell cd $(SYNTH_ROOT) && 
   'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith(("sim/", "tb/"))))' $(1)),$(patsubst $(SYNTH_ROOT)/%,%,$(sort $(wildcard $(SYNTH_ROOT)/rtl/*.sv))))
 
 # LEVELS
-# $(1) level, $(2) design file, $(3) black boxes, $(4) their views. The stamp holds the hash of
-# every input and is rewritten only when that changes, so a touch alone rebuilds nothing.
+# $(1) level, $(2) design file, $(3) black boxes, $(4) their views, $(5) top module and $(6) its
+# constraints where they are not the level's. The stamp holds the hash of every input and is
+# rewritten only when that changes, so a touch alone rebuilds nothing.
 define synth_level
 $(1)_SYNTH_DIR := $(SYNTH_ROOT)/build/$(1)/synth
 $(1)_SOURCES := $$(call synth_sources,$(2))
+$(1)_TOP := $(if $(5),$(5),$(1))
+$(1)_SDC := $(if $(6),$(6),constraints/$(1).sdc)
 
 $$($(1)_SYNTH_DIR)/inputs.sha256: synth-always
 	@mkdir -p $$(@D)
 	@cd $(SYNTH_ROOT) && { $(GATESYN) --version; echo "black boxes: $(3)"; echo "views: $(4)"; \
-	  sha256sum $$($(1)_SOURCES) constraints/$(1).sdc tools/synth.tcl /opt/signoff/sdc.tcl $(4); } > $$@.new
+	  sha256sum $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl /opt/signoff/sdc.tcl $(4); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): synthesis inputs changed"; fi
 
 $$($(1)_SYNTH_DIR)/$(1).v: $$($(1)_SYNTH_DIR)/inputs.sha256
 	printf '%s\n' $$($(1)_SOURCES) > $$(@D)/sources.f
-	cd $(SYNTH_ROOT) && SYNTH_MACRO_LIBS='$(4)' $(GATESYN) tools/synth.tcl $(1) $$(@D) constraints/$(1).sdc $$(@D)/sources.f $(3) \
+	cd $(SYNTH_ROOT) && SYNTH_MACRO_LIBS='$(4)' $(GATESYN) tools/synth.tcl $$($(1)_TOP) $$(@D) $$($(1)_SDC) $$(@D)/sources.f $(3) \
 	  > $$(@D)/synth.log 2>&1 || { rm -f $$@; tail -20 $$(@D)/synth.log; exit 1; }
+	@test "$$($(1)_TOP)" = "$(1)" || mv $$(@D)/$$($(1)_TOP).v $$@
 	ln -sf $(1).v $$(@D)/synth.v
 	@grep -h 'FLOW-04[0-6]' $$(@D)/synth.log || true
 endef
 
 $(eval $(call synth_level,rsu_slice,designs/rsu_slice.json,,))
 $(eval $(call synth_level,rsu_top,design.json,rsu_slice,$(SYNTH_TOP_VIEWS)))
+$(eval $(call synth_level,rsu_top_b,designs/rsu_top_b.json,rsu_slice,$(SYNTH_TOP_VIEWS),rsu_top,constraints/rsu_top.sdc))
+$(eval $(call synth_level,rsu_top_hole,designs/rsu_top_hole.json,rsu_slice,$(SYNTH_TOP_VIEWS),rsu_top,constraints/rsu_top.sdc))
 
-.PHONY: synth-always synth-slice synth-top eqcheck-slice eqcheck-slice-placed
+.PHONY: synth-always synth-slice synth-top synth-b eqcheck-slice eqcheck-slice-placed
 
 synth-always:
 
@@ -48,6 +54,10 @@ synth-slice: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
 
 synth-top: $(rsu_top_SYNTH_DIR)/rsu_top.v
 	@cat $(rsu_top_SYNTH_DIR)/counts.txt
+
+# Revision B and the hole alone, from the patched copies of the RTL.
+synth-b: rtl-b
+	$(MAKE) --no-print-directory $(rsu_top_b_SYNTH_DIR)/rsu_top_b.v $(rsu_top_hole_SYNTH_DIR)/rsu_top_hole.v
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
