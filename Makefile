@@ -7,7 +7,7 @@ include tools/pnr.mk
 include tools/poppy.mk
 include scripts/checks.mk
 
-.PHONY: all views lock bench bench-slice early early-slice early-top eqcheck-ci place-ci ci clean
+.PHONY: all views rtl-b lock bench bench-slice early early-slice early-top eqcheck-ci place-ci ci clean
 .PHONY: layout signoff signoff-slice signoff-top release
 
 all: pnr-top
@@ -21,6 +21,24 @@ views: $(SRAM_VIEW)
 $(SRAM_VIEW): scripts/sram_view.tcl
 	mkdir -p $(@D)
 	tclsh scripts/sram_view.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@
+
+# REVISION B
+# rtl/ stays revision A. Each change is a patch in eco/ applied to a copy, in order; the hole
+# alone is the variant shipped if the signed-key change is not approved. Files are replaced
+# only when their content changes, so a new checkout rebuilds nothing downstream.
+REV_B_RTL = build/rev_b/rtl
+REV_HOLE_RTL = build/rev_hole/rtl
+
+define apply_patches
+	@rm -rf $(1).new && mkdir -p $(1).new $(1) && cp rtl/*.sv $(1).new/
+	@for patch in $(2); do patch -s -d $(1).new -p1 < $$patch || exit 1; done
+	@for file in $(1).new/*.sv; do cmp -s $$file $(1)/$$(basename $$file) || cp $$file $(1)/; done
+	@rm -rf $(1).new
+endef
+
+rtl-b:
+	$(call apply_patches,$(REV_B_RTL),eco/signed_keys.patch eco/scatter_hole.patch)
+	$(call apply_patches,$(REV_HOLE_RTL),eco/scatter_hole.patch)
 
 # FUNCTION
 lock:
