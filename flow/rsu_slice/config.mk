@@ -60,6 +60,8 @@ export RSU_SCAN_CHAINS = 6
 export RSU_SCAN_MAX_LENGTH = 500
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export RSU_SPARE_SHARE = 0.02
+# Routed cell area over the placed logic, from the last full layout (1874.4 over 1747.3 um2).
+export RSU_SPARE_GROWTH = 1.07
 export RSU_SPARE_REACH = 25
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/spares_cover.tcl

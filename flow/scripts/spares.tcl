@@ -6,22 +6,16 @@ set share $::env(RSU_SPARE_SHARE)
 source [file join [file dirname [info script]] spare_cells.tcl]
 
 # GROUPS OF CELLS
+# Every group starts with the first set, and the fill adds cells in the order of the second,
+# one group after another, until the share of the routed cell area is reached.
 set group_cells {
-  SDFHx1 2
+  SDFHx1 1
   NAND2x1 1
   NOR2x1 1
-  INVx1 2
+  INVx1 1
   XOR2x1 1
-  AO22x1 1
 }
-set large_cells {
-  SDFHx1 6
-  NAND2x1 3
-  NOR2x1 3
-  INVx1 2
-  XOR2x1 4
-  AO22x1 2
-}
+set fill_order {NAND2x1 NOR2x1 INVx1 AO22x1 SDFHx1 XOR2x1 BUFx2 INVx1}
 
 # PLACEABLE POINTS
 # Rows are sampled every 2 um. A group goes near the middle of the samples in each square of the
@@ -96,100 +90,90 @@ foreach inst [$block getInsts] {
   }
 }
 
-# LARGE GROUPS
-# Revision B needs room for its logic beside the digit extraction and beside the output register.
-# Each is found by what it drives: the broadcast registers feed the partitions' bc_digit pins, and
-# the output register feeds the sc_ ports.
+# REVISION B GROUPS
+# Twice the cells of each change's patch as synthesized from spare masters, beside the registers
+# that the patch reads and drives: the output register and prefetch state for the scatter hole,
+# the digit registers for the inverted key bit, and the register port and sequencer for
+# CONTROL.SIGNED and its copy at segment start.
+set revision_b_groups {
+  output {
+    cells {SDFHx1 10 INVx1 34 NOR2x1 22 NAND2x1 20 AO22x1 16 XOR2x1 4 BUFx2 4}
+    registers {^u_stage_fifo\.(prefetch_count|prefetch_head|offer|sc_valid|beat_accepted|read_pending)\M}
+  }
+  digit {
+    cells {XOR2x1 16 NAND2x1 4 NOR2x1 4 INVx1 4 SDFHx1 2 BUFx2 2}
+    registers {^u_digit\.(digit|next)_reg\[\d\]\[7\]}
+  }
+  control {
+    cells {SDFHx1 4 INVx1 18 NOR2x1 26 NAND2x1 20 AO22x1 4 XOR2x1 2 BUFx2 2}
+    registers {^u_regport\.(control_hold|core_rdata\[0\])|^u_sequencer\.(state|finish_ready)\M}
+  }
+}
+
 set large_sites {}
 if {[info exists ::env(RSU_PARTITION)]} {
-  proc register_center {iterms} {
+  dict for {name group} $revision_b_groups {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
-    foreach iterm $iterms {
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      set inst ""
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          set inst [$driver getInst]
-        }
-      }
-      # Buffers and inverters can stand between the register and the pin.
-      while {$inst ne "" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-        set input [[$inst findITerm A] getNet]
-        set inst ""
-        foreach driver [$input getITerms] {
-          if {[$driver isOutputSignal]} {
-            set inst [$driver getInst]
-          }
-        }
-      }
-      if {$inst eq "" || ![[$inst getMaster] isSequential]} {
+    foreach inst [$block getInsts] {
+      # Names keep the escapes of the netlist.
+      set name_plain [string map {\\ {}} [$inst getName]]
+      if {![regexp [dict get $group registers] $name_plain] || ![[$inst getMaster] isSequential]} {
         continue
       }
       set box [$inst getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       incr count
     }
     if {$count == 0} {
-      return {}
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
-  }
-
-  set digit_pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(RSU_PARTITION)} {
-      foreach iterm [$inst getITerms] {
-        if {[string match bc_digit* [[$iterm getMTerm] getName]]} {
-          lappend digit_pins $iterm
-        }
-      }
-    }
-  }
-  set scatter_pins {}
-  foreach bterm [$block getBTerms] {
-    if {[string match sc_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
-      foreach iterm [[$bterm getNet] getITerms] {
-        lappend scatter_pins $iterm
-      }
-    }
-  }
-  foreach {name pins} [list digit $digit_pins output $scatter_pins] {
-    set site [register_center $pins]
-    if {![llength $site]} {
       utl::error FLW 916 "Spares: no registers found for the $name group."
     }
-    lappend large_sites $name $site
+    dict set large_sites $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    utl::info FLW 919 [format "Spares: group %s beside %d registers at (%.1f, %.1f)." $name $count \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
 }
 
 # GROUPS
-set large_area [expr {[dict size $large_sites] * [group_area $large_cells]}]
-set base_area [group_area $group_cells]
-set copies [expr {max(1, int(round(($share * $logic_area - $large_area) / ([llength $sites] * $base_area))))}]
-set cells {}
-foreach {name count} $group_cells {
-  lappend cells $name [expr {$count * $copies}]
+# RSU_SPARE_GROWTH is the routed cell area over the placed one, as measured on the last layout,
+# so that the share holds for the routed block.
+set target_area [expr {$share * $::env(RSU_SPARE_GROWTH) * $logic_area}]
+set large_area 0.0
+dict for {name site} $large_sites {
+  set large_area [expr {$large_area + [group_area [dict get $revision_b_groups $name cells]]}]
 }
-set index 0
-set spare_area 0.0
+set contents {}
 foreach site $sites {
-  make_group "spare_$index" $cells {*}$site
-  set spare_area [expr {$spare_area + [group_area $cells]}]
+  lappend contents $group_cells
+}
+set spare_area [expr {$large_area + [llength $sites] * [group_area $group_cells]}]
+set step 0
+while {$spare_area < $target_area} {
+  set name [lindex $fill_order [expr {($step / [llength $sites]) % [llength $fill_order]}]]
+  set index [expr {$step % [llength $sites]}]
+  set cells [lindex $contents $index]
+  if {[dict exists $cells $name]} {
+    dict incr cells $name
+  } else {
+    dict set cells $name 1
+  }
+  lset contents $index $cells
+  set spare_area [expr {$spare_area + [cell_area [master $name]]}]
+  incr step
+}
+
+set index 0
+foreach site $sites {
+  make_group "spare_$index" [lindex $contents $index] {*}$site
   incr index
 }
 dict for {name site} $large_sites {
-  make_group "spare_$name" $large_cells {*}$site
-  set spare_area [expr {$spare_area + [group_area $large_cells]}]
+  make_group "spare_$name" [dict get $revision_b_groups $name cells] {*}$site
 }
 global_connect
 
-utl::info FLW 917 [format "Spares: %d groups of %.2f um2 and %d large groups, %.1f um2 in all, %.2f%% of %.1f um2 of logic." \
-  [llength $sites] [group_area $cells] [dict size $large_sites] $spare_area \
-  [expr {100 * $spare_area / $logic_area}] $logic_area]
+utl::info FLW 917 [format "Spares: %d groups and %d revision B groups, %.1f um2 in all, %.2f%% of %.1f um2 of logic, %.2f%% after growth." \
+  [llength $sites] [dict size $large_sites] $spare_area [expr {100 * $spare_area / $logic_area}] $logic_area \
+  [expr {100 * $spare_area / $logic_area / $::env(RSU_SPARE_GROWTH)}]]
