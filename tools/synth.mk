@@ -96,3 +96,25 @@ eqcheck-slice-placed: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
 	EQ_DEF=$(EQ_DEF) EQ_PLACED_NETLIST=$(EQ_PLACED_NETLIST) $(OPENROAD) -no_init -exit \
 	  $(SYNTH_ROOT)/tools/eqcheck/def_to_verilog.tcl > $(dir $(EQ_PLACED_NETLIST))/def_to_verilog.log 2>&1
 	$(call eqcheck_run,$(EQ_PLACED_NETLIST))
+
+# REVISION B PATCHES
+# Each patch module is synthesized from the spare masters alone, which gives the cells that its
+# ECO script takes from the spare groups.
+ECO_PATCHES = scatter_hole signed_keys
+
+.PHONY: eco-count
+eco-count: $(foreach patch,$(ECO_PATCHES),$(SYNTH_ROOT)/build/eco/$(patch)/$(patch)_patch.v)
+	@for patch in $(ECO_PATCHES); do echo "$$patch:"; sed 's/^/  /' $(SYNTH_ROOT)/build/eco/$$patch/counts.txt; done
+
+define eco_patch
+$(SYNTH_ROOT)/build/eco/$(1)/inputs.sha256: synth-always
+	@mkdir -p $$(@D)
+	@cd $(SYNTH_ROOT) && { $(GATESYN) --version; sha256sum eco/$(1)_patch.sv tools/eco_patch.tcl; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(SYNTH_ROOT)/build/eco/$(1)/$(1)_patch.v: $(SYNTH_ROOT)/build/eco/$(1)/inputs.sha256
+	cd $(SYNTH_ROOT) && $(GATESYN) tools/eco_patch.tcl $(1)_patch $$(@D) eco/$(1)_patch.sv > $$(@D)/synth.log 2>&1 \
+	  || { tail -20 $$(@D)/synth.log; exit 1; }
+endef
+
+$(foreach patch,$(ECO_PATCHES),$(eval $(call eco_patch,$(patch))))
