@@ -481,26 +481,74 @@ FF.
 Spare cells and revision B
 --------------------------
 
-Each level carries spare cells of about 2% of its cell area, in groups of scan
-flops, NAND, NOR, inverters, XOR, AO22 and ties, on a grid that puts every
-placeable point within 25 um of a group. The top has two larger groups, one
-beside ``rsu_digit`` and one beside the output register, each with at least
-six scan flops, four XOR gates and about ten other gates. Spare inputs are
-tied, and each spare flop's clock pin is tied low through a tie cell with the
-connection on M2 or above, so that no clock pin floats in revision A. The
-revision B scripts remove that connection when they join a flop to a clock
-leaf.
+Each level carries spare cells of about 2% of its routed cell area, in groups
+of scan flops, NAND2, NOR2, inverters, XOR2, AO22, buffers and ties, on a grid
+that puts every placeable point within 25 um of a group. The grid's groups
+start from one scan flop and one of each two-input gate, and are filled in
+turn until the share is reached (``RSU_SPARE_GROWTH`` scales the placed logic
+to its routed area). Spare inputs are tied, and each spare flop's clock pin is
+tied low through a tie cell with the connection on M2 or above, so that no
+clock pin floats in revision A. The revision B scripts remove that connection
+when they join a flop to a clock leaf.
 
-Revision B makes two changes:
+Revision B is built from these spares alone. Each change is written as a patch
+to the RTL (``eco/``) and as a patch module (``eco/*_patch.sv``) that computes
+the changed next states from revision A's registers and next states.
+Synthesis of each patch module from the spare masters alone gives its cell
+count, and the top has three more groups with twice those counts, each placed
+at the centre of the registers that its patch reads and drives.
 
-* Signed keys. ``CONTROL.SIGNED`` is a spare flop in the core domain written
-  through the register port. A second spare flop copies it when a segment
-  starts, and that copy inverts key bit 31 where ``rsu_digit`` extracts the
-  current and the next digit. A write therefore applies to segments that start
-  after it.
-* Scatter hole. A 4-bit count of consecutive accepted beats and a flop that
-  drops ``sc_valid`` for one cycle after the 16th. The drop gates the
-  registered valid, never ``sc_ready``.
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells of the patch
+     - Group, beside
+     - Group's cells
+   * - Scatter hole
+     - 5 flops, 2 XOR2, 10 NAND2, 11 NOR2, 17 INV, 8 AO22
+     - ``spare_output``, the prefetch count and head, ``offer``, ``sc_valid``,
+       ``beat_accepted`` and ``read_pending``
+     - 10 flops, 4 XOR2, 20 NAND2, 22 NOR2, 34 INV, 16 AO22, 4 BUF
+   * - Signed keys, digit part
+     - 8 XOR2 and about 6 gates
+     - ``spare_digit``, bit 7 of the current and next digit registers
+     - 2 flops, 16 XOR2, 4 NAND2, 4 NOR2, 4 INV, 2 BUF
+   * - Signed keys, control part
+     - 2 flops and about 36 gates
+     - ``spare_control``, ``control_hold``, ``core_rdata[0]``, the sequencer's
+       state and ``finish_ready``
+     - 4 flops, 2 XOR2, 20 NAND2, 26 NOR2, 18 INV, 4 AO22, 2 BUF
+
+The counts are from ``make eco-count`` (synthesis of the patch modules). The
+signed-key patch uses 2 flops, 8 XOR2, 12 NAND2, 15 NOR2, 11 INV and 2 AO22.
+
+The changes are:
+
+* Signed keys. ``CONTROL.SIGNED`` is a spare flop written through the register
+  port, decoded from the request registers as ``CONTROL.HOLD`` is. A second
+  spare flop copies it when a segment starts, the start being decoded again
+  from the queue count, ``CONTROL.HOLD``, the sequencer state and
+  ``finish_ready``. That copy inverts bit 7 of each lane's current digit when
+  the current digit is 3 and of each lane's next digit when the next digit is
+  3, by an XOR ahead of each of those eight digit-register inputs. The rank
+  compares digits for equality, so it needs no change.
+* Scatter hole. A 4-bit count of ``beat_accepted`` and a flop ``at_last`` that
+  holds count = 15. The hole is ``beat_accepted`` and ``at_last``, both flops,
+  and gates ``sc_valid`` after its flop. In the hole cycle, with a beat
+  offered and no port reset, ``hold`` keeps every register that ``advance``
+  moves: the prefetch count takes its value for a cycle without acceptance,
+  the prefetch head stays, ``sc_valid`` and ``offer`` stay high, the output
+  register's gate enable is cleared on its registered side, and
+  ``beat_accepted`` is cleared. Nothing is added between ``sc_ready`` and the
+  gates it already drives.
+
+The new flops are clocked from the nearest leaf of the ungated ``clk`` tree,
+never from a leaf behind a clock gate (there the hole would stop its own
+count, and a ``SIGNED`` copy on the vector copy gate would miss segment
+starts), and never from ``clk_reg``. Each joins the nearest ``clk`` scan
+chain, between two of its flops. The spare-cell map (``make spare-map``) names
+the leaf, the chain and the cells that each script uses.
 
 Sizes
 -----
