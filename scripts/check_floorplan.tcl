@@ -457,8 +457,13 @@ judge scan_enable [expr {$direct <= 32}] "$direct scan flops on the scan_en port
 
 # SPARE CELLS
 # About RSU_SPARE_SHARE of the logic area, and every row point within RSU_SPARE_REACH of the middle
-# of a group. At the top, the groups beside the digit extraction and the output register hold at
-# least six scan flops and four XOR gates each.
+# of a group. At the top, the revision B groups hold at least twice the flops, XOR gates and cells
+# of the patch that each serves (the specification's table of spare groups).
+set revision_b_minimum {
+  output {flops 10 xors 4 cells 106}
+  digit {flops 2 xors 16 cells 28}
+  control {flops 4 xors 2 cells 72}
+}
 set groups [dict create]
 set spare_area 0.0
 set logic_area 0.0
@@ -490,12 +495,16 @@ dict for {group members} $groups {
     incr xors [string match XOR* $master]
   }
   lappend centers [list [um [expr {$sum_x / [llength $members]}]] [um [expr {$sum_y / [llength $members]}]]]
-  if {$group in {digit output} && ($flops < 6 || $xors < 4)} {
-    lappend faults "group $group holds $flops scan flops and $xors XOR gates"
+  if {[dict exists $revision_b_minimum $group]} {
+    set cells [expr {[llength $members] - 2}]
+    set minimum [dict get $revision_b_minimum $group]
+    if {$flops < [dict get $minimum flops] || $xors < [dict get $minimum xors] || $cells < [dict get $minimum cells]} {
+      lappend faults "group $group holds $flops scan flops, $xors XOR gates and $cells cells"
+    }
   }
 }
 if {$level ne "rsu_slice"} {
-  foreach group {digit output} {
+  foreach group [dict keys $revision_b_minimum] {
     if {![dict exists $groups $group]} {
       lappend faults "no $group group"
     }
