@@ -79,9 +79,10 @@
      if (reset_port) begin
        sc_valid <= 1'b0;
        offer <= 1'b0;
-     end else if (advance) begin
+-    end else if (advance) begin
 -      sc_valid <= source_valid;
 -      offer <= source_valid;
++    end else if (advance || hold) begin
 +      sc_valid <= source_valid | hold;
 +      offer <= source_valid | hold;
      end

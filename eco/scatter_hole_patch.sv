@@ -5,13 +5,13 @@ module scatter_hole_patch (
   // REVISION A REGISTERS (inverted outputs)
   input  logic       beat_accepted_n,
   input  logic       offer_n,
-  input  logic       sc_valid_n,
   input  logic       reset_early_n,
   input  logic       reset_core_n,
   input  logic       reset_late_n,
   input  logic [1:0] prefetch_count_n,
   input  logic       prefetch_head_n,
   input  logic       read_pending_n,
+  input  logic       sc_valid,             // ahead of the port's buffer
 
   // REVISION A NEXT STATES
   input  logic [1:0] prefetch_count_next,
@@ -19,7 +19,7 @@ module scatter_hole_patch (
   input  logic       sc_valid_next,
   input  logic       offer_next,
   input  logic       beat_accepted_next,
-  input  logic       enable_side,          // registered term ANDed into the output gates' enable
+  input  logic [1:0] enable_side,          // registered terms ANDed into the output gates' enables
 
   // REVISION B
   output logic [1:0] prefetch_count_next_b,
@@ -27,7 +27,7 @@ module scatter_hole_patch (
   output logic       sc_valid_next_b,
   output logic       offer_next_b,
   output logic       beat_accepted_next_b,
-  output logic       enable_side_b,
+  output logic [1:0] enable_side_b,
   output logic       port_valid
 );
 
@@ -66,9 +66,9 @@ module scatter_hole_patch (
   assign sc_valid_next_b = sc_valid_next | hold;
   assign offer_next_b = offer_next | hold;
   assign beat_accepted_next_b = beat_accepted_next & ~hole;
-  assign enable_side_b = enable_side & ~hold;
+  assign enable_side_b = enable_side & {2{~hold}};
 
   // PORT
-  assign port_valid = ~sc_valid_n & ~hole;
+  assign port_valid = sc_valid & ~hole;
 
 endmodule
