@@ -302,19 +302,29 @@ if {[info exists ::env(RSU_PARTITION)]} {
 
 # SCAN ENABLE TREE
 # Leaf buffers drive the enable pins within 10 um squares, and trunk buffers drive the leaves
-# within 40 um squares. The buffers are kept from the placer's buffer removal.
+# within 40 um squares. A square with more sinks than a buffer drives within the slew limit is
+# split along x. The buffers are kept from the placer's buffer removal.
 set scan_enable [$block findNet scan_en]
 regexp {_([A-Z]+)$} $::env(TAP_CELL_NAME) -> flavour
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_$flavour]
 set trunk_master [$db findMaster BUFx8_ASAP7_75t_$flavour]
 
-proc build_level {sinks square master prefix driver_net} {
+proc build_level {sinks square master prefix driver_net most} {
   set block [ord::get_db_block]
   set step [expr {int($square * [$block getDbUnitsPerMicron])}]
-  set groups [dict create]
+  set squares [dict create]
   foreach sink $sinks {
     lassign $sink iterm x y
-    dict lappend groups "[expr {$x / $step}],[expr {$y / $step}]" $sink
+    dict lappend squares "[expr {$x / $step}],[expr {$y / $step}]" $sink
+  }
+  set groups [dict create]
+  dict for {key members} $squares {
+    set parts [expr {([llength $members] + $most - 1) / $most}]
+    set size [expr {([llength $members] + $parts - 1) / $parts}]
+    set members [lsort -integer -index 1 $members]
+    for {set part 0} {$part < $parts} {incr part} {
+      dict set groups "$key,$part" [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    }
   }
   set created {}
   set index 0
@@ -351,8 +361,8 @@ dict for {root flops} $domains {
     lappend sinks [list [$inst findITerm SE] $x $y]
   }
 }
-set leaves [build_level $sinks 10 $buffer_master scan_en_leaf $scan_enable]
-set trunks [build_level $leaves 40 $trunk_master scan_en_trunk $scan_enable]
+set leaves [build_level $sinks 10 $buffer_master scan_en_leaf $scan_enable 24]
+set trunks [build_level $leaves 40 $trunk_master scan_en_trunk $scan_enable 16]
 foreach entry [concat $leaves $trunks] {
   set buffer [[lindex $entry 0] getInst]
   $buffer setDoNotTouch 1
