@@ -25,7 +25,13 @@ set_port_buffer -none
 set_register_policy keep
 set_design_rules -same_polarity
 read_rtl -top $top $source
-create_clock -name clk -period 943 [get_ports clk]
+# A patch's own constraints, where its timing matters, lie beside it.
+set constraints [file rootname $source].sdc
+if {[file exists $constraints]} {
+    read_sdc $constraints
+} else {
+    create_clock -name clk -period 943 [get_ports clk]
+}
 synthesize
 
 # RESULTS

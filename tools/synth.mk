@@ -109,7 +109,7 @@ eco-count: $(foreach patch,$(ECO_PATCHES),$(SYNTH_ROOT)/build/eco/$(patch)/$(pat
 define eco_patch
 $(SYNTH_ROOT)/build/eco/$(1)/inputs.sha256: synth-always
 	@mkdir -p $$(@D)
-	@cd $(SYNTH_ROOT) && { $(GATESYN) --version; sha256sum eco/$(1)_patch.sv tools/eco_patch.tcl; } > $$@.new
+	@cd $(SYNTH_ROOT) && { $(GATESYN) --version; sha256sum eco/$(1)_patch.sv $(wildcard $(SYNTH_ROOT)/eco/$(1)_patch.sdc) tools/eco_patch.tcl; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(SYNTH_ROOT)/build/eco/$(1)/$(1)_patch.v: $(SYNTH_ROOT)/build/eco/$(1)/inputs.sha256
