@@ -506,22 +506,24 @@ at the centre of the registers that its patch reads and drives.
      - Group, beside
      - Group's cells
    * - Scatter hole
-     - 5 flops, 2 XOR2, 10 NAND2, 11 NOR2, 17 INV, 8 AO22
+     - 5 flops, 2 XOR2, 9 NAND2, 13 NOR2, 19 INV, 8 AO22
      - ``spare_output``, the prefetch count and head, ``offer``, ``sc_valid``,
        ``beat_accepted`` and ``read_pending``
-     - 10 flops, 4 XOR2, 20 NAND2, 22 NOR2, 34 INV, 16 AO22, 4 BUF
+     - 10 flops, 4 XOR2, 18 NAND2, 26 NOR2, 38 INV, 16 AO22, 4 BUF
    * - Signed keys, digit part
-     - 8 XOR2 and about 6 gates
+     - 8 XOR2, 4 NOR2, 2 INV
      - ``spare_digit``, bit 7 of the current and next digit registers
-     - 2 flops, 16 XOR2, 4 NAND2, 4 NOR2, 4 INV, 2 BUF
+     - 2 flops, 16 XOR2, 8 NOR2, 4 INV, 2 BUF
    * - Signed keys, control part
-     - 2 flops and about 36 gates
+     - 2 flops, 12 NAND2, 11 NOR2, 9 INV, 2 AO22
      - ``spare_control``, ``control_hold``, ``core_rdata[0]``, the sequencer's
        state and ``finish_ready``
-     - 4 flops, 2 XOR2, 20 NAND2, 26 NOR2, 18 INV, 4 AO22, 2 BUF
+     - 4 flops, 2 XOR2, 24 NAND2, 22 NOR2, 18 INV, 4 AO22, 2 BUF
 
-The counts are from ``make eco-count`` (synthesis of the patch modules). The
-signed-key patch uses 2 flops, 8 XOR2, 12 NAND2, 15 NOR2, 11 INV and 2 AO22.
+The counts are from ``make eco-count``, which synthesizes each patch module.
+The digit part of the signed-key patch is the XOR gates and the gates that
+feed only them. The buffers are there for hold and slew repair of the
+revision B nets.
 
 The changes are:
 

@@ -97,15 +97,15 @@ foreach inst [$block getInsts] {
 # CONTROL.SIGNED and its copy at segment start.
 set revision_b_groups {
   output {
-    cells {SDFHx1 10 INVx1 34 NOR2x1 22 NAND2x1 20 AO22x1 16 XOR2x1 4 BUFx2 4}
+    cells {SDFHx1 10 INVx1 38 NOR2x1 26 NAND2x1 18 AO22x1 16 XOR2x1 4 BUFx2 4}
     registers {^u_stage_fifo\.(prefetch_count|prefetch_head|offer|sc_valid|beat_accepted|read_pending)\M}
   }
   digit {
-    cells {XOR2x1 16 NAND2x1 4 NOR2x1 4 INVx1 4 SDFHx1 2 BUFx2 2}
+    cells {XOR2x1 16 NOR2x1 8 INVx1 4 SDFHx1 2 BUFx2 2}
     registers {^u_digit\.(digit|next)_reg\[\d\]\[7\]}
   }
   control {
-    cells {SDFHx1 4 INVx1 18 NOR2x1 26 NAND2x1 20 AO22x1 4 XOR2x1 2 BUFx2 2}
+    cells {SDFHx1 4 NAND2x1 24 NOR2x1 22 INVx1 18 AO22x1 4 XOR2x1 2 BUFx2 2}
     registers {^u_regport\.(control_hold|core_rdata\[0\])|^u_sequencer\.(state|finish_ready)\M}
   }
 }
