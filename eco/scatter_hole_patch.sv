@@ -5,9 +5,7 @@ module scatter_hole_patch (
   // REVISION A REGISTERS (inverted outputs)
   input  logic       beat_accepted_n,
   input  logic       offer_n,
-  input  logic       reset_early_n,
-  input  logic       reset_core_n,
-  input  logic       reset_late_n,
+  input  logic       reset_port_n,
   input  logic [1:0] prefetch_count_n,
   input  logic       prefetch_head_n,
   input  logic       read_pending_n,
@@ -19,7 +17,6 @@ module scatter_hole_patch (
   input  logic       sc_valid_next,
   input  logic       offer_next,
   input  logic       beat_accepted_next,
-  input  logic [1:0] enable_side,          // registered terms ANDed into the output gates' enables
 
   // REVISION B
   output logic [1:0] prefetch_count_next_b,
@@ -27,26 +24,24 @@ module scatter_hole_patch (
   output logic       sc_valid_next_b,
   output logic       offer_next_b,
   output logic       beat_accepted_next_b,
-  output logic [1:0] enable_side_b,
+  output logic       hold_n,               // gates the registered terms of the output gates' enables
   output logic       port_valid
 );
 
   logic [3:0] run_count;
   logic       at_last;
   logic       beat_accepted;
-  logic       reset_core;
   logic       reset_port;
   logic       hole;
   logic       hold;
   logic [1:0] count_on_hold;
 
   assign beat_accepted = ~beat_accepted_n;
-  assign reset_core = ~reset_core_n;
-  assign reset_port = ~(reset_early_n & reset_core_n & reset_late_n);
+  assign reset_port = ~reset_port_n;
 
   // RUN COUNT
   always_ff @(posedge clk) begin
-    if (reset_core) begin
+    if (reset_port) begin
       run_count <= '0;
       at_last <= 1'b0;
     end else if (beat_accepted) begin
@@ -56,17 +51,17 @@ module scatter_hole_patch (
   end
 
   assign hole = beat_accepted & at_last;
-  assign hold = hole & ~offer_n & ~reset_port;
+  assign hold = hole & ~offer_n;
 
   // HELD STATE
   assign count_on_hold = ~prefetch_count_n + {1'b0, ~read_pending_n};
 
   assign prefetch_count_next_b = hold ? count_on_hold : prefetch_count_next;
   assign prefetch_head_next_b = hold ? ~prefetch_head_n : prefetch_head_next;
-  assign sc_valid_next_b = sc_valid_next | hold;
-  assign offer_next_b = offer_next | hold;
+  assign sc_valid_next_b = sc_valid_next | (hold & ~reset_port);
+  assign offer_next_b = offer_next | (hold & ~reset_port);
   assign beat_accepted_next_b = beat_accepted_next & ~hole;
-  assign enable_side_b = enable_side & {2{~hold}};
+  assign hold_n = ~hold;
 
   // PORT
   assign port_valid = sc_valid & ~hole;

@@ -1,0 +1,50 @@
+# SIGNED KEYS
+# CONTROL.SIGNED and its copy at segment start are new flops; the copy inverts bit 7 of the
+# current and next digit registers when that digit is 3, and SIGNED reads back on bit 0 of
+# CONTROL. The write, the read and the start are decoded again from revision A's registers.
+source [file join [file dirname [info script]] spare_patch.tcl]
+
+set change signed_keys
+set bindings [dict create]
+
+# REGISTERS
+foreach {port pattern} {
+  reset_core_n       {^reset_core\$}
+  request_sync_n     {^u_regport\.u_request_sync\.stage2\$}
+  core_ack_n         {^u_regport\.core_ack\$}
+  request_write_n    {^u_regport\.request_write\$}
+  request_wdata_n    {^u_regport\.request_wdata\[0\]\$}
+  control_hold_n     {^u_regport\.control_hold\$}
+  finish_ready_n     {^u_sequencer\.finish_ready\$}
+} {
+  dict set bindings $port [list net [eco_pin_net [eco_register $pattern] QN]]
+}
+for {set bit 0} {$bit < 6} {incr bit} {
+  dict set bindings "request_addr_n\[$bit\]" \
+    [list net [eco_pin_net [eco_register "^u_regport\\.request_addr\\\[$bit\\\]\\\$"] QN]]
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+  dict set bindings "queued_n\[$bit\]" [list net [eco_pin_net [eco_register "^u_desc_queue\\.queued\\\[$bit\\\]\\\$"] QN]]
+  dict set bindings "state_n\[$bit\]" [list net [eco_pin_net [eco_register "^u_sequencer\\.state\\\[$bit\\\]\\\$"] QN]]
+}
+for {set bit 0} {$bit < 2} {incr bit} {
+  dict set bindings "digit_current_n\[$bit\]" \
+    [list net [eco_pin_net [eco_register "^u_sequencer\\.digit_current\\\[$bit\\\]\\\$"] QN]]
+  dict set bindings "digit_next_n\[$bit\]" \
+    [list net [eco_pin_net [eco_register "^u_sequencer\\.digit_next\\\[$bit\\\]\\\$"] QN]]
+}
+
+# NEXT STATES
+proc bind_next {port output pattern} {
+  upvar bindings bindings
+  set register [eco_register $pattern]
+  dict set bindings $port [list net [eco_pin_net $register D]]
+  dict set bindings $output [list pins [list [$register findITerm D]]]
+}
+bind_next core_rdata_next core_rdata_next_b {^u_regport\.core_rdata\[0\]\$}
+for {set lane 0} {$lane < 4} {incr lane} {
+  bind_next "digit_top_next\[$lane\]" "digit_top_next_b\[$lane\]" "^u_digit\\.digit_reg\\\[$lane\\\]\\\[7\\\]\\\$"
+  bind_next "next_top_next\[$lane\]" "next_top_next_b\[$lane\]" "^u_digit\\.next_reg\\\[$lane\\\]\\\[7\\\]\\\$"
+}
+
+lappend ::eco_record {*}[eco_apply_patch $change $::env(ECO_PATCH_DIR)/$change/${change}_patch.v $bindings {digit control}]

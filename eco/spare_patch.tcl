@@ -1,0 +1,529 @@
+# Procedures shared by the revision B scripts. A patch is a netlist of spare masters (synthesized
+# from eco/*_patch.sv); its ports are bound to nets and pins of revision A, its cells are taken
+# from the nearest free spares, and its flops join a clock leaf and a scan chain.
+
+# NAMES
+# Instance and net names keep the escapes of the netlist; queries match them without.
+proc eco_plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc eco_um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [eco_um [expr {([$box xMin] + [$box xMax]) / 2}]] [eco_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# The one register whose plain name matches the pattern; anything else stops the script.
+proc eco_register {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp $pattern [eco_plain [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error ECO 1 "[llength $found] registers match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc eco_pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error ECO 2 "[$inst getName]/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# EDITS
+# Every net that gains or loses a pin is kept in ::eco_touched, for routing again.
+proc eco_touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::eco_touched [$net getName] $net
+  }
+}
+
+# Spare cells and their tie nets are dont_touch in revision A; what the patch takes is freed.
+proc eco_disconnect {iterm} {
+  set net [$iterm getNet]
+  eco_touch $net
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+  [$iterm getInst] setDoNotTouch 0
+  $iterm disconnect
+}
+
+proc eco_connect {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    eco_disconnect $iterm
+  }
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+  [$iterm getInst] setDoNotTouch 0
+  $iterm connect $net
+  eco_touch $net
+}
+
+# The register output behind a net, through buffers and inverters: {instance inverted}, or {}.
+proc eco_source {net} {
+  set inverted 0
+  while {1} {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isSequential]} {
+      return [list $inst $inverted]
+    }
+    if {![regexp {^(BUF|INV)} $master -> kind]} {
+      return {}
+    }
+    if {$kind eq "INV"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [eco_pin_net $inst A]
+  }
+}
+
+# COPIES
+# A register output or a reset that spreads across the die through buffers and inverters is read
+# from its copy of the same polarity nearest the site, so the patch adds no long wire to it. Each
+# buffer or inverter on the way counts as 15 um, so a near source is not passed over for a copy
+# that is only a little nearer and later.
+proc eco_nearest_copy {net site} {
+  set best $net
+  set driver [eco_driver $net]
+  set best_distance 1e12
+  if {$driver ne ""} {
+    lassign [eco_center [$driver getInst]] x y
+    set best_distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+  }
+  set queue [list [list $net 0 0]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] current inverted depth
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    if {!$inverted && $current ne $net} {
+      lassign [eco_center [[eco_driver $current] getInst]] x y
+      set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1]) + 15.0 * $depth}]
+      if {$distance < $best_distance} {
+        set best $current
+        set best_distance $distance
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master -> kind]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [expr {$kind eq "INV" ? !$inverted : $inverted}] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# PATCH NETLIST
+# Returns {ports cells}: ports maps each port bit to its direction, cells is a list of
+# {name master pins}, pins mapping pin to net name.
+proc eco_read_patch {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set ports [dict create]
+  foreach {- direction range names} [regexp -all -inline {(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);} $text] {
+    foreach name [split [string map {" " "" "\n" ""} $names] ,] {
+      if {$range eq ""} {
+        dict set ports $name $direction
+      } else {
+        regexp {\[(\d+):(\d+)\]} $range -> high low
+        for {set bit $low} {$bit <= $high} {incr bit} {
+          dict set ports "$name\[$bit\]" $direction
+        }
+      }
+    }
+  }
+  set cells {}
+  foreach {- master name body} [regexp -all -inline {(\w+_ASAP7_75t_R)\s+(\\\S+|[\w$]+)\s*\(([^;]*)\);} $text] {
+    set pins [dict create]
+    foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+      dict set pins $pin [string trim $net]
+    }
+    lappend cells [list [string trimleft $name \\] $master $pins]
+  }
+  if {![llength $cells]} {
+    utl::error ECO 3 "no cells in $path"
+  }
+  return [list $ports $cells]
+}
+
+# SPARES
+# A spare is free while every input is on its group's tie nets.
+proc eco_is_free {inst} {
+  if {![regexp {^spare_([a-z0-9]+)_} [$inst getName] -> group]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match "spare_${group}_low_*" [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Takes the free spare of the master nearest the site, from the groups named if they have one.
+proc eco_take_spare {master site {groups {}}} {
+  if {[llength $groups]} {
+    set inst [eco_take_spare_in $master $site $groups]
+    if {$inst ne ""} {
+      return $inst
+    }
+  }
+  set inst [eco_take_spare_in $master $site {}]
+  if {$inst eq ""} {
+    utl::error ECO 4 "no free spare $master"
+  }
+  return $inst
+}
+
+proc eco_take_spare_in {master site groups} {
+  set best ""
+  set best_distance 1e12
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master || ![eco_is_free $inst]} {
+      continue
+    }
+    if {[llength $groups] && ![regexp "^spare_([join $groups |])_" [$inst getName]]} {
+      continue
+    }
+    lassign [eco_center $inst] x y
+    set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The revision B group whose cells lie nearest the site.
+proc eco_nearest_group {site groups} {
+  set best ""
+  set best_distance 1e12
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match "spare_${group}_*" [$inst getName]]} {
+        lassign [eco_center $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      utl::error ECO 10 "no spare group $group"
+    }
+    set distance [expr {hypot($sum_x / $count - [lindex $site 0], $sum_y / $count - [lindex $site 1])}]
+    if {$distance < $best_distance} {
+      set best $group
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# CLOCK AND SCAN
+# Leaves of the ungated tree are the tree builder's nets of the root net clk; each is checked to
+# reach the clk port through buffers alone.
+proc eco_ungated_leaf {site} {
+  set block [ord::get_db_block]
+  set best ""
+  set best_distance 1e12
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_clk$} [$net getName]]} {
+      continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [eco_center [$driver getInst]] x y
+    set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error ECO 5 "no leaf of the clk tree"
+  }
+  set net $best
+  while {1} {
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk"} {
+      break
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+      utl::error ECO 6 "[$best getName] does not reach clk through buffers"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $best
+}
+
+proc eco_scan_enable_net {site} {
+  set best ""
+  set best_distance 1e12
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match scan_en_leaf_net* [$net getName]]} {
+      continue
+    }
+    set driver [eco_driver $net]
+    lassign [eco_center [$driver getInst]] x y
+    set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error ECO 7 "no scan_en leaf net"
+  }
+  return $best
+}
+
+# The nearest flop of a clk chain (clocked from clk, gated or not, and not a spare) takes the new
+# flop just ahead of it, so the chain's length grows by one and its order is otherwise kept.
+proc eco_chain_successor {site} {
+  set best ""
+  set best_distance 1e12
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [string match *clk_reg* [$clock getName]]} {
+      continue
+    }
+    set scan_in [[$inst findITerm SI] getNet]
+    if {$scan_in eq "NULL"} {
+      continue
+    }
+    lassign [eco_center $inst] x y
+    set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# GATED TERM
+# A spare AO22 with one pair tied low ANDs enable into the net of a pin of revision A, for that pin
+# alone. Returns the record row.
+proc eco_gate_pin {change iterm enable role groups} {
+  set block [ord::get_db_block]
+  set inst [eco_take_spare AO22x1_ASAP7_75t_R [eco_center [$iterm getInst]] $groups]
+  regexp {^(spare_[a-z0-9]+)_} [$inst getName] -> group
+  set low [$block findNet ${group}_low_data]
+  set old [$iterm getNet]
+  set gated [odb::dbNet_create $block "eco_${change}_${role}_[llength [dict keys $::eco_port_nets]]"]
+  dict set ::eco_port_nets $change.[$gated getName] $gated
+  foreach iterm_spare [$inst getITerms] {
+    if {[$iterm_spare isInputSignal]} {
+      eco_disconnect $iterm_spare
+    }
+  }
+  eco_connect [$inst findITerm A1] $old
+  eco_connect [$inst findITerm A2] $enable
+  eco_connect [$inst findITerm B1] $low
+  eco_connect [$inst findITerm B2] $low
+  eco_connect [$inst findITerm Y] $gated
+  eco_connect $iterm $gated
+  return [list [$inst getName] AO22x1_ASAP7_75t_R $role]
+}
+
+# APPLY
+# bindings maps a port bit to {net NET} for an input or {pins ITERMS} for an output, whose pins
+# leave their nets for the patch's. Each cell is taken from the one of groups nearest its site.
+# Returns the rows of the record: instance, master, role.
+proc eco_apply_patch {change path bindings groups} {
+  set block [ord::get_db_block]
+  lassign [eco_read_patch $path] ports cells
+
+  dict for {port direction} $ports {
+    if {$port ne "clk" && ![dict exists $bindings $port]} {
+      utl::error ECO 8 "$change: port $port of the patch is not bound"
+    }
+  }
+
+  # Nets: bound ports keep their nets of revision A, the rest are made.
+  set nets [dict create]
+  dict for {port binding} $bindings {
+    lassign $binding kind value
+    if {$kind eq "net"} {
+      dict set nets $port $value
+    }
+  }
+  foreach cell $cells {
+    dict for {pin name} [lindex $cell 2] {
+      if {$name eq "clk" || [dict exists $nets $name]} {
+        continue
+      }
+      dict set nets $name [odb::dbNet_create $block "eco_${change}_[string map {[ _ ] _} $name]"]
+    }
+  }
+
+  # Sites: a cell goes near the revision A cells on its nets (the driver of an input, the pins of
+  # an output), or else near its neighbours.
+  set anchor [dict create]
+  dict for {port binding} $bindings {
+    lassign $binding kind value
+    set points {}
+    if {$kind eq "net"} {
+      set driver [eco_driver $value]
+      if {$driver ne ""} {
+        lappend points [eco_center [$driver getInst]]
+      }
+    } else {
+      foreach iterm $value {
+        lappend points [eco_center [$iterm getInst]]
+      }
+    }
+    dict set anchor $port $points
+  }
+  set sites [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    foreach cell $cells {
+      lassign $cell name master pins
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      dict for {pin net_name} $pins {
+        set points {}
+        if {[dict exists $anchor $net_name]} {
+          set points [dict get $anchor $net_name]
+        }
+        foreach other $cells {
+          if {[lindex $other 0] ne $name && [dict exists $sites [lindex $other 0]]} {
+            if {$net_name in [dict values [lindex $other 2]]} {
+              lappend points [dict get $sites [lindex $other 0]]
+            }
+          }
+        }
+        foreach point $points {
+          set sum_x [expr {$sum_x + [lindex $point 0]}]
+          set sum_y [expr {$sum_y + [lindex $point 1]}]
+          incr count
+        }
+      }
+      if {$count} {
+        dict set sites $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
+    }
+  }
+
+  # Inputs bound to a spreading net are read from the copy nearest the cells that read them.
+  set copy_sites [dict create]
+  foreach cell $cells {
+    lassign $cell name master pins
+    dict for {pin net_name} $pins {
+      if {[dict exists $bindings $net_name] && [lindex [dict get $bindings $net_name] 0] eq "net"} {
+        dict set copy_sites $net_name [dict get $sites $name]
+      }
+    }
+  }
+  dict for {port site} $copy_sites {
+    set copy [eco_nearest_copy [dict get $nets $port] $site]
+    if {$copy ne [dict get $nets $port]} {
+      utl::info ECO 11 "$change: $port read from [$copy getName]"
+    }
+    dict set nets $port $copy
+  }
+
+  # Cells
+  set record {}
+  set flops {}
+  foreach cell $cells {
+    lassign $cell name master pins
+    set spare_master [expr {[string match DFFHQN* $master] ? "SDFHx1_ASAP7_75t_R" : $master}]
+    set site [dict get $sites $name]
+    set inst [eco_take_spare $spare_master $site [eco_nearest_group $site $groups]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        eco_disconnect $iterm
+      }
+    }
+    dict for {pin net_name} $pins {
+      if {$net_name eq "clk"} {
+        continue
+      }
+      eco_connect [$inst findITerm $pin] [dict get $nets $net_name]
+    }
+    if {$spare_master ne $master} {
+      lappend flops $inst
+    }
+    lappend record [list [$inst getName] $spare_master $name]
+  }
+
+  # Output ports take their pins of revision A, and every port's net stays known by name.
+  dict for {port binding} $bindings {
+    lassign $binding kind value
+    if {$kind eq "pins"} {
+      foreach iterm $value {
+        eco_connect $iterm [dict get $nets $port]
+      }
+    }
+  }
+  dict for {port direction} $ports {
+    if {[dict exists $nets $port]} {
+      dict set ::eco_port_nets $change.$port [dict get $nets $port]
+    }
+  }
+
+  # Flops: ungated clock leaf, scan enable, and a place in the nearest clk chain.
+  foreach inst $flops {
+    set site [eco_center $inst]
+    set leaf [eco_ungated_leaf $site]
+    eco_connect [$inst findITerm CLK] $leaf
+    eco_connect [$inst findITerm SE] [eco_scan_enable_net $site]
+    set successor [eco_chain_successor $site]
+    set chain_net [[$successor findITerm SI] getNet]
+    eco_connect [$inst findITerm SI] $chain_net
+    eco_connect [$successor findITerm SI] [[$inst findITerm QN] getNet]
+    utl::info ECO 9 "$change: [$inst getName] on [$leaf getName], ahead of [$successor getName] in its chain"
+  }
+  return $record
+}
