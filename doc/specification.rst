@@ -506,10 +506,10 @@ at the centre of the registers that its patch reads and drives.
      - Group, beside
      - Group's cells
    * - Scatter hole
-     - 5 flops, 2 XOR2, 9 NAND2, 13 NOR2, 19 INV, 8 AO22
+     - 5 flops, 2 XOR2, 13 NAND2, 12 NOR2, 17 INV, 8 AO22
      - ``spare_output``, the prefetch count and head, ``offer``, ``sc_valid``,
        ``beat_accepted`` and ``read_pending``
-     - 10 flops, 4 XOR2, 18 NAND2, 26 NOR2, 38 INV, 16 AO22, 4 BUF
+     - 10 flops, 4 XOR2, 26 NAND2, 26 NOR2, 38 INV, 16 AO22, 4 BUF
    * - Signed keys, digit part
      - 8 XOR2, 4 NOR2, 2 INV
      - ``spare_digit``, bit 7 of the current and next digit registers
@@ -520,9 +520,10 @@ at the centre of the registers that its patch reads and drives.
        state and ``finish_ready``
      - 4 flops, 2 XOR2, 24 NAND2, 22 NOR2, 18 INV, 4 AO22, 2 BUF
 
-The counts are from ``make eco-count``, which synthesizes each patch module.
-The digit part of the signed-key patch is the XOR gates and the gates that
-feed only them. The buffers are there for hold and slew repair of the
+The counts are from ``make eco-count``, which synthesizes each patch module,
+with one AO22 more for the hole, which gates the output gates' enable term
+found in the layout. The digit part of the signed-key patch is the XOR gates
+and the gates that feed only them. The buffers are there for hold and slew repair of the
 revision B nets.
 
 The changes are:

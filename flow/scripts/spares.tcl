@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
 # CONTROL.SIGNED and its copy at segment start.
 set revision_b_groups {
   output {
-    cells {SDFHx1 10 INVx1 38 NOR2x1 26 NAND2x1 18 AO22x1 16 XOR2x1 4 BUFx2 4}
+    cells {SDFHx1 10 INVx1 38 NOR2x1 26 NAND2x1 26 AO22x1 16 XOR2x1 4 BUFx2 4}
     registers {^u_stage_fifo\.(prefetch_count|prefetch_head|offer|sc_valid|beat_accepted|read_pending)\M}
   }
   digit {
