@@ -8,7 +8,7 @@ include tools/poppy.mk
 include scripts/checks.mk
 
 .PHONY: all views rtl-b lock bench bench-slice early early-slice early-top eqcheck-ci place-ci ci clean
-.PHONY: layout signoff signoff-slice signoff-top release
+.PHONY: layout signoff signoff-slice signoff-top release layout-b signoff-b signoff-hole checks-b
 
 all: pnr-top
 
@@ -86,6 +86,23 @@ signoff-top: $(SRAM_VIEW)
 
 signoff: signoff-slice
 	$(MAKE) --no-print-directory signoff-top
+
+# REVISION B SIGN-OFF
+# The slices are revision A's. Revision B's top has its own sign-off and checks; the hole alone,
+# the fallback, is held to equivalence and the frozen comparison.
+layout-b: rtl-b synth-b
+	$(MAKE) --no-print-directory pnr-revb pnr-hole
+
+signoff-b: $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/rsu_top_b.toml --out build/signoff/rsu_top_b -j $(SIGNOFF_JOBS)
+
+signoff-hole: $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/rsu_top_hole.toml --only lock,equiv,frozen --out build/signoff/rsu_top_hole -j $(SIGNOFF_JOBS)
+
+checks-b:
+	$(MAKE) --no-print-directory checks TOP_DEF=$(CURDIR)/build/rsu_top_b/final/rsu_top_b.def \
+	  CHECKS_OUT=$(CURDIR)/build/checks_b TOP_SIGNOFF=rsu_top_b TARGET_LARGE_GROUPS= \
+	  FOUR_STATE_RTL=$(CURDIR)/$(REV_B_RTL)
 
 release: layout
 	$(MAKE) --no-print-directory signoff

@@ -13,8 +13,10 @@ checks: flat-timing scan-flush four-state target-checks drop-split
 
 # DROP SPLIT
 # The levels' drops add, so their sum is held to the 3% as well as each to its share.
+# TOP_SIGNOFF names the top's sign-off run, rsu_top_b for revision B.
+TOP_SIGNOFF ?= rsu_top
 DROP_SLICE_REPORT ?= $(CHECKS_ROOT)/build/signoff/rsu_slice/report.json
-DROP_TOP_REPORT ?= $(CHECKS_ROOT)/build/signoff/rsu_top/report.json
+DROP_TOP_REPORT ?= $(CHECKS_ROOT)/build/signoff/$(TOP_SIGNOFF)/report.json
 
 drop-split:
 	tclsh $(CHECKS_ROOT)/scripts/drop_split.tcl $(DROP_SLICE_REPORT) $(DROP_TOP_REPORT)
@@ -68,7 +70,7 @@ FLAT_CLOCK_TREE ?= $(if $(wildcard $(call checks_final,rsu_top)/rsu_top.def),1,0
 # Sign-off names its extracted corners by process: SS for slow and FF for fast.
 checks_process = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,$(1)))
 checks_spef = $(CHECKS_ROOT)/build/signoff/$(1)/parasitics/$(call checks_process,$(2)).spef
-checks_extracted = $(if $(and $(wildcard $(call checks_spef,rsu_slice,$(1))),$(wildcard $(call checks_spef,rsu_top,$(1)))),$(call checks_spef,rsu_slice,$(1)) $(call checks_spef,rsu_top,$(1)))
+checks_extracted = $(if $(and $(wildcard $(call checks_spef,rsu_slice,$(1))),$(wildcard $(call checks_spef,$(TOP_SIGNOFF),$(1)))),$(call checks_spef,rsu_slice,$(1)) $(call checks_spef,$(TOP_SIGNOFF),$(1)))
 
 flat-timing: $(CHECKS_OUT)/rsu_slice/netlist.v $(CHECKS_OUT)/rsu_top/netlist.v
 	mkdir -p $(CHECKS_OUT)/flat
@@ -168,8 +170,10 @@ four-state:
 # The limits of the requirements' targets. Utilization is judged inside the slice outline, from
 # the 52% start to the slice's placement density with 5 points of margin.
 TARGET_LIMITS = TARGET_UTILIZATION="0.52 0.70" TARGET_CHANNEL_MAX=12 TARGET_SLVT_MAX=0.35 \
-  TARGET_SPARE_SHARE=0.02 TARGET_SPARE_TOLERANCE=0.25 TARGET_SPARE_REACH=25 \
-  TARGET_LARGE_GROUPS="digit,output 6 4"
+  TARGET_SPARE_SHARE=0.02 TARGET_SPARE_TOLERANCE=0.25 TARGET_SPARE_REACH=25
+# The revision B groups before their ECO, as the specification's table of spare groups gives them.
+TARGET_LARGE_GROUPS ?= output,10,4 digit,0,16 control,4,0
+export TARGET_LARGE_GROUPS
 checks_targets = $(TARGET_LIMITS) TARGET_DEF=$(1) TARGET_LEFS="$(CHECKS_LEFS) $(2)" TARGET_RESULT=$(3) \
   TARGET_PARTITION_COUNTS=$(4) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/target_checks.tcl
 

@@ -43,6 +43,7 @@ set cell_area 0.0
 set spare_area 0.0
 set outside {}
 set groups [dict create]
+set spares_used 0
 set partitions {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -65,9 +66,22 @@ foreach inst [$block getInsts] {
       || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
     lappend outside [$inst getName]
   }
+  # A spare counts for coverage while every input is still on its group's tie nets, so a layout
+  # after an ECO is judged on the spares that are left.
   if {[regexp {^spare_([a-z0-9]+)_} [$inst getName] -> group]} {
     set spare_area [expr {$spare_area + $area}]
-    dict lappend groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match "spare_${group}_low_*" [$net getName]])} {
+        set free 0
+      }
+    }
+    if {$free} {
+      dict lappend groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+    } else {
+      incr spares_used
+    }
   }
 }
 
@@ -200,9 +214,11 @@ dict for {group members} $groups {
   }
   dict set contents $group [list $flops $xors]
 }
-if {$level ne "rsu_slice"} {
-  lassign [setting TARGET_LARGE_GROUPS] large_names large_flops large_xors
-  foreach group [split $large_names ,] {
+# Each entry of TARGET_LARGE_GROUPS reads name,flops,xors: the least that a revision B group
+# holds before its ECO. A layout after the ECO sets none.
+if {$level ne "rsu_slice" && [info exists ::env(TARGET_LARGE_GROUPS)]} {
+  foreach entry $::env(TARGET_LARGE_GROUPS) {
+    lassign [split $entry ,] group large_flops large_xors
     if {![dict exists $contents $group]} {
       lappend faults "no group $group"
       continue
@@ -251,8 +267,8 @@ if {$uncovered} {
     $uncovered $points $reach $farthest $farthest_point]
 }
 judge spare_reach [expr {![llength $faults] && $points}] \
-  [format "%d complete groups, %d row points, the farthest %.1f um from a group at %s, at most %.0f um; %d faults %s" \
-    [llength $boxes] $points $farthest $farthest_point $reach [llength $faults] [lrange $faults 0 3]]
+  [format "%d complete groups, %d spares in use, %d row points, the farthest %.1f um from a group at %s, at most %.0f um; %d faults %s" \
+    [llength $boxes] $spares_used $points $farthest $farthest_point $reach [llength $faults] [lrange $faults 0 3]]
 
 # RESULT
 if {[info exists ::env(TARGET_RESULT)] && $::env(TARGET_RESULT) ne ""} {
