@@ -5,10 +5,12 @@ SIGNOFF_JOBS ?= 4
 include tools/synth.mk
 include tools/pnr.mk
 include tools/poppy.mk
+include tools/handoff.mk
 include scripts/checks.mk
 
 .PHONY: all views rtl-b lock bench bench-slice early early-slice early-top eqcheck-ci place-ci ci clean
 .PHONY: layout signoff signoff-slice signoff-top release
+.PHONY: handoff
 
 all: pnr-top
 
@@ -90,6 +92,16 @@ signoff: signoff-slice
 release: layout
 	$(MAKE) --no-print-directory signoff
 	$(MAKE) --no-print-directory checks
+
+# HAND-OFF
+# build/handoff holds the views of the slice, of revision A's top and of revision B's top.
+# Revision B's part needs the layout of its ECO.
+handoff: handoff-a handoff-b
+
+# The constraints are written once for each sign-off mode. The top's flow has no typical corner,
+# so its libraries are named here for the typical views.
+HANDOFF_MODES = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/rsu_top.toml", "rb"))["mode"]))')
+RSU_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(SLICE_RESULTS)/rsu_slice_typical.lib
 
 clean:
 	rm -rf build/*
