@@ -10,7 +10,7 @@ include scripts/checks.mk
 
 .PHONY: all views rtl-b lock bench bench-slice early early-slice early-top eqcheck-ci place-ci ci clean
 .PHONY: layout signoff signoff-slice signoff-top release
-.PHONY: handoff
+.PHONY: handoff spare-map spare-map-fail-once
 
 all: pnr-top
 
@@ -94,14 +94,52 @@ release: layout
 	$(MAKE) --no-print-directory checks
 
 # HAND-OFF
-# build/handoff holds the views of the slice, of revision A's top and of revision B's top.
-# Revision B's part needs the layout of its ECO.
-handoff: handoff-a handoff-b
+# build/handoff holds the views of the slice, of revision A's top and of revision B's top, and the
+# spare-cell map. Revision B's part needs the layout of its ECO.
+handoff: handoff-a handoff-b spare-map
 
 # The constraints are written once for each sign-off mode. The top's flow has no typical corner,
 # so its libraries are named here for the typical views.
 HANDOFF_MODES = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/rsu_top.toml", "rb"))["mode"]))')
 RSU_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(SLICE_RESULTS)/rsu_slice_typical.lib
+
+# SPARE-CELL MAP
+# Each level's groups, places and cells, the cells in use, and for revision B the change that
+# uses each, from the lists that its ECO scripts write.
+SPARE_MAP_DIR ?= build/spare_map
+SPARE_MAP ?= build/handoff/spare_map.txt
+SPARE_DEF_rsu_slice ?= build/rsu_slice/final/rsu_slice.def
+SPARE_DEF_rsu_top ?= build/rsu_top/final/rsu_top.def
+SPARE_DEF_rsu_top_b ?= build/rsu_top_b/final/rsu_top_b.def
+SPARE_ECO_rsu_top_b ?= build/rsu_top_b/eco
+SPARE_LEVELS = rsu_slice rsu_top rsu_top_b
+
+spare-map:
+	rm -rf $(SPARE_MAP_DIR)
+	mkdir -p $(SPARE_MAP_DIR) $(dir $(SPARE_MAP))
+	@status=0; \
+	for level in $(SPARE_LEVELS); do \
+	  case $$level in \
+	    rsu_slice) def=$(SPARE_DEF_rsu_slice); eco= ;; \
+	    rsu_top) def=$(SPARE_DEF_rsu_top); eco= ;; \
+	    rsu_top_b) def=$(SPARE_DEF_rsu_top_b); eco=$(SPARE_ECO_rsu_top_b) ;; \
+	  esac; \
+	  SPARE_LEVEL=$$level SPARE_DEF=$$def SPARE_ECO_DIR=$$eco SPARE_LEFS="$(CHECKS_LEFS) $(SLICE_LEF)" \
+	    SPARE_OUT=$(SPARE_MAP_DIR)/$$level.txt $(CHECKS_OPENROAD) scripts/spare_map.tcl \
+	    > $(SPARE_MAP_DIR)/$$level.log 2>&1 || status=1; \
+	  grep '^spare_map:' $(SPARE_MAP_DIR)/$$level.log || { tail -5 $(SPARE_MAP_DIR)/$$level.log; status=1; }; \
+	done; \
+	cat $(foreach level,$(SPARE_LEVELS),$(SPARE_MAP_DIR)/$(level).txt) > $(SPARE_MAP) || status=1; \
+	exit $$status
+
+# The map must report a spare input that leaves its tie as a use that no change lists.
+spare-map-fail-once:
+	mkdir -p $(CHECKS_BAD)
+	$(call checks_case,$(SPARE_DEF_rsu_top),spare_input_moved)
+	@$(call checks_expect_failure,spare map with a spare input off its tie, \
+	  $(MAKE) --no-print-directory spare-map SPARE_LEVELS=rsu_top SPARE_DEF_rsu_top=$(CHECKS_BAD)/spare_input_moved.def \
+	  SPARE_MAP_DIR=$(CHECKS_BAD)/spare_map SPARE_MAP=$(CHECKS_BAD)/spare_map.txt)
+	@grep -q 'FAULT spare_0_nand2x1_0 is used' $(CHECKS_BAD)/spare_map.txt || { echo "spare-map-fail-once: the moved input is not reported"; exit 1; }
 
 clean:
 	rm -rf build/*
