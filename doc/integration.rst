@@ -4,7 +4,8 @@ Integration notes
 These notes are for the cluster team that places the RSU beside the load unit,
 the scratchpad crossbar and the cluster's register bus. The ports and their
 behaviour are in the interface description. What follows is what the
-neighbours must do for the unit to work and to meet its timing.
+neighbours must do for the unit to work and to meet its timing, and what we
+hand over for each revision.
 
 Neighbours
 ----------
@@ -22,21 +23,54 @@ Scratchpad crossbar
   ``sc_valid``/``sc_ready``. ``sc_ready`` is the grant and must reach the pin
   613 ps after the mean clock edge at the latest. A write accepted in cycle T
   must be visible to reads that the load unit accepts from cycle T + 8 on.
-  Revision B's scatter hole (one cycle without ``sc_valid`` after 16
-  consecutive accepted beats) is part of the crossbar's round-robin and needs
-  nothing from the crossbar.
 
 Register bus
-  A four-phase request/acknowledge handshake on ``clk_reg`` (200 MHz,
-  asynchronous to ``clk``), with inputs and outputs budgeted at 2.5 ns of the
-  5 ns period.
+  A four-phase request/acknowledge handshake on ``clk_reg``, described below.
 
 Clocks and resets
 -----------------
 
-``clk`` and ``clk_reg`` are asynchronous. Each reset is synchronized inside the
-unit and needs its clock to run for four cycles to take hold. Either reset may
-be asserted alone.
+``clk`` (1.06 GHz, 0.943 ns) clocks everything except the register side of
+the register port, which runs on ``clk_reg`` (200 MHz, 5 ns). The two clocks
+are asynchronous. The unit relies on ``clk`` being at least 1.5 times as fast
+as ``clk_reg``, and the ratio is 5.3.
+
+Each reset is asynchronous at its pin and is synchronized in its own domain by
+two flops. It takes hold within four edges of its own clock, so that clock
+must run while the reset is low, and it must be held low for at least five of
+those edges. A shorter pulse may be missed, and a register write issued right
+after it may be carried out twice. Either reset may be asserted alone and then
+clears only its own domain:
+
+* ``rst_n`` clears the descriptor queue, the running segment, the staging FIFO,
+  the error and status registers and ``CONTROL``. A sort in progress is abandoned and its
+  regions hold partial data. ``rd_valid``, ``rec_ready`` and ``sc_valid`` fall
+  one edge before the logic behind them enters reset and rise no earlier than
+  one edge after it leaves reset, so no transfer takes place while that logic
+  is in reset. A register request that needs the core is held without
+  acknowledge until the core leaves reset.
+* ``rst_reg_n`` drops ``reg_ack`` one edge before the register side enters
+  reset and keeps it low until one edge after it leaves reset. A request in
+  progress is abandoned and the master must start it again once ``reg_ack`` is
+  low. The core keeps running.
+
+Register port
+-------------
+
+The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, holds them until ``reg_ack`` rises, then lowers
+``reg_req`` and waits for ``reg_ack`` to fall. Addresses 0x00 and 0x01 are
+answered in the register domain, with ``reg_ack`` high on the third ``clk_reg``
+edge after the request is sampled. Every other address crosses into ``clk``
+through two synchronizers each way, and ``reg_ack`` rises from the sixth edge
+on. Accesses are carried out one at a time and in order.
+
+Inside the unit the request level crosses into ``clk`` through a synchronizer
+while address, direction and write data stay in their ``clk_reg`` flops, and
+the read data stays in ``clk`` flops while the acknowledge is high. The
+constraints bound each of these paths to one core period and check no hold on
+them. The bus itself is timed on ``clk_reg`` alone, with the 2.5 ns budgets
+below.
 
 Port timing
 -----------
@@ -68,6 +102,28 @@ registers, and every output leaves a flop through a buffer only.
      - 3000
      - both clocks
 
+Scatter port
+------------
+
+In revision A a beat is accepted on an edge with ``sc_valid`` and ``sc_ready``
+both high. Once ``sc_valid`` is high the beat stays unchanged until it is
+accepted, except through ``rst_n``. Every beat has ``sc_strb`` = 1111 except
+the last beat of a pass when N is not a multiple of four. The four addresses of
+a beat are distinct. A record is first offered at most 11 cycles after it is
+accepted on the record stream, when no entry waits ahead of it (revision A
+takes 10).
+
+Revision B adds the scatter hole. After the 16th beat accepted since the last
+hole, ``sc_valid`` is low for one cycle, whatever the unit holds to offer, and
+a beat that was offered is offered again unchanged in the next cycle. Only
+accepted beats count, a pass's last beat counts as one, and the count runs on
+across passes and segments. ``rst_n`` clears the count, and ``rst_reg_n`` alone
+leaves it unchanged. With ``sc_ready`` held high the port carries at most 16
+beats in 17 cycles. The hole is the crossbar's round-robin step and needs
+nothing from the crossbar. Like a low ``sc_ready``, it is left out of the
+throughput bound. The interface description (section Revision B) gives the full rules,
+with those of ``CONTROL.SIGNED``.
+
 Pins
 ----
 
@@ -78,6 +134,141 @@ M7, and the cluster's grid joins its M7 power straps.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF, Liberty at each corner, netlist, SPEF and
-SDC of both levels, and the spare-cell map. Figures that rest on the SRAM's
-typical-only view are estimates.
+``make handoff`` writes the views below into ``build/handoff``. The top of each
+revision contains the four slices, so its GDS holds theirs and its netlist
+instantiates ``rsu_slice``, whose own views come with revision A. Revision B
+has the same ports and slices as revision A. CORNER is ``slow`` (SS, 0.63 V,
+100 C), ``typical`` (TT) or ``fast`` (FF), and MODE is ``func`` or ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Revision
+     - Contents
+   * - ``rsu_slice/rsu_slice.gds``
+     - slice
+     - A and B
+     - layout
+   * - ``rsu_slice/rsu_slice.lef``
+     - slice
+     - A and B
+     - abstract, with every used layer blocked
+   * - ``rsu_slice/rsu_slice_CORNER.lib``
+     - slice
+     - A and B
+     - timing view
+   * - ``rsu_slice/rsu_slice.v``
+     - slice
+     - A and B
+     - routed gate netlist
+   * - ``rsu_top/rsu_top.gds``
+     - top
+     - A
+     - layout, slices merged
+   * - ``rsu_top/rsu_top.lef``
+     - top
+     - A
+     - abstract, with every used layer blocked
+   * - ``rsu_top/rsu_top_CORNER.lib``
+     - top
+     - A
+     - timing view of the whole unit
+   * - ``rsu_top/rsu_top.v``
+     - top
+     - A
+     - routed gate netlist, after the hold ECO
+   * - ``rsu_top/rsu_top_CORNER.spef``
+     - top
+     - A
+     - parasitics extracted from the routed layout
+   * - ``rsu_top/rsu_top_MODE.sdc``
+     - top
+     - A
+     - constraints of one mode
+   * - ``rsu_top_b/rsu_top_b.*``
+     - top
+     - B
+     - the same set for revision B
+   * - ``spare_map.txt``
+     - all
+     - A and B
+     - spare-cell map
+
+Each timing view is written in a session with one corner loaded, from the
+constraints without their driving cells, which the view would otherwise count
+into every arc. The views carry the constraints' on-chip variation (5%, and
+10% on the SRAMs), and figures that rest on the SRAM's typical-only view are
+estimates. The kit's extraction rules hold a single model, so the three SPEF
+files carry the same wires.
+
+Each SDC is the project's ``constraints/rsu_top.sdc`` read in one sign-off
+mode on the routed layout and written out as plain SDC. The mode's case
+analysis is fixed (``scan_en`` at 0 in ``func``, 1 in ``shift``), clocks are
+propagated, and every port budget names the register clock pin that was
+nearest the mean clock arrival at the slow and fast corners. A file reads on
+its own with the netlist and the views.
+
+Rebuilding
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make layout``
+     - both levels of revision A from synthesis to GDS, the slice's views
+       and the top's hold ECO
+   * - ``make signoff``
+     - sign-off of the slice and then of the top
+   * - ``make handoff``
+     - the hand-off views of revision A, then those of revision B and the
+       spare-cell map. It stops with the missing file's name while revision
+       B's layout (``build/rsu_top_b/final/rsu_top_b.def``, ``.gds`` and
+       ``.v``) does not exist. ``make handoff-a spare-map`` does the rest.
+   * - ``make spare-map``
+     - ``build/handoff/spare_map.txt`` alone
+
+The views are made from the layout in ``build/`` and do not start it again.
+
+Revision B ECO scripts
+----------------------
+
+Revision B is made by two Tcl scripts on revision A's routed top, the database
+after its hold ECO:
+
+* ``eco/signed_keys.tcl`` adds ``CONTROL.SIGNED`` and the inversion of key bit
+  31 where the digit is taken.
+* ``eco/scatter_hole.tcl`` adds the scatter hole.
+
+Each script can run alone on revision A. Run in that order, the two give
+revision B. The scatter hole alone gives the fallback variant, which ships if
+the signed-key change is not approved. Neither script is in the repository
+yet. The RTL of each change is a patch in ``eco/`` that ``make rtl-b`` applies
+to copies of the RTL, and each script is proved equivalent to its patched RTL
+and signed off to revision A's targets.
+
+A script takes its logic from the spare cells alone and changes only metal
+above M1. Cells, placement, clock buffers and M1 stay as in revision A. A new
+flop is clocked from the nearest leaf of the ungated ``clk`` tree, never from
+``clk_reg`` or behind a clock gate, and joins the nearest ``clk`` scan chain
+between two of its flops. Each script lists the spare cells it takes in
+``build/rsu_top_b/eco/CHANGE.tsv``, one tab-separated row each with the
+instance, master and role, where CHANGE is ``signed_keys`` or
+``scatter_hole``.
+
+Spare-cell map
+--------------
+
+The map gives, for the slice, revision A's top and revision B's top, every
+spare group (``spare_GROUP``) with its centre in um, its cells by master and
+how many are in use. A cell is in use once an input leaves its group's tie
+net, the clock tie for a flop's clock, or once its output drives a net. Each
+cell in use is listed with the change that takes it, its role and, for a flop,
+its clock net and scan chain. The top carries the three revision B groups
+(``spare_output``, ``spare_digit`` and ``spare_control``) beside the logic
+that the changes touch. The map fails when a cell is in use that no change
+lists, when a listed cell is still tied, or when a list names a cell that the
+layout lacks. In revision A no spare cell is in use.
