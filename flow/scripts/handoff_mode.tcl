@@ -19,7 +19,7 @@ set ::SIGNOFF_MODE $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set path ${stem}_$::env(HANDOFF_MODE).sdc
-write_sdc $path
+write_sdc -no_timestamp $path
 
 # The writer names the first corner's library on every driving cell, which would tie a user's
 # fast-corner run to the slow library, so that name is taken out.
