@@ -38,6 +38,10 @@ handoff-slice:
 # TOP
 # One session a corner writes that corner's SPEF and Liberty view (the slow one also the LEF),
 # then one session a mode writes its SDC. Logs go to the top's flow under a variant of their own.
+# The SDC sessions run in openroad. In shift mode laypnr took as the reference a register behind
+# the output clock gate, which OpenSTA leaves unclocked while scan_en is held at 1 on the gate, and
+# OpenSTA then found 289 more unconstrained endpoints than with the project's constraints.
+# openroad chooses with OpenSTA, as sign-off does.
 # $(1) level, $(2) DEF, $(3) GDS, $(4) netlist.
 handoff_session = $(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=handoff_$(1) run \
   NUM_CORES=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) HANDOFF_DEF=$(2) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) TYPICAL_LIB_FILES='$(RSU_TOP_TYPICAL_LIBS)'
@@ -58,7 +62,7 @@ define handoff_top
 	done
 	@for mode in $(HANDOFF_MODES); do \
 	  log=$(PNR_ROOT)/build/$(1)/handoff/$$mode.log; echo "$@: $(1) constraints of mode $$mode, $$log"; \
-	  $(call handoff_session,$(1),$(2)) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/handoff_mode.tcl CORNERS='slow fast' \
+	  $(call handoff_session,$(1),$(2)) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/handoff_mode.tcl CORNERS='slow fast' \
 	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PNR_ROOT)/constraints/rsu_top.sdc RUN_LOG_NAME_STEM=handoff_$$mode \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
