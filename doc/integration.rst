@@ -208,7 +208,11 @@ mode on the routed layout and written out as plain SDC. The mode's case
 analysis is fixed (``scan_en`` at 0 in ``func``, 1 in ``shift``), clocks are
 propagated, and every port budget names the register clock pin that was
 nearest the mean clock arrival at the slow and fast corners. A file reads on
-its own with the netlist and the views.
+its own with the netlist and the views. Note that OpenSTA passes no clock edge
+through a clock gate whose test enable is held at 1, so in shift mode it leaves
+the registers behind the clock gates untimed. It reports 2,828 unconstrained
+endpoints of revision A in that mode, most of them there, with this file as
+with the project's constraints.
 
 Rebuilding
 ----------
