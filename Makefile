@@ -10,7 +10,6 @@ include scripts/checks.mk
 
 .PHONY: all views rtl-b lock bench bench-slice early early-slice early-top eqcheck-ci place-ci ci clean
 .PHONY: layout signoff signoff-slice signoff-top release
-.PHONY: handoff spare-map spare-map-fail-once
 
 all: pnr-top
 
@@ -96,6 +95,7 @@ release: layout
 # HAND-OFF
 # build/handoff holds the views of the slice, of revision A's top and of revision B's top, and the
 # spare-cell map. Revision B's part needs the layout of its ECO.
+.PHONY: handoff spare-map spare-map-fail-once
 handoff: handoff-a handoff-b spare-map
 
 # The constraints are written once for each sign-off mode. The top's flow has no typical corner,
