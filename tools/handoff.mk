@@ -9,7 +9,7 @@ HANDOFF_A_GDS ?= $(PNR_ROOT)/build/rsu_top/final/rsu_top.gds
 HANDOFF_A_NETLIST ?= $(call pnr_work,rsu_top)/results/asap7/rsu_top/eco/6_final.v
 HANDOFF_B_DEF ?= $(PNR_ROOT)/build/rsu_top_b/final/rsu_top_b.def
 HANDOFF_B_GDS ?= $(PNR_ROOT)/build/rsu_top_b/final/rsu_top_b.gds
-HANDOFF_B_NETLIST ?= $(PNR_ROOT)/build/rsu_top_b/final/rsu_top_b.v
+HANDOFF_B_NETLIST ?= $(call pnr_work,rsu_top)/results/asap7/rsu_top/revb/6_final.v
 
 .PHONY: handoff-a handoff-b handoff-slice handoff-top-a
 
