@@ -230,8 +230,9 @@ Rebuilding
    * - ``make handoff``
      - the hand-off views of revision A, then those of revision B and the
        spare-cell map. It stops with the missing file's name while revision
-       B's layout (``build/rsu_top_b/final/rsu_top_b.def``, ``.gds`` and
-       ``.v``) does not exist. ``make handoff-a spare-map`` does the rest.
+       B's layout (``build/rsu_top_b/final/rsu_top_b.def`` and ``.gds``, and
+       the netlist of its flow variant) does not exist. ``make handoff-a
+       spare-map`` does the rest.
    * - ``make spare-map``
      - ``build/handoff/spare_map.txt`` alone
 
