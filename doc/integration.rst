@@ -250,10 +250,9 @@ after its hold ECO:
 
 Each script can run alone on revision A. Run in that order, the two give
 revision B. The scatter hole alone gives the fallback variant, which ships if
-the signed-key change is not approved. Neither script is in the repository
-yet. The RTL of each change is a patch in ``eco/`` that ``make rtl-b`` applies
-to copies of the RTL, and each script is proved equivalent to its patched RTL
-and signed off to revision A's targets.
+the signed-key change is not approved. The RTL of each change is a patch in
+``eco/`` that ``make rtl-b`` applies to copies of the RTL, and each script is
+proved equivalent to its patched RTL and signed off to revision A's targets.
 
 A script takes its logic from the spare cells alone and changes only metal
 above M1. Cells, placement, clock buffers and M1 stay as in revision A. A new
