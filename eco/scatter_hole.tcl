@@ -141,7 +141,7 @@ dict set bindings sc_valid [list net [eco_pin_net $port_buffer A]]
 dict set bindings port_valid [list pins [list [$port_buffer findITerm A]]]
 
 dict set bindings hold_n [list pins {}]
-lappend ::eco_record {*}[eco_apply_patch $change $::env(ECO_PATCH_DIR)/$change/${change}_patch.v $bindings {output}]
+dict lappend ::eco_record $change {*}[eco_apply_patch $change $::env(ECO_PATCH_DIR)/$change/${change}_patch.v $bindings {output}]
 foreach term $and_terms {
-  lappend ::eco_record [eco_gate_pin $change $term [dict get $::eco_port_nets $change.hold_n] enable_term {output}]
+  dict lappend ::eco_record $change [eco_gate_pin $change $term [dict get $::eco_port_nets $change.hold_n] enable_term {output}]
 }

@@ -324,8 +324,9 @@ proc eco_scan_enable_net {site} {
 }
 
 # The nearest flop of a clk chain (clocked from clk, gated or not, and not a spare) takes the new
-# flop just ahead of it, so the chain's length grows by one and its order is otherwise kept.
-proc eco_chain_successor {site} {
+# flop just ahead of it, so the chain's length grows by one and its order is otherwise kept. A flop
+# on the new flop's own leaf is taken first, so that the new shift path has no skew.
+proc eco_chain_successor {site leaf} {
   set best ""
   set best_distance 1e12
   foreach inst [[ord::get_db_block] getInsts] {
@@ -342,6 +343,9 @@ proc eco_chain_successor {site} {
     }
     lassign [eco_center $inst] x y
     set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+    if {$clock ne $leaf} {
+      set distance [expr {$distance + 1000.0}]
+    }
     if {$distance < $best_distance} {
       set best $inst
       set best_distance $distance
@@ -519,7 +523,7 @@ proc eco_apply_patch {change path bindings groups} {
     set leaf [eco_ungated_leaf $site]
     eco_connect [$inst findITerm CLK] $leaf
     eco_connect [$inst findITerm SE] [eco_scan_enable_net $site]
-    set successor [eco_chain_successor $site]
+    set successor [eco_chain_successor $site $leaf]
     set chain_net [[$successor findITerm SI] getNet]
     eco_connect [$inst findITerm SI] $chain_net
     eco_connect [$successor findITerm SI] [[$inst findITerm QN] getNet]

@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 
 # CHANGES
 set ::eco_touched [dict create]
-set ::eco_record {}
+set ::eco_record [dict create]
 set ::eco_port_nets [dict create]
 global_route -start_incremental
 foreach change $::env(ECO_CHANGES) {
@@ -23,13 +23,18 @@ foreach change $::env(ECO_CHANGES) {
 }
 
 # RECORD
-# One row for each spare taken: instance, master and the patch cell it stands for.
+# One file for each change, a row for each spare taken: instance, master and the patch cell it
+# stands for.
 file mkdir $::env(ECO_RECORD_DIR)
-set channel [open $::env(ECO_RECORD_DIR)/spares_used.tsv w]
-foreach row $::eco_record {
-  puts $channel [join $row \t]
+set used 0
+dict for {change rows} $::eco_record {
+  set channel [open $::env(ECO_RECORD_DIR)/$change.tsv w]
+  foreach row $rows {
+    puts $channel [join $row \t]
+  }
+  close $channel
+  incr used [llength $rows]
 }
-close $channel
 
 # FROZEN CELLS
 foreach inst [$block getInsts] {
@@ -53,7 +58,7 @@ dict for {name net} $::eco_touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco_revision_b: [llength $::eco_record] spares used, [dict size $::eco_touched] nets routed again"
+puts "eco_revision_b: $used spares used, [dict size $::eco_touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
