@@ -52,18 +52,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=backpressure +seed=1",
-   "+test=backpressure +seed=2",
-   "+test=backpressure +seed=3",
-   "+test=sizes +seed=3",
-   "+test=digits +seed=4",
-   "+test=latency +seed=5",
-   "+test=reset_core +seed=6",
-   "+test=reset_reg +seed=7",
-   "+test=registers +seed=8",
-   "+test=queue +seed=9",
-   "+test=reset_restart +seed=10 +reg_period_ns=1.6"
+   "+rev=b +test=workload",
+   "+rev=b +test=signed +seed=11",
+   "+rev=b +test=signed_switch +seed=12",
+   "+rev=b +test=hole +seed=13",
+   "+rev=b +test=reset_hole +seed=15",
+   "+rev=b +test=backpressure +seed=1",
+   "+rev=b +test=backpressure +seed=2",
+   "+rev=b +test=sizes +seed=3",
+   "+rev=b +test=reset_core +seed=6",
+   "+rev=b +test=registers +seed=8",
+   "+rev=b +test=queue +seed=9",
+   "+rev=b +test=reset_restart +seed=10 +reg_period_ns=1.6"
   ],
   "timescale": "1ns/1ps"
  },
