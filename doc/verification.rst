@@ -68,13 +68,64 @@ at most 11 cycles after acceptance.
 Revision B
 ----------
 
-Revision B's bench adds two runs before its scripts are signed off:
+The same testbench serves revision B. With ``+rev=b`` the model sorts each
+segment with the copy of ``CONTROL.SIGNED`` taken when it starts, ``CONTROL``
+bit 0 reads back, and every run applies the hole rule of the interface
+description (Revision B, Scatter hole) cycle by cycle. The bench keeps its own
+count of accepted beats, requires ``sc_valid`` low in the cycle after each
+16th, and clears the count only when the core enters reset. Hole cycles are
+left out of the first-offer latency, the full-rate check and ``sort_cycles``.
+A record counts for ``record_latency_max`` when its predecessor left the port,
+holes left out, in time for it to be offered at the limit. ``+rev=hole``
+applies the hole rule alone, with bit 0 reserved, for the copy that carries
+only the hole patch.
 
-* Signed keys: keys of both signs sorted with ``CONTROL.SIGNED`` set, and the
-  bit written while a segment runs, which must change only segments that start
-  after the write.
-* Scatter hole: a sustained sort in which every 17th cycle after 16 accepted
-  beats carries no beat, with the figures taken as the interface defines them.
+``designs/rsu_top_b.json`` runs the patched copy in ``build/rev_b/rtl`` (made
+by ``make rtl-b``) with these runs, all with ``+rev=b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``test=workload``
+     - revision A's workload, printing also ``sort_cycles_raw`` and
+       ``hole_cycles`` for the measured segment
+   * - ``test=signed``
+     - ``CONTROL`` written and read back with its reserved bits set, then
+       signed sorts of keys at and next to 0x80000000, 0x7FFFFFFF, 0xFFFFFFFF
+       and 0, of keys whose top digits are 0x7F, 0x80, 0xFF and 0x00 with few
+       low values, at N = 1 to 5 and up to 3001, load latencies 1 to 40, then
+       the same keys unsigned
+   * - ``test=signed_switch``
+     - ``SIGNED`` inverted while pass 0, 1, 2, 3 and 4 of a segment runs, with
+       the next segment queued, so that the running one keeps its mode and the
+       next takes the new one; a segment pushed under ``HOLD`` takes the value
+       at its start, not at its push
+   * - ``test=hole``
+     - with ``sc_ready`` held high, sizes chosen from the count so that holes
+       follow full and partial last beats of a pass and the first beat of a
+       pass, short segments back to back, a full FIFO and a released backlog;
+       then ``sc_ready`` toggling at random and in bursts. The run fails unless
+       the holes landed where planned and some holes had the grant high
+   * - ``test=reset_hole``
+     - ``rst_n`` alone and ``rst_reg_n`` alone with the count stopped between
+       4 and 10, each followed by an access in the first cycle after it and a
+       backlog released so that the next hole must come at 16 after ``rst_n``
+       and at the remaining count after ``rst_reg_n``; ``SIGNED`` cleared by
+       ``rst_n`` and kept through ``rst_reg_n``; both resets again with beats
+       flowing
+   * - ``test=backpressure`` (seeds 1 and 2), ``test=sizes``,
+       ``test=reset_core``, ``test=registers``, ``test=queue``,
+       ``test=reset_restart``
+     - revision A's runs, under the hole rule
+
+We ran the twelve runs on the patched copy, and also on revision A's RTL and on
+a copy of the patched RTL whose hole does not hold the output register and the
+prefetch buffer. On revision A eleven runs fail, at the first hole or at the
+first ``CONTROL`` read. ``test=reset_restart`` passes there, because its passes
+have 16 beats, so every hole falls after a pass's last beat with nothing
+waiting. Without the hold eleven runs fail on a lost beat or a hung pass.
 
 Own checks
 ----------
