@@ -52,18 +52,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=backpressure +seed=1",
-   "+test=backpressure +seed=2",
-   "+test=backpressure +seed=3",
-   "+test=sizes +seed=3",
-   "+test=digits +seed=4",
-   "+test=latency +seed=5",
-   "+test=reset_core +seed=6",
-   "+test=reset_reg +seed=7",
-   "+test=registers +seed=8",
-   "+test=queue +seed=9",
-   "+test=reset_restart +seed=10 +reg_period_ns=1.6"
+   "+rev=hole +test=workload",
+   "+rev=hole +test=hole +seed=13",
+   "+rev=hole +test=reset_hole +seed=15",
+   "+rev=hole +test=backpressure +seed=1",
+   "+rev=hole +test=backpressure +seed=2",
+   "+rev=hole +test=sizes +seed=3",
+   "+rev=hole +test=digits +seed=4",
+   "+rev=hole +test=reset_core +seed=6",
+   "+rev=hole +test=reset_reg +seed=7",
+   "+rev=hole +test=registers +seed=8",
+   "+rev=hole +test=queue +seed=9",
+   "+rev=hole +test=reset_restart +seed=10 +reg_period_ns=1.6"
   ],
   "timescale": "1ns/1ps"
  },
