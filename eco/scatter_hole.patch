@@ -9,37 +9,35 @@
    input  logic         sc_ready,
    output logic [63:0]  sc_addr,
    output logic [255:0] sc_data,
-@@ -65,8 +65,19 @@
-   logic [1:0]  prefetch_enable;
+@@ -66,9 +66,17 @@
    logic [1:0]  count_on_advance;
    logic [1:0]  count_on_hold;
-+  logic [1:0]  count_next;
-+  logic        head_next;
-+
+ 
 +  // SCATTER HOLE
 +  logic [3:0]  run_count;                // accepted beats since the last hole, mod 16
 +  logic        at_last;                  // run_count is 15
 +  logic        hole;
 +  logic        hold;
- 
++
    // OUTPUT REGISTER
 +  logic        sc_valid;
-+  logic        valid_next;
-+  logic        offer_next;
    logic        offer;                    // copy of sc_valid for the logic, so the port flop drives the pin alone
    logic        advance;
++  logic        grant;
    logic        source_valid;
-@@ -225,6 +236,26 @@
-   assign prefetch_used = prefetch_count != 2'd0;
-   assign source_valid = prefetch_used | read_pending;
+   logic        enable_on_ready;
+   logic        enable_on_idle;
+@@ -217,11 +225,32 @@
+     end
+   end
  
 +  // SCATTER HOLE
 +  // The hole follows the 16th acceptance, which beat_accepted shows one cycle
 +  // late, so it is decided from flops alone, and at_last keeps the count's
 +  // decode off the path to the pin. In the hole, with a beat offered, hold
-+  // keeps every register that advance would move. Revision B is built on
-+  // revision A's routed netlist, so hold acts after revision A's next states,
-+  // and nothing is added on sc_ready's path to its gates.
++  // does what sc_ready low would do: it masks advance and the output gates'
++  // enable, and the acceptance is not counted. It joins after sc_ready's own
++  // gates, from flops, so sc_ready's path gains no gate ahead of them.
 +  always_ff @(posedge clk) begin
 +    if (reset_port) begin
 +      run_count <= '0;
@@ -53,41 +51,17 @@
 +  assign hole = beat_accepted & at_last;
 +  assign hold = hole & offer;
 +
-   // PREFETCH BUFFER
-   // The read data is written into the free slot after the head whether or
-   // not the output register takes it directly, so the slot enables do not
-@@ -233,18 +264,24 @@
-   assign count_on_advance = prefetch_used ? prefetch_count - 2'd1 + {1'd0, read_pending} : 2'd0;
-   assign count_on_hold = prefetch_count + {1'd0, read_pending};
+   // GRANT
+   // sc_ready comes late in the cycle. It reaches only advance, which selects
+   // between next states prepared from registered state and enables the
+   // output register's clock gates.
+-  assign advance = sc_ready | ~offer;
++  assign grant = sc_ready | ~offer;
++  assign advance = grant & ~hold;
+   assign prefetch_used = prefetch_count != 2'd0;
+   assign source_valid = prefetch_used | read_pending;
  
--  always_ff @(posedge clk) begin
-+  always_comb begin
-     if (reset_core) begin
--      prefetch_count <= '0;
--      prefetch_head <= 1'b0;
-+      count_next = '0;
-+      head_next = 1'b0;
-     end else if (advance) begin
--      prefetch_count <= count_on_advance;
--      prefetch_head <= prefetch_head ^ prefetch_used;
-+      count_next = count_on_advance;
-+      head_next = prefetch_head ^ prefetch_used;
-     end else begin
--      prefetch_count <= count_on_hold;
-+      count_next = count_on_hold;
-+      head_next = prefetch_head;
-     end
-   end
- 
-+  always_ff @(posedge clk) begin
-+    prefetch_count <= hold ? count_on_hold : count_next;
-+    prefetch_head <= hold ? prefetch_head : head_next;
-+  end
-+
-   // Gate enables are forced on during reset so that no gated flop keeps a
-   // beat from before it.
-   assign prefetch_enable[0] = (read_pending && !prefetch_fill) || reset_core;
-@@ -255,7 +292,7 @@
+@@ -255,7 +284,7 @@
    // buffer is empty, so the port gives a beat every cycle at full rate.
    assign enable_on_ready = source_valid || reset_core;
    assign enable_on_idle = (!offer && source_valid) || reset_core;
@@ -96,52 +70,33 @@
  
    // Each lane keeps data, address and strobe together (bits 63:0, 79:64, 80),
    // in the two prefetch slots and the output register, each behind a gate.
-@@ -328,17 +365,28 @@
+@@ -328,7 +357,7 @@
      assign sc_strb[lane] = output_strobe;
    end
  
 -  // sc_valid drives the pin alone, so that a gate can later be put after it.
--  always_ff @(posedge clk) begin
-+  // sc_valid drives the pin alone but for the hole's gate. The hold must not
-+  // keep a beat offered into the port reset.
-+  always_comb begin
++  // sc_valid drives the pin alone but for the hole's gate.
+   always_ff @(posedge clk) begin
      if (reset_port) begin
--      sc_valid <= 1'b0;
--      offer <= 1'b0;
-+      valid_next = 1'b0;
-+      offer_next = 1'b0;
-     end else if (advance) begin
--      sc_valid <= source_valid;
--      offer <= source_valid;
-+      valid_next = source_valid;
-+      offer_next = source_valid;
-+    end else begin
-+      valid_next = sc_valid;
-+      offer_next = offer;
+       sc_valid <= 1'b0;
+@@ -339,6 +368,8 @@
      end
    end
  
-+  always_ff @(posedge clk) begin
-+    sc_valid <= valid_next | (hold & ~reset_port);
-+    offer <= offer_next | (hold & ~reset_port);
-+  end
-+
 +  assign port_valid = sc_valid & ~hole;
 +
    // STATUS
    // With every entry free no read can be issued or pending.
    assign idle_next = free_count == 7'd64 && !alloc_valid;
-@@ -348,8 +396,8 @@
+@@ -348,7 +379,7 @@
        beat_accepted <= 1'b0;
        empty <= 1'b1;
      end else begin
 -      beat_accepted <= offer & sc_ready;
--      empty <= advance & idle_next & ~source_valid;
 +      beat_accepted <= offer & ~hole & sc_ready;
-+      empty <= advance & idle_next & ~source_valid & ~hold;
+       empty <= advance & idle_next & ~source_valid;
      end
    end
- 
 --- a/rsu_top.sv
 +++ b/rsu_top.sv
 @@ -414,7 +414,7 @@

@@ -1,24 +1,20 @@
 # SCATTER HOLE
-# sc_valid drops for one cycle after every 16th accepted beat, and everything that advance would
-# move is held in that cycle. The patch reads revision A's registers and next states, takes over
-# the D pins of the registers it holds, gates the registered term of the output gates' enables,
-# and gates sc_valid ahead of the port's buffer. sc_ready's own gates are left as they are.
+# sc_valid drops for one cycle after every 16th accepted beat, and in that cycle the unit does
+# what sc_ready low would do. The patch counts a copy of beat_accepted, loaded from the same D
+# net, and gives hole_n, hold_n and the port's valid. hold_n masks advance after the gate that makes it and the registered term of the
+# output gates' enables, and hole_n masks the acceptance into beat_accepted on its registered side,
+# so no gate is put between sc_ready and the gates it drives.
 source [file join [file dirname [info script]] spare_patch.tcl]
 
 set change scatter_hole
 set bindings [dict create]
+set block [ord::get_db_block]
 
 # REGISTERS
-foreach {port pattern} {
-  beat_accepted_n     {^u_stage_fifo\.beat_accepted\$}
-  offer_n             {^u_stage_fifo\.offer\$}
-  prefetch_count_n[0] {^u_stage_fifo\.prefetch_count\[0\]\$}
-  prefetch_count_n[1] {^u_stage_fifo\.prefetch_count\[1\]\$}
-  prefetch_head_n     {^u_stage_fifo\.prefetch_head\$}
-  read_pending_n      {^u_stage_fifo\.read_pending\$}
-} {
-  dict set bindings $port [list net [eco_pin_net [eco_register $pattern] QN]]
-}
+set offer [eco_register {^u_stage_fifo\.offer\$}]
+set beat_accepted [eco_register {^u_stage_fifo\.beat_accepted\$}]
+dict set bindings offer_n [list net [eco_pin_net $offer QN]]
+dict set bindings beat_accepted_next [list net [eco_pin_net $beat_accepted D]]
 
 # The port reset is the AND of the three reset flops' inverted outputs, each maybe through
 # buffers and inverter pairs.
@@ -27,7 +23,7 @@ foreach name {reset_early reset_core reset_late} {
   lappend reset_flops [eco_register "^$name\\\$"]
 }
 set reset_port_n ""
-foreach gate [[ord::get_db_block] getInsts] {
+foreach gate [$block getInsts] {
   if {![string match AND3* [[$gate getMaster] getName]]} {
     continue
   }
@@ -48,27 +44,39 @@ if {$reset_port_n eq ""} {
 }
 dict set bindings reset_port_n [list net $reset_port_n]
 
-# NEXT STATES
-# Each register's D net is the patch's input and its D pin the patch's output.
-foreach {port pattern} {
-  prefetch_count_next[0] {^u_stage_fifo\.prefetch_count\[0\]\$}
-  prefetch_count_next[1] {^u_stage_fifo\.prefetch_count\[1\]\$}
-  prefetch_head_next     {^u_stage_fifo\.prefetch_head\$}
-  sc_valid_next          {^u_stage_fifo\.sc_valid\$}
-  offer_next             {^u_stage_fifo\.offer\$}
-  beat_accepted_next     {^u_stage_fifo\.beat_accepted\$}
-} {
-  set register [eco_register $pattern]
-  dict set bindings $port [list net [eco_pin_net $register D]]
-  regsub {(\[\d+\])?$} $port {_b\1} output
-  dict set bindings $output [list pins [list [$register findITerm D]]]
+# PORT
+# The patch's gate goes ahead of the buffer that drives the pin, where sc_valid has its own
+# polarity.
+set port_buffer [[eco_driver [[$block findBTerm sc_valid] getNet]] getInst]
+if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+  utl::error ECO 23 "sc_valid is not driven by a buffer"
 }
+lassign [eco_source [eco_pin_net $port_buffer A]] register inverted
+if {$register eq "" || ![regexp {^u_stage_fifo\.sc_valid\$} [eco_plain [$register getName]]] || !$inverted} {
+  utl::error ECO 24 "the port buffer's input is not sc_valid through buffers and an inverter"
+}
+dict set bindings sc_valid [list net [eco_pin_net $port_buffer A]]
+dict set bindings port_valid [list pins [list [$port_buffer findITerm A]]]
+dict set bindings hole_n [list pins {}]
+dict set bindings hold_n [list pins {}]
+dict set bindings hold [list pins {}]
 
-# OUTPUT GATE ENABLES
-# Each output gate's enable comes, through inverters and buffers, from a gate that ORs sc_ready
-# into one term and ANDs another, registered, term (an OAI21 and an odd number of inverters).
-# That AND term is gated with the patch's hold_n, so the hold adds nothing on sc_ready's path.
-# Any other structure stops the script.
+dict lappend ::eco_record $change {*}[eco_apply_patch $change $::env(ECO_PATCH_DIR)/$change/${change}_patch.v $bindings \
+  {output} {. u_stage_fifo.%s}]
+set hole_n [dict get $::eco_port_nets $change.hole_n]
+set hold_n [dict get $::eco_port_nets $change.hold_n]
+set hold [dict get $::eco_port_nets $change.hold]
+
+# SC_READY'S GATES
+# Every gate that sc_ready reaches through buffers is one of three kinds, and any other stops the
+# script:
+# - advance, an OR2 of sc_ready and offer's inverted output. Each gate that advance reaches
+#   through buffers has hold_n ANDed into another input of the same product term, one outside
+#   sc_ready's cone. Behind an inverter of advance, hold is ORed into another input of the same
+#   sum where there is one, and the other pins take a NAND2 of advance and hold_n.
+# - the AND into beat_accepted's D (through buffers): another input is masked by hole_n.
+# - an OAI21 that ORs sc_ready into one term and ANDs a registered one, reaching an output gate's
+#   enable through an odd number of inverters: the AND term is masked by hold_n.
 proc sc_ready_net {net} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -84,64 +92,117 @@ proc sc_ready_net {net} {
   }
 }
 
-set and_terms {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^u_stage_fifo\.g_lane\[\d\]\.u_output_gate\.} [eco_plain [$inst getName]]] ||
-      ![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gate [[eco_driver [eco_pin_net $inst ENA]] getInst]
-  set inverted 0
-  while {[regexp {^(BUF|INV)} [[$gate getMaster] getName] -> kind]} {
-    if {$kind eq "INV"} {
-      set inverted [expr {!$inverted}]
+proc buffered_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
     }
-    set gate [[eco_driver [eco_pin_net $gate A]] getInst]
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend found {*}[buffered_loads [eco_pin_net $inst Y]]
+    } else {
+      lappend found $iterm
+    }
   }
-  if {![string match OAI21* [[$gate getMaster] getName]] || !$inverted
-      || !([sc_ready_net [eco_pin_net $gate A1]] || [sc_ready_net [eco_pin_net $gate A2]])} {
-    utl::error ECO 21 "[$inst getName]/ENA does not come from sc_ready through an OAI21 and an inverter"
-  }
-  set term [$gate findITerm B]
-  if {$term ni $and_terms} {
-    lappend and_terms $term
-  }
-}
-if {![llength $and_terms]} {
-  utl::error ECO 22 "no output gate enable found"
+  return $found
 }
 
-# PORT
-# The patch's gate goes ahead of the buffer that drives the pin, where sc_valid has its own
-# polarity.
-set port_net [[[ord::get_db_block] findBTerm sc_valid] getNet]
-set port_buffer [[eco_driver $port_net] getInst]
-if {![string match BUF* [[$port_buffer getMaster] getName]]} {
-  utl::error ECO 23 "sc_valid is not driven by a buffer"
-}
-set net [eco_pin_net $port_buffer A]
-set inverted 0
-while {1} {
-  set driver [eco_driver $net]
-  set inst [$driver getInst]
-  if {[regexp {^u_stage_fifo\.sc_valid\$} [eco_plain [$inst getName]]]} {
-    break
+proc reaches {net pattern} {
+  foreach iterm [buffered_loads $net] {
+    if {[regexp $pattern [eco_plain [[$iterm getInst] getName]]]} {
+      return 1
+    }
   }
-  if {[string match INV* [[$inst getMaster] getName]]} {
-    set inverted [expr {!$inverted}]
-  } elseif {![string match BUF* [[$inst getMaster] getName]]} {
-    utl::error ECO 24 "sc_valid's path to the pin holds [[$inst getMaster] getName]"
-  }
-  set net [eco_pin_net $inst A]
+  return 0
 }
-if {!$inverted} {
-  utl::error ECO 25 "sc_valid reaches the port buffer inverted"
-}
-dict set bindings sc_valid [list net [eco_pin_net $port_buffer A]]
-dict set bindings port_valid [list pins [list [$port_buffer findITerm A]]]
 
-dict set bindings hold_n [list pins {}]
-dict lappend ::eco_record $change {*}[eco_apply_patch $change $::env(ECO_PATCH_DIR)/$change/${change}_patch.v $bindings {output}]
-foreach term $and_terms {
-  dict lappend ::eco_record $change [eco_gate_pin $change $term [dict get $::eco_port_nets $change.hold_n] enable_term {output}]
+set sc_ready_net [[$block findBTerm sc_ready] getNet]
+set cone [eco_cone $sc_ready_net]
+set masked 0
+foreach iterm [buffered_loads $sc_ready_net] {
+  set gate [$iterm getInst]
+  set master [[$gate getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  set output [eco_pin_net $gate Y]
+  if {[string match OR2* $master]} {
+    set other [eco_pin_net $gate [expr {$pin eq "A" ? "B" : "A"}]]
+    lassign [eco_source $other] register inverted
+    if {$register ne $offer || $inverted} {
+      utl::error ECO 40 "[$gate getName] ORs sc_ready with something other than offer's inverted output"
+    }
+    foreach load [buffered_loads $output] {
+      set next [$load getInst]
+      set next_master [[$next getMaster] getName]
+      if {[string match INV* $next_master]} {
+        set without {}
+        foreach inverted_load [buffered_loads [eco_pin_net $next Y]] {
+          set target [$inverted_load getInst]
+          set allowed {}
+          foreach side [$target getITerms] {
+            if {[$side isInputSignal] && ![dict exists $cone [[$side getNet] getName]]} {
+              lappend allowed [[$side getMTerm] getName]
+            }
+          }
+          set sibling [eco_or_sibling [[$target getMaster] getName] [[$inverted_load getMTerm] getName] $allowed]
+          if {$sibling eq ""} {
+            lappend without $inverted_load
+          } else {
+            dict lappend ::eco_record $change [eco_force_pin $change [$target findITerm $sibling] $hold inverted_advance {output}]
+          }
+        }
+        if {[llength $without]} {
+          dict lappend ::eco_record $change [eco_nand_pins $change [eco_pin_net $next A] $hold_n $without inverted_advance {output}]
+        }
+        continue
+      }
+      set allowed {}
+      foreach side [$next getITerms] {
+        if {[$side isInputSignal] && ![dict exists $cone [[$side getNet] getName]]} {
+          lappend allowed [[$side getMTerm] getName]
+        }
+      }
+      set sibling [eco_and_sibling $next_master [[$load getMTerm] getName] $allowed]
+      if {$sibling eq ""} {
+        utl::error ECO 44 "advance reaches [$next getName] ($next_master) with no input outside sc_ready's cone to mask"
+      }
+      dict lappend ::eco_record $change [eco_gate_pin $change [$next findITerm $sibling] $hold_n advance {output}]
+    }
+  } elseif {[regexp {^AND[234]} $master] && [reaches $output {^u_stage_fifo\.beat_accepted\$}]} {
+    set allowed {}
+    foreach side [$gate getITerms] {
+      if {[$side isInputSignal] && ![dict exists $cone [[$side getNet] getName]]} {
+        lappend allowed [[$side getMTerm] getName]
+      }
+    }
+    set sibling [eco_and_sibling $master $pin $allowed]
+    if {$sibling eq ""} {
+      utl::error ECO 45 "[$gate getName] has no input outside sc_ready's cone to mask"
+    }
+    dict lappend ::eco_record $change [eco_gate_pin $change [$gate findITerm $sibling] $hole_n acceptance {output}]
+  } elseif {[string match OAI21* $master] && $pin in {A1 A2}} {
+    set inverted 0
+    set net $output
+    while {1} {
+      set next ""
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set next [$load getInst]
+        }
+      }
+      if {$next eq "" || ![regexp {^(BUF|INV)} [[$next getMaster] getName] -> kind]} {
+        break
+      }
+      set inverted [expr {$kind eq "INV" ? !$inverted : $inverted}]
+      set net [eco_pin_net $next Y]
+    }
+    if {!$inverted || ![reaches $net {^u_stage_fifo\.g_lane\[\d\]\.u_output_gate\.}]} {
+      utl::error ECO 41 "[$gate getName] does not reach an output gate's enable through an inverter"
+    }
+    dict lappend ::eco_record $change [eco_gate_pin $change [$gate findITerm B] $hold_n enable_term {output}]
+  } else {
+    utl::error ECO 42 "sc_ready reaches [$gate getName] ($master), which the script does not know"
+  }
+  incr masked
 }
+utl::info ECO 43 "$change: $masked of sc_ready's gates masked"

@@ -1,69 +1,79 @@
 // Scatter-hole logic of revision B, built from spare cells on revision A's routed netlist.
 module scatter_hole_patch (
-  input  logic       clk,
+  input  logic clk,
 
-  // REVISION A REGISTERS (inverted outputs)
-  input  logic       beat_accepted_n,
-  input  logic       offer_n,
-  input  logic       reset_port_n,
-  input  logic [1:0] prefetch_count_n,
-  input  logic       prefetch_head_n,
-  input  logic       read_pending_n,
-  input  logic       sc_valid,             // ahead of the port's buffer
-
-  // REVISION A NEXT STATES
-  input  logic [1:0] prefetch_count_next,
-  input  logic       prefetch_head_next,
-  input  logic       sc_valid_next,
-  input  logic       offer_next,
-  input  logic       beat_accepted_next,
+  // REVISION A REGISTERS AND NEXT STATES
+  input  logic beat_accepted_next,         // D of beat_accepted, masked by hole_n
+  input  logic offer_n,
+  input  logic reset_port_n,
+  input  logic sc_valid,                   // ahead of the port's buffer
 
   // REVISION B
-  output logic [1:0] prefetch_count_next_b,
-  output logic       prefetch_head_next_b,
-  output logic       sc_valid_next_b,
-  output logic       offer_next_b,
-  output logic       beat_accepted_next_b,
-  output logic       hold_n,               // gates the registered terms of the output gates' enables
-  output logic       port_valid
+  output logic hole_n,                     // masks the acceptance into beat_accepted
+  output logic hold_n,                     // masks advance and the output gates' enable term
+  output logic hold,                       // forces the inverse of advance
+  output logic port_valid
 );
 
-  logic [3:0] run_count;
-  logic       at_last;
-  logic       beat_accepted;
-  logic       reset_port;
+  logic       copy_n;
+  logic       count_copy_n;
+  logic       at_last_n;
+  logic       at_last_next;
   logic       hole;
-  logic       hold;
-  logic [1:0] count_on_hold;
+  logic       valid_n;
+  logic [3:0] run_count;
 
-  assign beat_accepted = ~beat_accepted_n;
-  assign reset_port = ~reset_port_n;
+  // PATH TO THE PORT
+  // Drawn cell by cell: a copy of beat_accepted, loaded from the same D net, keeps the register's
+  // long wires off the path, and the hole takes two gates from the flops to the port's buffer.
+  DFFHQNx1_ASAP7_75t_R beat_accepted_copy (
+    .CLK (clk),
+    .D   (beat_accepted_next),
+    .QN  (copy_n)
+  );
+
+  DFFHQNx1_ASAP7_75t_R at_last (
+    .CLK (clk),
+    .D   (at_last_next),
+    .QN  (at_last_n)
+  );
+
+  NOR2x1_ASAP7_75t_R u_hole (
+    .A (copy_n),
+    .B (at_last_n),
+    .Y (hole)
+  );
+
+  INVx1_ASAP7_75t_R u_valid_n (
+    .A (sc_valid),
+    .Y (valid_n)
+  );
+
+  NOR2x1_ASAP7_75t_R u_port (
+    .A (valid_n),
+    .B (hole),
+    .Y (port_valid)
+  );
+
+  BUFx2_ASAP7_75t_R u_count_tap (
+    .A (copy_n),
+    .Y (count_copy_n)
+  );
 
   // RUN COUNT
   always_ff @(posedge clk) begin
-    if (reset_port) begin
+    if (~reset_port_n) begin
       run_count <= '0;
-      at_last <= 1'b0;
-    end else if (beat_accepted) begin
+    end else if (~count_copy_n) begin
       run_count <= run_count + 4'd1;
-      at_last <= run_count == 4'd14;
     end
   end
 
-  assign hole = beat_accepted & at_last;
+  assign at_last_next = reset_port_n & (~count_copy_n ? run_count == 4'd14 : ~at_last_n);
+
+  // MASKS
+  assign hole_n = ~hole;
   assign hold = hole & ~offer_n;
-
-  // HELD STATE
-  assign count_on_hold = ~prefetch_count_n + {1'b0, ~read_pending_n};
-
-  assign prefetch_count_next_b = hold ? count_on_hold : prefetch_count_next;
-  assign prefetch_head_next_b = hold ? ~prefetch_head_n : prefetch_head_next;
-  assign sc_valid_next_b = sc_valid_next | (hold & ~reset_port);
-  assign offer_next_b = offer_next | (hold & ~reset_port);
-  assign beat_accepted_next_b = beat_accepted_next & ~hole;
   assign hold_n = ~hold;
-
-  // PORT
-  assign port_valid = sc_valid & ~hole;
 
 endmodule

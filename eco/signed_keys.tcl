@@ -47,4 +47,5 @@ for {set lane 0} {$lane < 4} {incr lane} {
   bind_next "next_top_next\[$lane\]" "next_top_next_b\[$lane\]" "^u_digit\\.next_reg\\\[$lane\\\]\\\[7\\\]\\\$"
 }
 
-dict lappend ::eco_record $change {*}[eco_apply_patch $change $::env(ECO_PATCH_DIR)/$change/${change}_patch.v $bindings {digit control}]
+dict lappend ::eco_record $change {*}[eco_apply_patch $change $::env(ECO_PATCH_DIR)/$change/${change}_patch.v $bindings \
+  {digit control} {^control_signed u_regport.%s ^segment_signed u_sequencer.%s}]

@@ -200,17 +200,25 @@ proc eco_is_free {inst} {
   return 1
 }
 
-# Takes the free spare of the master nearest the site, from the groups named if they have one.
-proc eco_take_spare {master site {groups {}}} {
-  if {[llength $groups]} {
-    set inst [eco_take_spare_in $master $site $groups]
-    if {$inst ne ""} {
-      return $inst
-    }
-  }
+# Takes the free spare of the master's function nearest the site, in any flavour, from the groups
+# named if they have one.
+# With near set, a spare of another group is taken where it lies more than 10 um nearer the
+# site, which suits a cell that drives a pin of revision A.
+proc eco_take_spare {master site {groups {}} {near 0}} {
   set inst [eco_take_spare_in $master $site {}]
   if {$inst eq ""} {
     utl::error ECO 4 "no free spare $master"
+  }
+  if {[llength $groups]} {
+    set preferred [eco_take_spare_in $master $site $groups]
+    if {$preferred ne ""} {
+      lassign [eco_center $inst] x y
+      set nearest [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+      lassign [eco_center $preferred] x y
+      if {!$near || hypot($x - [lindex $site 0], $y - [lindex $site 1]) <= $nearest + 10.0} {
+        return $preferred
+      }
+    }
   }
   return $inst
 }
@@ -218,8 +226,10 @@ proc eco_take_spare {master site {groups {}}} {
 proc eco_take_spare_in {master site groups} {
   set best ""
   set best_distance 1e12
+  regsub {_ASAP7_75t_.*$} $master {} function
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master || ![eco_is_free $inst]} {
+    regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {} spare_function
+    if {$spare_function ne $function || ![eco_is_free $inst]} {
       continue
     }
     if {[llength $groups] && ![regexp "^spare_([join $groups |])_" [$inst getName]]} {
@@ -354,36 +364,213 @@ proc eco_chain_successor {site leaf} {
   return $best
 }
 
-# GATED TERM
-# A spare AO22 with one pair tied low ANDs enable into the net of a pin of revision A, for that pin
-# alone. Returns the record row.
-proc eco_gate_pin {change iterm enable role groups} {
-  set block [ord::get_db_block]
-  set inst [eco_take_spare AO22x1_ASAP7_75t_R [eco_center [$iterm getInst]] $groups]
-  regexp {^(spare_[a-z0-9]+)_} [$inst getName] -> group
-  set low [$block findNet ${group}_low_data]
-  set old [$iterm getNet]
-  set gated [odb::dbNet_create $block "eco_${change}_${role}_[llength [dict keys $::eco_port_nets]]"]
-  dict set ::eco_port_nets $change.[$gated getName] $gated
-  foreach iterm_spare [$inst getITerms] {
-    if {[$iterm_spare isInputSignal]} {
-      eco_disconnect $iterm_spare
+# CELL FUNCTIONS
+# The output function of a master from its Liberty view, and its input pins.
+proc eco_function {master} {
+  set cell [get_lib_cells */$master]
+  set function ""
+  set inputs {}
+  foreach port [get_lib_pins -of_objects [lindex $cell 0]] {
+    if {[get_property $port direction] eq "output"} {
+      set function [get_property $port function]
+    } elseif {[get_property $port direction] eq "input"} {
+      lappend inputs [get_name $port]
     }
   }
-  eco_connect [$inst findITerm A1] $old
+  return [list $function $inputs]
+}
+
+proc eco_evaluate {function values} {
+  set mapping {* & + |}
+  foreach name [lsort -command {apply {{a b} {expr {[string length $b] - [string length $a]}}}} [dict keys $values]] {
+    lappend mapping $name [dict get $values $name]
+  }
+  return [expr [string map $mapping $function]]
+}
+
+# An input of the master that, ANDed with a mask, gives the same output as the pin ANDed with it,
+# taken from those allowed; "" if there is none. Every assignment is tried.
+proc eco_and_sibling {master pin allowed} {
+  lassign [eco_function $master] function inputs
+  foreach sibling $allowed {
+    if {$sibling eq $pin || $sibling ni $inputs} {
+      continue
+    }
+    set same 1
+    set count [llength $inputs]
+    for {set code 0} {$code < (1 << ($count + 1)) && $same} {incr code} {
+      set values [dict create]
+      for {set bit 0} {$bit < $count} {incr bit} {
+        dict set values [lindex $inputs $bit] [expr {($code >> $bit) & 1}]
+      }
+      set mask [expr {($code >> $count) & 1}]
+      set on_pin $values
+      dict set on_pin $pin [expr {[dict get $values $pin] & $mask}]
+      set on_sibling $values
+      dict set on_sibling $sibling [expr {[dict get $values $sibling] & $mask}]
+      if {[eco_evaluate $function $on_pin] != [eco_evaluate $function $on_sibling]} {
+        set same 0
+      }
+    }
+    if {$same} {
+      return $sibling
+    }
+  }
+  return ""
+}
+
+# The same for a pin ORed with a mask.
+proc eco_or_sibling {master pin allowed} {
+  lassign [eco_function $master] function inputs
+  foreach sibling $allowed {
+    if {$sibling eq $pin || $sibling ni $inputs} {
+      continue
+    }
+    set same 1
+    set count [llength $inputs]
+    for {set code 0} {$code < (1 << ($count + 1)) && $same} {incr code} {
+      set values [dict create]
+      for {set bit 0} {$bit < $count} {incr bit} {
+        dict set values [lindex $inputs $bit] [expr {($code >> $bit) & 1}]
+      }
+      set mask [expr {($code >> $count) & 1}]
+      set on_pin $values
+      dict set on_pin $pin [expr {[dict get $values $pin] | $mask}]
+      set on_sibling $values
+      dict set on_sibling $sibling [expr {[dict get $values $sibling] | $mask}]
+      if {[eco_evaluate $function $on_pin] != [eco_evaluate $function $on_sibling]} {
+        set same 0
+      }
+    }
+    if {$same} {
+      return $sibling
+    }
+  }
+  return ""
+}
+
+# Nets that a net reaches through logic, up to registers and clock gates.
+proc eco_cone {net} {
+  set cone [dict create]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $cone [$current getName]]} {
+      continue
+    }
+    dict set cone [$current getName] 1
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]
+          || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# GATED NETS
+# A spare AO22 with one pair tied low ANDs enable into a net of revision A for the loads given,
+# which move to the gated net. Returns the record row.
+proc eco_gate_net {change net loads enable role groups} {
+  set block [ord::get_db_block]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [eco_center [$load getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set site [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  set inst [eco_take_spare AO22x1_ASAP7_75t_R $site $groups]
+  regexp {^(spare_[a-z0-9]+)_} [$inst getName] -> group
+  set low [$block findNet ${group}_low_data]
+  set gated [odb::dbNet_create $block "eco_${change}_${role}_[dict size $::eco_port_nets]"]
+  dict set ::eco_port_nets $change.[$gated getName] $gated
+  foreach spare_pin [$inst getITerms] {
+    if {[$spare_pin isInputSignal]} {
+      eco_disconnect $spare_pin
+    }
+  }
+  eco_connect [$inst findITerm A1] $net
   eco_connect [$inst findITerm A2] $enable
   eco_connect [$inst findITerm B1] $low
   eco_connect [$inst findITerm B2] $low
   eco_connect [$inst findITerm Y] $gated
-  eco_connect $iterm $gated
-  return [list [$inst getName] AO22x1_ASAP7_75t_R $role]
+  foreach load $loads {
+    eco_connect $load $gated
+  }
+  return [list [$inst getName] [[$inst getMaster] getName] $role]
+}
+
+# A spare AO22 with each pair joined ORs force into a net of revision A for one pin.
+proc eco_force_pin {change iterm force role groups} {
+  set block [ord::get_db_block]
+  set inst [eco_take_spare AO22x1_ASAP7_75t_R [eco_center [$iterm getInst]] $groups]
+  set forced [odb::dbNet_create $block "eco_${change}_${role}_[dict size $::eco_port_nets]"]
+  dict set ::eco_port_nets $change.[$forced getName] $forced
+  set net [$iterm getNet]
+  foreach spare_pin [$inst getITerms] {
+    if {[$spare_pin isInputSignal]} {
+      eco_disconnect $spare_pin
+    }
+  }
+  eco_connect [$inst findITerm A1] $net
+  eco_connect [$inst findITerm A2] $net
+  eco_connect [$inst findITerm B1] $force
+  eco_connect [$inst findITerm B2] $force
+  eco_connect [$inst findITerm Y] $forced
+  eco_connect $iterm $forced
+  return [list [$inst getName] [[$inst getMaster] getName] $role]
+}
+
+# A spare NAND2 of a net and enable drives the pins given, in place of an inverter of that net.
+proc eco_nand_pins {change net enable iterms role groups} {
+  set block [ord::get_db_block]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [eco_center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set site [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+  set inst [eco_take_spare NAND2x1_ASAP7_75t_R $site $groups]
+  set output [odb::dbNet_create $block "eco_${change}_${role}_[dict size $::eco_port_nets]"]
+  dict set ::eco_port_nets $change.[$output getName] $output
+  foreach spare_pin [$inst getITerms] {
+    if {[$spare_pin isInputSignal]} {
+      eco_disconnect $spare_pin
+    }
+  }
+  eco_connect [$inst findITerm A] $net
+  eco_connect [$inst findITerm B] $enable
+  eco_connect [$inst findITerm Y] $output
+  foreach iterm $iterms {
+    eco_connect $iterm $output
+  }
+  return [list [$inst getName] [[$inst getMaster] getName] $role]
+}
+
+proc eco_gate_pin {change iterm enable role groups} {
+  return [eco_gate_net $change [$iterm getNet] [list $iterm] $enable $role $groups]
 }
 
 # APPLY
 # bindings maps a port bit to {net NET} for an input or {pins ITERMS} for an output, whose pins
 # leave their nets for the patch's. Each cell is taken from the one of groups nearest its site.
+# A spare flop takes the name of the register it stands for, the patch's name put into the
+# template of the first pattern of names that it matches, so that equivalence pairs it with the
+# RTL's register.
 # Returns the rows of the record: instance, master, role.
-proc eco_apply_patch {change path bindings groups} {
+proc eco_apply_patch {change path bindings groups names} {
   set block [ord::get_db_block]
   lassign [eco_read_patch $path] ports cells
 
@@ -459,6 +646,18 @@ proc eco_apply_patch {change path bindings groups} {
     }
   }
 
+  # A cell that drives pins of revision A goes beside them, so that it adds a short wire of its
+  # own and leaves the long one, if any, to the driver that had it.
+  foreach cell $cells {
+    lassign $cell name master pins
+    dict for {pin net_name} $pins {
+      if {[dict exists $bindings $net_name] && [lindex [dict get $bindings $net_name] 0] eq "pins"
+          && [llength [lindex [dict get $bindings $net_name] 1]]} {
+        dict set sites $name [lindex [dict get $anchor $net_name] 0]
+      }
+    }
+  }
+
   # Inputs bound to a spreading net are read from the copy nearest the cells that read them.
   set copy_sites [dict create]
   foreach cell $cells {
@@ -484,7 +683,14 @@ proc eco_apply_patch {change path bindings groups} {
     lassign $cell name master pins
     set spare_master [expr {[string match DFFHQN* $master] ? "SDFHx1_ASAP7_75t_R" : $master}]
     set site [dict get $sites $name]
-    set inst [eco_take_spare $spare_master $site [eco_nearest_group $site $groups]]
+    set near 0
+    dict for {pin net_name} $pins {
+      if {[dict exists $bindings $net_name] && [lindex [dict get $bindings $net_name] 0] eq "pins"
+          && [llength [lindex [dict get $bindings $net_name] 1]]} {
+        set near 1
+      }
+    }
+    set inst [eco_take_spare $spare_master $site [eco_nearest_group $site $groups] $near]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         eco_disconnect $iterm
@@ -498,8 +704,23 @@ proc eco_apply_patch {change path bindings groups} {
     }
     if {$spare_master ne $master} {
       lappend flops $inst
+      set spare_name [$inst getName]
+      regsub {\$.*$} $name {} register
+      set renamed ""
+      foreach {pattern template} $names {
+        if {$renamed eq "" && [regexp $pattern $register]} {
+          set renamed [string map {[ \\[ ] \\]} [format $template $register]]
+        }
+      }
+      if {$renamed eq ""} {
+        utl::error ECO 13 "$change: no register name for the patch's flop $name"
+      }
+      $inst rename $renamed
+      utl::info ECO 14 "$change: $spare_name stands for $renamed"
+      lappend record [list [$inst getName] $spare_master $name $spare_name]
+    } else {
+      lappend record [list [$inst getName] $spare_master $name]
     }
-    lappend record [list [$inst getName] $spare_master $name]
   }
 
   # Output ports take their pins of revision A, and every port's net stays known by name.

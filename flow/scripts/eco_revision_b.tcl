@@ -8,9 +8,10 @@ read_db $::env(ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
+# Cells are known by their database handles, since a spare flop takes its register's name.
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  dict set before $inst [list [$inst getMaster] [$inst getLocation]]
 }
 
 # CHANGES
@@ -38,13 +39,12 @@ dict for {change rows} $::eco_record {
 
 # FROZEN CELLS
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    utl::error ECO 30 "cell $name was added"
+  if {![dict exists $before $inst]} {
+    utl::error ECO 30 "cell [$inst getName] was added"
   }
-  lassign [dict get $before $name] master location
+  lassign [dict get $before $inst] master location
   if {[$inst getMaster] ne $master || [$inst getLocation] ne $location} {
-    utl::error ECO 31 "cell $name was resized or moved"
+    utl::error ECO 31 "cell [$inst getName] was resized or moved"
   }
 }
 if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $before]} {

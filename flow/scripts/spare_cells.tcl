@@ -1,10 +1,13 @@
 # CELLS
 # Spares take the platform's first flavour, the one of the taps.
 regexp {_([A-Z]+)$} $::env(TAP_CELL_NAME) -> ::spare_flavour
-proc master {name} {
-  set found [[ord::get_db] findMaster ${name}_ASAP7_75t_$::spare_flavour]
+proc master {name {flavour ""}} {
+  if {$flavour eq ""} {
+    set flavour $::spare_flavour
+  }
+  set found [[ord::get_db] findMaster ${name}_ASAP7_75t_$flavour]
   if {$found eq "NULL"} {
-    utl::error FLW 915 "Spares: no master ${name}_ASAP7_75t_$::spare_flavour."
+    utl::error FLW 915 "Spares: no master ${name}_ASAP7_75t_$flavour."
   }
   return $found
 }
@@ -13,10 +16,10 @@ proc cell_area {master} {
   return [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
 
-proc group_area {cells} {
+proc group_area {cells {flavour ""}} {
   set area 0.0
   foreach {name count} $cells {
-    set area [expr {$area + $count * [cell_area [master $name]]}]
+    set area [expr {$area + $count * [cell_area [master $name $flavour]]}]
   }
   return $area
 }
@@ -24,7 +27,7 @@ proc group_area {cells} {
 # Makes one group at {x y} in microns: flops, gates and two tie cells, one for the flop clocks and
 # one for every other input. Gates and ties are dont_touch, flops are not, since the tree builder
 # stops at a dont_touch flop.
-proc make_group {prefix cells x y} {
+proc make_group {prefix cells x y {flavour ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]]
@@ -38,7 +41,7 @@ proc make_group {prefix cells x y} {
   }
   foreach {name count} $cells {
     for {set index 0} {$index < $count} {incr index} {
-      set inst [odb::dbInst_create $block [master $name] "${prefix}_[string tolower $name]_$index"]
+      set inst [odb::dbInst_create $block [master $name $flavour] "${prefix}_[string tolower $name]_$index"]
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} {
           continue

@@ -94,13 +94,18 @@ foreach inst [$block getInsts] {
 # Twice the cells of each change's patch as synthesized from spare masters, beside the registers
 # that the patch reads and drives: the output register and prefetch state for the scatter hole,
 # the digit registers for the inverted key bit, and the register port and sequencer for
-# CONTROL.SIGNED and its copy at segment start.
+# CONTROL.SIGNED and its copy at segment start. The hole's logic joins the grant path, which has
+# about 300 ps after sc_ready, and the inverted key bit joins the digit registers' inputs, whose
+# select comes from the far sequencer; both groups are in the fastest flavour, as those paths'
+# cells are.
 set revision_b_groups {
   output {
+    flavour SL
     cells {SDFHx1 10 INVx1 38 NOR2x1 26 NAND2x1 26 AO22x1 16 XOR2x1 4 BUFx2 4}
     registers {^u_stage_fifo\.(prefetch_count|prefetch_head|offer|sc_valid|beat_accepted|read_pending)\M}
   }
   digit {
+    flavour SL
     cells {XOR2x1 16 NOR2x1 8 INVx1 4 SDFHx1 2 BUFx2 2}
     registers {^u_digit\.(digit|next)_reg\[\d\]\[7\]}
   }
@@ -141,8 +146,15 @@ if {[info exists ::env(RSU_PARTITION)]} {
 # so that the share holds for the routed block.
 set target_area [expr {$share * $::env(RSU_SPARE_GROWTH) * $logic_area}]
 set large_area 0.0
+proc group_flavour {group} {
+  if {[dict exists $group flavour]} {
+    return [dict get $group flavour]
+  }
+  return ""
+}
 dict for {name site} $large_sites {
-  set large_area [expr {$large_area + [group_area [dict get $revision_b_groups $name cells]]}]
+  set group [dict get $revision_b_groups $name]
+  set large_area [expr {$large_area + [group_area [dict get $group cells] [group_flavour $group]]}]
 }
 set contents {}
 foreach site $sites {
@@ -170,7 +182,8 @@ foreach site $sites {
   incr index
 }
 dict for {name site} $large_sites {
-  make_group "spare_$name" [dict get $revision_b_groups $name cells] {*}$site
+  set group [dict get $revision_b_groups $name]
+  make_group "spare_$name" [dict get $group cells] {*}$site [group_flavour $group]
 }
 global_connect
 
