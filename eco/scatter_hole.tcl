@@ -14,7 +14,6 @@ set block [ord::get_db_block]
 set offer [eco_register {^u_stage_fifo\.offer\$}]
 set beat_accepted [eco_register {^u_stage_fifo\.beat_accepted\$}]
 dict set bindings offer_n [list net [eco_pin_net $offer QN]]
-dict set bindings beat_accepted_next [list net [eco_pin_net $beat_accepted D]]
 
 # The port reset is the AND of the three reset flops' inverted outputs, each maybe through
 # buffers and inverter pairs.
@@ -43,6 +42,58 @@ if {$reset_port_n eq ""} {
   utl::error ECO 26 "no gate gives the port reset"
 }
 dict set bindings reset_port_n [list net $reset_port_n]
+
+# ACCEPTANCE
+# The copy of beat_accepted loads from the first buffer after the AND that makes the acceptance,
+# ahead of the buffers that carry it to the register, which stands far from the port.
+proc acceptance_gate {sc_ready_net} {
+  set found {}
+  set queue [list $sc_ready_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [eco_pin_net $inst Y]
+      } elseif {[regexp {^AND[234]} $master]} {
+        set next [eco_pin_net $inst Y]
+        while {1} {
+          set load ""
+          foreach candidate [$next getITerms] {
+            if {[$candidate isInputSignal]} {
+              set load [$candidate getInst]
+            }
+          }
+          if {$load eq "" || ![regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+            break
+          }
+          set next [eco_pin_net $load Y]
+        }
+        if {$load ne "" && [regexp {^u_stage_fifo\.beat_accepted\$} [eco_plain [$load getName]]]} {
+          lappend found $inst
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error ECO 27 "[llength $found] gates make the acceptance into beat_accepted"
+  }
+  return [lindex $found 0]
+}
+set acceptance [acceptance_gate [[$block findBTerm sc_ready] getNet]]
+set acceptance_net [eco_pin_net $acceptance Y]
+foreach iterm [$acceptance_net getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    set acceptance_net [eco_pin_net [$iterm getInst] Y]
+    break
+  }
+}
+dict set bindings beat_accepted_next [list net $acceptance_net exact]
 
 # PORT
 # The patch's gate goes ahead of the buffer that drives the pin, where sc_valid has its own

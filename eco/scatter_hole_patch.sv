@@ -3,7 +3,7 @@ module scatter_hole_patch (
   input  logic clk,
 
   // REVISION A REGISTERS AND NEXT STATES
-  input  logic beat_accepted_next,         // D of beat_accepted, masked by hole_n
+  input  logic beat_accepted_next,         // beat_accepted's next state, masked by hole_n
   input  logic offer_n,
   input  logic reset_port_n,
   input  logic sc_valid,                   // ahead of the port's buffer
@@ -15,6 +15,8 @@ module scatter_hole_patch (
   output logic port_valid
 );
 
+  logic       copy_delay0;
+  logic       copy_delay1;
   logic       copy_n;
   logic       count_copy_n;
   logic       at_last_n;
@@ -26,9 +28,21 @@ module scatter_hole_patch (
   // PATH TO THE PORT
   // Drawn cell by cell: a copy of beat_accepted, loaded from the same D net, keeps the register's
   // long wires off the path, and the hole takes two gates from the flops to the port's buffer.
+  // The copy loads a little after the acceptance gate, far ahead of revision A's hold buffers on
+  // the way to the register, so it has two of its own.
+  BUFx2_ASAP7_75t_R u_copy_delay0 (
+    .A (beat_accepted_next),
+    .Y (copy_delay0)
+  );
+
+  BUFx2_ASAP7_75t_R u_copy_delay1 (
+    .A (copy_delay0),
+    .Y (copy_delay1)
+  );
+
   DFFHQNx1_ASAP7_75t_R beat_accepted_copy (
     .CLK (clk),
-    .D   (beat_accepted_next),
+    .D   (copy_delay1),
     .QN  (copy_n)
   );
 

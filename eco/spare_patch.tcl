@@ -104,9 +104,9 @@ proc eco_source {net} {
 
 # COPIES
 # A register output or a reset that spreads across the die through buffers and inverters is read
-# from its copy of the same polarity nearest the site, so the patch adds no long wire to it. Each
-# buffer or inverter on the way counts as 15 um, so a near source is not passed over for a copy
-# that is only a little nearer and later.
+# from its copy of the same polarity nearest the site, so the patch adds no long wire to it, nor
+# load near the root of a tree that carries a late signal. Each buffer or inverter on the way
+# counts as 2 um, so that of two copies about as near the earlier one is read.
 proc eco_nearest_copy {net site} {
   set best $net
   set driver [eco_driver $net]
@@ -126,7 +126,7 @@ proc eco_nearest_copy {net site} {
     dict set seen [$current getName] 1
     if {!$inverted && $current ne $net} {
       lassign [eco_center [[eco_driver $current] getInst]] x y
-      set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1]) + 15.0 * $depth}]
+      set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1]) + 2.0 * $depth}]
       if {$distance < $best_distance} {
         set best $current
         set best_distance $distance
@@ -564,8 +564,8 @@ proc eco_gate_pin {change iterm enable role groups} {
 }
 
 # APPLY
-# bindings maps a port bit to {net NET} for an input or {pins ITERMS} for an output, whose pins
-# leave their nets for the patch's. Each cell is taken from the one of groups nearest its site.
+# bindings maps a port bit to {net NET} for an input, read from its nearest copy unless a third
+# word says exact, or {pins ITERMS} for an output, whose pins leave their nets for the patch's. Each cell is taken from the one of groups nearest its site.
 # A spare flop takes the name of the register it stands for, the patch's name put into the
 # template of the first pattern of names that it matches, so that equivalence pairs it with the
 # RTL's register.
@@ -608,6 +608,15 @@ proc eco_apply_patch {change path bindings groups names} {
       if {$driver ne ""} {
         lappend points [eco_center [$driver getInst]]
       }
+      set loads {}
+      foreach iterm [$value getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [eco_center [$iterm getInst]]
+        }
+      }
+      if {[llength $loads] <= 2} {
+        lappend points {*}$loads
+      }
     } else {
       foreach iterm $value {
         lappend points [eco_center [$iterm getInst]]
@@ -647,13 +656,22 @@ proc eco_apply_patch {change path bindings groups names} {
   }
 
   # A cell that drives pins of revision A goes beside them, so that it adds a short wire of its
-  # own and leaves the long one, if any, to the driver that had it.
+  # own and leaves the long one, if any, to the driver that had it. A flop that copies a register
+  # of revision A from its D net goes beside that net's driver, for a short stub on the net.
+  set near_cells {}
   foreach cell $cells {
     lassign $cell name master pins
     dict for {pin net_name} $pins {
-      if {[dict exists $bindings $net_name] && [lindex [dict get $bindings $net_name] 0] eq "pins"
-          && [llength [lindex [dict get $bindings $net_name] 1]]} {
+      if {![dict exists $bindings $net_name]} {
+        continue
+      }
+      lassign [dict get $bindings $net_name] kind value
+      if {$kind eq "pins" && [llength $value]} {
         dict set sites $name [lindex [dict get $anchor $net_name] 0]
+        lappend near_cells $name
+      } elseif {$kind eq "net" && $pin eq "D" && [string match DFF* $master] && [eco_driver $value] ne ""} {
+        dict set sites $name [eco_center [[eco_driver $value] getInst]]
+        lappend near_cells $name
       }
     }
   }
@@ -663,7 +681,8 @@ proc eco_apply_patch {change path bindings groups names} {
   foreach cell $cells {
     lassign $cell name master pins
     dict for {pin net_name} $pins {
-      if {[dict exists $bindings $net_name] && [lindex [dict get $bindings $net_name] 0] eq "net"} {
+      if {[dict exists $bindings $net_name] && [lindex [dict get $bindings $net_name] 0] eq "net"
+          && [lindex [dict get $bindings $net_name] 2] ne "exact"} {
         dict set copy_sites $net_name [dict get $sites $name]
       }
     }
@@ -683,13 +702,7 @@ proc eco_apply_patch {change path bindings groups names} {
     lassign $cell name master pins
     set spare_master [expr {[string match DFFHQN* $master] ? "SDFHx1_ASAP7_75t_R" : $master}]
     set site [dict get $sites $name]
-    set near 0
-    dict for {pin net_name} $pins {
-      if {[dict exists $bindings $net_name] && [lindex [dict get $bindings $net_name] 0] eq "pins"
-          && [llength [lindex [dict get $bindings $net_name] 1]]} {
-        set near 1
-      }
-    }
+    set near [expr {$name in $near_cells}]
     set inst [eco_take_spare $spare_master $site [eco_nearest_group $site $groups] $near]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
