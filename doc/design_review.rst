@@ -103,8 +103,8 @@ Layout checks marked "at GDS" have not run yet.
      - medium
      - Two larger spare groups beside ``rsu_digit`` and the output register.
        AO22 stands in for a multiplexer.
-     - the placement check's spare-cell figures; revision B scripts (not built
-       yet)
+     - the placement check's spare-cell figures; both revision B scripts
+       (``eco/``), which take their cells from these groups
    * - S1
      - The top's drop check would leave out the slices' current.
      - high
@@ -117,7 +117,7 @@ Layout checks marked "at GDS" have not run yet.
      - high
      - A write to ``CONTROL.SIGNED`` applies to segments that start after it.
        A second spare flop copies the bit at segment start.
-     - revision B's bench run (not built yet)
+     - revision B's bench run ``test=signed_switch``
    * - S3
      - The next pass can read a word before the crossbar makes the last
        scatter write visible.
@@ -137,3 +137,47 @@ Layout checks marked "at GDS" have not run yet.
      - medium
      - Each spare flop's clock pin is tied low through a tie cell.
      - the spare-cell script and the placement check
+   * - B1
+     - The hole gated only after the ``sc_valid`` flop lets ``offer`` and
+       ``advance`` move in the hole cycle with ``sc_ready`` high, so the output
+       register overwrites a beat and ``beat_accepted`` counts it. Gating the
+       flops' D inputs instead lets the idle load overwrite the beat.
+     - critical
+     - In the hole, with a beat offered, ``hold`` masks ``advance``, the output
+       gates' enable and the acceptance into ``beat_accepted``, from flops
+       alone. The count counts ``beat_accepted``. In the layout the masks go
+       on the registered inputs of ``sc_ready``'s gates and after the gate
+       that makes ``advance``, never between ``sc_ready`` and its gates.
+     - revision B's bench runs ``test=hole`` and ``test=workload`` (every beat
+       seen once, ``sc_ready`` held high and toggled, pass completion); the
+       grant-path slack of revision B's sign-off
+   * - B2
+     - At full rate the hole backs the staging FIFO up, so records wait and the
+       four scatter passes take about 2,044 more cycles at N = 32,768.
+     - high
+     - As R11: ``sort_cycles`` leaves out hole cycles and
+       ``record_latency_max`` covers records with no entry ahead. The bench
+       also prints the raw cycle count and the hole cycles.
+     - revision B's ``test=workload`` figures ``sort_cycles_raw`` and
+       ``hole_cycles``
+   * - B3
+     - A new flop on the nearest clock leaf can land behind a clock gate (the
+       output gates, the vector copy gate) or on ``clk_reg``, where the hole
+       stops its own count or the ``SIGNED`` copy misses segment starts.
+     - high
+     - Each new flop joins the nearest leaf of the ungated ``clk`` tree, checked
+       to reach ``clk`` through buffers alone, and the nearest ``clk`` chain,
+       ahead of a flop on that leaf. The added sinks are listed under the
+       frozen comparison's exceptions.
+     - revision B's equivalence and crossings checks, scan flush and frozen
+       comparison
+   * - B4
+     - The spare groups do not fit the changes: the output group is short of
+       the hole's gates, and the digit group sits on the broadcast copies far
+       from where the key bit is inverted.
+     - medium
+     - Each patch is synthesized from the spare masters and counted. The top
+       has three groups of at least twice those counts, each at the centre of
+       the registers that its patch reads and drives.
+     - ``make eco-count``, the placement check's group figures and the
+       spare-cell map

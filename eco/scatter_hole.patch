@@ -39,7 +39,7 @@
 +  // enable, and the acceptance is not counted. It joins after sc_ready's own
 +  // gates, from flops, so sc_ready's path gains no gate ahead of them.
 +  always_ff @(posedge clk) begin
-+    if (reset_port) begin
++    if (reset_core) begin
 +      run_count <= '0;
 +      at_last <= 1'b0;
 +    end else if (beat_accepted) begin

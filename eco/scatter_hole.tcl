@@ -15,33 +15,7 @@ set offer [eco_register {^u_stage_fifo\.offer\$}]
 set beat_accepted [eco_register {^u_stage_fifo\.beat_accepted\$}]
 dict set bindings offer_n [list net [eco_pin_net $offer QN]]
 
-# The port reset is the AND of the three reset flops' inverted outputs, each maybe through
-# buffers and inverter pairs.
-set reset_flops {}
-foreach name {reset_early reset_core reset_late} {
-  lappend reset_flops [eco_register "^$name\\\$"]
-}
-set reset_port_n ""
-foreach gate [$block getInsts] {
-  if {![string match AND3* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set sources {}
-  foreach pin {A B C} {
-    lassign [eco_source [eco_pin_net $gate $pin]] register inverted
-    if {$register eq "" || $inverted} {
-      break
-    }
-    lappend sources $register
-  }
-  if {[lsort $sources] eq [lsort $reset_flops]} {
-    set reset_port_n [eco_pin_net $gate Y]
-  }
-}
-if {$reset_port_n eq ""} {
-  utl::error ECO 26 "no gate gives the port reset"
-}
-dict set bindings reset_port_n [list net $reset_port_n]
+dict set bindings reset_core_n [list net [eco_pin_net [eco_register {^reset_core\$}] QN]]
 
 # ACCEPTANCE
 # The copy of beat_accepted loads from the first buffer after the AND that makes the acceptance,
@@ -124,7 +98,7 @@ set hold [dict get $::eco_port_nets $change.hold]
 # - advance, an OR2 of sc_ready and offer's inverted output. Each gate that advance reaches
 #   through buffers has hold_n ANDed into another input of the same product term, one outside
 #   sc_ready's cone. Behind an inverter of advance, hold is ORed into another input of the same
-#   sum where there is one, and the other pins take a NAND2 of advance and hold_n.
+#   sum where there is one, and each other pin takes a NAND2 of its own, of advance and hold_n.
 # - the AND into beat_accepted's D (through buffers): another input is masked by hole_n.
 # - an OAI21 that ORs sc_ready into one term and ANDs a registered one, reaching an output gate's
 #   enable through an odd number of inverters: the AND term is masked by hold_n.
@@ -202,8 +176,8 @@ foreach iterm [buffered_loads $sc_ready_net] {
             dict lappend ::eco_record $change [eco_force_pin $change [$target findITerm $sibling] $hold inverted_advance {output}]
           }
         }
-        if {[llength $without]} {
-          dict lappend ::eco_record $change [eco_nand_pins $change [eco_pin_net $next A] $hold_n $without inverted_advance {output}]
+        foreach pin $without {
+          dict lappend ::eco_record $change [eco_nand_pins $change [eco_pin_net $next A] $hold_n [list $pin] inverted_advance {output}]
         }
         continue
       }
@@ -257,3 +231,6 @@ foreach iterm [buffered_loads $sc_ready_net] {
   incr masked
 }
 utl::info ECO 43 "$change: $masked of sc_ready's gates masked"
+
+# LONG NETS
+dict lappend ::eco_record $change {*}[eco_buffer_long_nets $change 40 {output}]

@@ -5,7 +5,7 @@ module scatter_hole_patch (
   // REVISION A REGISTERS AND NEXT STATES
   input  logic beat_accepted_next,         // beat_accepted's next state, masked by hole_n
   input  logic offer_n,
-  input  logic reset_port_n,
+  input  logic reset_core_n,
   input  logic sc_valid,                   // ahead of the port's buffer
 
   // REVISION B
@@ -17,6 +17,10 @@ module scatter_hole_patch (
 
   logic       copy_delay0;
   logic       copy_delay1;
+  logic       copy_delay2;
+  logic       copy_delay3;
+  logic       copy_delay4;
+  logic       copy_delay5;
   logic       copy_n;
   logic       count_copy_n;
   logic       at_last_n;
@@ -29,7 +33,7 @@ module scatter_hole_patch (
   // Drawn cell by cell: a copy of beat_accepted, loaded from the same D net, keeps the register's
   // long wires off the path, and the hole takes two gates from the flops to the port's buffer.
   // The copy loads a little after the acceptance gate, far ahead of revision A's hold buffers on
-  // the way to the register, so it has two of its own.
+  // the way to the register, so it has six stages of its own.
   BUFx2_ASAP7_75t_R u_copy_delay0 (
     .A (beat_accepted_next),
     .Y (copy_delay0)
@@ -40,9 +44,29 @@ module scatter_hole_patch (
     .Y (copy_delay1)
   );
 
+  INVx1_ASAP7_75t_R u_copy_delay2 (
+    .A (copy_delay1),
+    .Y (copy_delay2)
+  );
+
+  INVx1_ASAP7_75t_R u_copy_delay3 (
+    .A (copy_delay2),
+    .Y (copy_delay3)
+  );
+
+  INVx1_ASAP7_75t_R u_copy_delay4 (
+    .A (copy_delay3),
+    .Y (copy_delay4)
+  );
+
+  INVx1_ASAP7_75t_R u_copy_delay5 (
+    .A (copy_delay4),
+    .Y (copy_delay5)
+  );
+
   DFFHQNx1_ASAP7_75t_R beat_accepted_copy (
     .CLK (clk),
-    .D   (copy_delay1),
+    .D   (copy_delay5),
     .QN  (copy_n)
   );
 
@@ -76,14 +100,14 @@ module scatter_hole_patch (
 
   // RUN COUNT
   always_ff @(posedge clk) begin
-    if (~reset_port_n) begin
+    if (~reset_core_n) begin
       run_count <= '0;
     end else if (~count_copy_n) begin
       run_count <= run_count + 4'd1;
     end
   end
 
-  assign at_last_next = reset_port_n & (~count_copy_n ? run_count == 4'd14 : ~at_last_n);
+  assign at_last_next = reset_core_n & (~count_copy_n ? run_count == 4'd14 : ~at_last_n);
 
   // MASKS
   assign hole_n = ~hole;

@@ -49,3 +49,6 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 dict lappend ::eco_record $change {*}[eco_apply_patch $change $::env(ECO_PATCH_DIR)/$change/${change}_patch.v $bindings \
   {digit control} {^control_signed u_regport.%s ^segment_signed u_sequencer.%s}]
+
+# LONG NETS
+dict lappend ::eco_record $change {*}[eco_buffer_long_nets $change 40 {digit control}]

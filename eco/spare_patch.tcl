@@ -205,6 +205,12 @@ proc eco_is_free {inst} {
 # With near set, a spare of another group is taken where it lies more than 10 um nearer the
 # site, which suits a cell that drives a pin of revision A.
 proc eco_take_spare {master site {groups {}} {near 0}} {
+  set inst [eco_take_spare_pick $master $site $groups $near]
+  dict set ::eco_spares_used $inst $::eco_change
+  return $inst
+}
+
+proc eco_take_spare_pick {master site groups near} {
   set inst [eco_take_spare_in $master $site {}]
   if {$inst eq ""} {
     utl::error ECO 4 "no free spare $master"
@@ -476,6 +482,66 @@ proc eco_cone {net} {
   return $cone
 }
 
+# LONG NETS
+# A net that reaches a spare of the change more than limit um from its driver gets a spare BUFx2
+# beside the driver, which takes over those loads (every load where a spare drives the net), so
+# that no weak spare and no driver of revision A drives a long new wire.
+proc eco_buffer_long_nets {change limit groups} {
+  set ::eco_change $change
+  set block [ord::get_db_block]
+  set spares {}
+  dict for {inst owner} $::eco_spares_used {
+    if {$owner eq $change} {
+      lappend spares $inst
+    }
+  }
+  set nets [dict create]
+  foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [eco_driver $net] ne ""} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set record {}
+  dict for {name net} $nets {
+    set driver [[eco_driver $net] getInst]
+    set spare_driver [expr {$driver in $spares}]
+    lassign [eco_center $driver] x y
+    set far 0.0
+    set moved {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || (!$spare_driver && [$iterm getInst] ni $spares)} {
+        continue
+      }
+      lappend moved $iterm
+      lassign [eco_center [$iterm getInst]] load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$far <= $limit} {
+      continue
+    }
+    set buffer [eco_take_spare BUFx2_ASAP7_75t_R [list $x $y] $groups 1]
+    set driven [odb::dbNet_create $block "eco_${change}_long_[dict size $::eco_port_nets]"]
+    dict set ::eco_port_nets $change.[$driven getName] $driven
+    foreach spare_pin [$buffer getITerms] {
+      if {[$spare_pin isInputSignal]} {
+        eco_disconnect $spare_pin
+      }
+    }
+    eco_connect [$buffer findITerm A] $net
+    eco_connect [$buffer findITerm Y] $driven
+    foreach load $moved {
+      eco_connect $load $driven
+    }
+    utl::info ECO 15 [format "%s: %s reaches %d loads up to %.0f um away through %s" $change $name \
+      [llength $moved] $far [$buffer getName]]
+    lappend record [list [$buffer getName] [[$buffer getMaster] getName] long_net]
+  }
+  return $record
+}
+
 # GATED NETS
 # A spare AO22 with one pair tied low ANDs enable into a net of revision A for the loads given,
 # which move to the gated net. Returns the record row.
@@ -571,6 +637,7 @@ proc eco_gate_pin {change iterm enable role groups} {
 # RTL's register.
 # Returns the rows of the record: instance, master, role.
 proc eco_apply_patch {change path bindings groups names} {
+  set ::eco_change $change
   set block [ord::get_db_block]
   lassign [eco_read_patch $path] ports cells
 
@@ -656,8 +723,8 @@ proc eco_apply_patch {change path bindings groups names} {
   }
 
   # A cell that drives pins of revision A goes beside them, so that it adds a short wire of its
-  # own and leaves the long one, if any, to the driver that had it. A flop that copies a register
-  # of revision A from its D net goes beside that net's driver, for a short stub on the net.
+  # own and leaves the long one, if any, to the driver that had it. A cell that reads a net bound
+  # exactly goes beside that net's driver, for a short stub on the net.
   set near_cells {}
   foreach cell $cells {
     lassign $cell name master pins
@@ -669,7 +736,7 @@ proc eco_apply_patch {change path bindings groups names} {
       if {$kind eq "pins" && [llength $value]} {
         dict set sites $name [lindex [dict get $anchor $net_name] 0]
         lappend near_cells $name
-      } elseif {$kind eq "net" && $pin eq "D" && [string match DFF* $master] && [eco_driver $value] ne ""} {
+      } elseif {$kind eq "net" && [lindex [dict get $bindings $net_name] 2] eq "exact" && [eco_driver $value] ne ""} {
         dict set sites $name [eco_center [[eco_driver $value] getInst]]
         lappend near_cells $name
       }
@@ -703,7 +770,22 @@ proc eco_apply_patch {change path bindings groups names} {
     set spare_master [expr {[string match DFFHQN* $master] ? "SDFHx1_ASAP7_75t_R" : $master}]
     set site [dict get $sites $name]
     set near [expr {$name in $near_cells}]
-    set inst [eco_take_spare $spare_master $site [eco_nearest_group $site $groups] $near]
+    # A flop takes the group of the logic at its D input, where its long wire, if any, is driven
+    # by a buffer rather than by the D logic.
+    set group_site $site
+    if {[string match DFF* $master]} {
+      set d_net [dict get $pins D]
+      foreach other $cells {
+        if {[lindex $other 0] ne $name && [dict exists $sites [lindex $other 0]]} {
+          dict for {other_pin other_net} [lindex $other 2] {
+            if {$other_net eq $d_net && $other_pin in {Y QN}} {
+              set group_site [dict get $sites [lindex $other 0]]
+            }
+          }
+        }
+      }
+    }
+    set inst [eco_take_spare $spare_master $site [eco_nearest_group $group_site $groups] $near]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         eco_disconnect $iterm

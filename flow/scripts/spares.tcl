@@ -94,23 +94,24 @@ foreach inst [$block getInsts] {
 # Twice the cells of each change's patch as synthesized from spare masters, beside the registers
 # that the patch reads and drives: the output register and prefetch state for the scatter hole,
 # the digit registers for the inverted key bit, and the register port and sequencer for
-# CONTROL.SIGNED and its copy at segment start. The hole's logic joins the grant path, which has
+# CONTROL.SIGNED and its copy at segment start, with buffers for the long wires between the last
+# two and for hold. The hole's logic joins the grant path, which has
 # about 300 ps after sc_ready, and the inverted key bit joins the digit registers' inputs, whose
 # select comes from the far sequencer; both groups are in the fastest flavour, as those paths'
 # cells are.
 set revision_b_groups {
   output {
     flavour SL
-    cells {SDFHx1 10 INVx1 38 NOR2x1 26 NAND2x1 26 AO22x1 16 XOR2x1 4 BUFx2 4}
+    cells {SDFHx1 10 INVx1 38 NOR2x1 26 NAND2x1 26 AO22x1 16 XOR2x1 4 BUFx2 6}
     registers {^u_stage_fifo\.(prefetch_count|prefetch_head|offer|sc_valid|beat_accepted|read_pending)\M}
   }
   digit {
     flavour SL
-    cells {XOR2x1 16 NOR2x1 8 INVx1 4 SDFHx1 2 BUFx2 2}
+    cells {XOR2x1 16 NOR2x1 8 INVx1 4 SDFHx1 2 BUFx2 6}
     registers {^u_digit\.(digit|next)_reg\[\d\]\[7\]}
   }
   control {
-    cells {SDFHx1 4 NAND2x1 24 NOR2x1 22 INVx1 18 AO22x1 4 XOR2x1 2 BUFx2 2}
+    cells {SDFHx1 4 NAND2x1 24 NOR2x1 22 INVx1 18 AO22x1 4 XOR2x1 2 BUFx2 6}
     registers {^u_regport\.(control_hold|core_rdata\[0\])|^u_sequencer\.(state|finish_ready)\M}
   }
 }
@@ -135,7 +136,19 @@ if {[info exists ::env(RSU_PARTITION)]} {
     if {$count == 0} {
       utl::error FLW 916 "Spares: no registers found for the $name group."
     }
-    dict set large_sites $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    # RSU_SPARE_B_OFFSET moves the group that far from the registers toward the core's centre,
+    # so that it does not take the rows of the logic that it serves.
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set offset [expr {[info exists ::env(RSU_SPARE_B_OFFSET)] ? $::env(RSU_SPARE_B_OFFSET) : 0.0}]
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+    set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+    set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+    if {$distance > $offset && $offset > 0} {
+      set x [expr {$x + $offset * ($centre_x - $x) / $distance}]
+      set y [expr {$y + $offset * ($centre_y - $y) / $distance}]
+    }
+    dict set large_sites $name [list $x $y]
     utl::info FLW 919 [format "Spares: group %s beside %d registers at (%.1f, %.1f)." $name $count \
       [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
