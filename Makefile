@@ -9,7 +9,7 @@ include tools/handoff.mk
 include scripts/checks.mk
 
 .PHONY: all views rtl-b lock bench bench-slice early early-slice early-top eqcheck-ci place-ci ci clean
-.PHONY: layout signoff signoff-slice signoff-top release layout-b signoff-b signoff-hole checks-b
+.PHONY: layout signoff signoff-slice signoff-top release layout-b signoff-b signoff-hole checks-b frozen-m1 frozen-m1-fail-once
 
 all: pnr-top
 
@@ -100,10 +100,26 @@ signoff-b: $(SRAM_VIEW)
 signoff-hole: $(SRAM_VIEW)
 	$(SIGNOFF) run signoff/rsu_top_hole.toml --only lock,equiv,frozen --out build/signoff/rsu_top_hole -j $(SIGNOFF_JOBS)
 
-checks-b:
+checks-b: frozen-m1
 	$(MAKE) --no-print-directory checks TOP_DEF=$(CURDIR)/build/rsu_top_b/final/rsu_top_b.def \
 	  CHECKS_OUT=$(CURDIR)/build/checks_b TOP_SIGNOFF=rsu_top_b TARGET_LARGE_GROUPS= \
 	  FOUR_STATE_RTL=$(CURDIR)/$(REV_B_RTL)
+
+# M1 OF REVISION B
+# Sign-off's frozen comparison counts each new VIA12 among M1's changes; this check holds the M1
+# mask itself: no M1 wire changed, and every VIA12 that came or went lands inside a cell's M1 pin.
+M1_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+frozen-m1:
+	python3 scripts/frozen_m1.py build/rsu_top/final/rsu_top.def build/rsu_top_b/final/rsu_top_b.def $(M1_LEFS)
+	python3 scripts/frozen_m1.py build/rsu_top/final/rsu_top.def build/rsu_top_hole/final/rsu_top_hole.def $(M1_LEFS)
+
+frozen-m1-fail-once:
+	mkdir -p build/f4/bad
+	sed -f tests/cases/m1_wire_added.sed build/rsu_top_b/final/rsu_top_b.def > build/f4/bad/m1_wire_added.def
+	@! cmp -s build/rsu_top_b/final/rsu_top_b.def build/f4/bad/m1_wire_added.def || { echo "frozen-m1-fail-once: the case changed nothing"; exit 1; }
+	@if python3 scripts/frozen_m1.py build/rsu_top/final/rsu_top.def build/f4/bad/m1_wire_added.def $(M1_LEFS); then \
+	  echo "frozen-m1-fail-once: an added M1 wire passed"; exit 1; fi
+	@echo "frozen-m1-fail-once: the added M1 wire was rejected"
 
 release: layout
 	$(MAKE) --no-print-directory signoff
