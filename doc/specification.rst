@@ -266,8 +266,8 @@ flop.
    * - ``total``
      - out
      - 16
-     - Sum of all counts of the half just scanned, valid with ``done`` after a
-       scan and held until the next scan starts.
+     - Sum of all counts of the half just scanned. It changes only on the
+       edge that raises ``done`` at the end of a scan, and is 0 after a reset.
 
 A broadcast vector takes the same cycles in every slice, so ``rsu_stage_fifo``
 merges the four slices' outputs with an OR. The control inputs pass the slice

@@ -5,7 +5,8 @@ The unit is verified at its ports by one self-checking testbench,
 ``tb/rsu_tb.sv``, written from the interface description and checked against
 the reference model in ``model/rsu_model.sv``. The same runs serve the sign-off
 command's bench, gate-level, coverage and mutant checks at both levels, since
-each slice is tested where it stands.
+each slice is tested where it stands. A bench of the slice alone adds checks of
+the slice's own ports.
 
 Testbench
 ---------
@@ -64,6 +65,21 @@ at most 11 cycles after acceptance.
        ``clk_reg`` at 1.6 ns, within the clock ratio that the interface
        allows, because at 5 ns the new segment cannot start before a leftover
        clear or scan would have ended.
+
+Slice bench
+-----------
+
+The top's bench sees only the top's ports, so a slice output that the top
+never reads (``total`` during a scan, for example) is checked by a bench of
+its own, ``tb/rsu_slice_tb.sv``. It drives one slice in the top's order: two
+segments of a clear, a histogram pass and four scans, base loads and scatter
+passes, then a reset in the middle of a scan and a third segment. In every
+cycle it checks ``done`` (66 cycles after a clear, 68 after a scan),
+``total`` (the count of the scanned half at each scan's ``done``, unchanged
+between them, 0 after a reset) and the destination of every owned lane
+against a model of the offsets. It runs once for each slice index, as an
+extra bench of the slice's sign-off, where it counts for mutants and coverage
+but not at a release.
 
 Revision B
 ----------

@@ -40,3 +40,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# SLICE BENCH
+# The top's bench sees only the top's ports. This bench drives a slice alone in the top's order and
+# checks the slice's own ports, one run for each slice index.
+[[extra_bench]]
+top = "rsu_slice_tb"
+files = ["tb/rsu_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+timescale = "1ns/1ps"
