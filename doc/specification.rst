@@ -280,6 +280,11 @@ least one cycle before the first vector of the pass is on ``bc_``. The
 sequencer allows acceptance in the cycle after it, so the first vector reaches
 the slice input register 5 cycles after the base load.
 
+A clear or a scan is sent only when the slice is idle, after the ``done`` of
+the one before or after a reset. ``bc_scatter`` stays 0 from a reset or a
+``ctl_clear`` until a later scan has raised ``done``, because the offsets hold
+no defined value until then.
+
 ``rsu_hist_lane``
 ~~~~~~~~~~~~~~~~~
 

@@ -81,6 +81,19 @@ against a model of the offsets. It runs once for each slice index, as an
 extra bench of the slice's sign-off, where it counts for mutants and coverage
 but not at a release.
 
+Mutant proofs
+-------------
+
+Mutants of the sign-off draw that no test can reach are proved to change no
+output by ``scripts/mutant_proof.tcl`` (``make mutant-proofs``), on a copy of
+the RTL that ``tests/cases/mutant_NAME.sed`` changes. Each proof starts from
+zeros with every input free, the clock included, except where the
+specification orders a slice's controls. An SRAM is cut out at the pins that
+count while its port is enabled, which are compared, and its read data is
+shared. Where a proof needs the slice around the mutated unit, the part it
+takes is proved on its own. The run record on the mutant survivors gives the
+cases and their results.
+
 Revision B
 ----------
 
@@ -97,6 +110,6 @@ Own checks
 
 Beside the sign-off command, the project runs a scan shift through every
 chain at both levels, a four-state simulation in which no control output is
-unknown after reset, flat timing across the hierarchy, and the target checks
+unknown after reset, flat timing across the hierarchy, the target checks
 of the floorplan (utilization, channels, SLVT share, spare cells and their
-reach).
+reach), and the mutant proofs.

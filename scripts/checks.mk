@@ -7,9 +7,9 @@ CHECKS_STA ?= sta -no_splash -exit -threads $(CHECKS_THREADS)
 CHECKS_VERILATOR ?= verilator
 CHECKS_YOSYS ?= yosys
 
-.PHONY: flat-timing scan-flush four-state target-checks drop-split checks checks-fail-once
+.PHONY: flat-timing scan-flush four-state target-checks drop-split mutant-proofs checks checks-fail-once
 
-checks: flat-timing scan-flush four-state target-checks drop-split
+checks: flat-timing scan-flush four-state target-checks drop-split mutant-proofs
 
 # DROP SPLIT
 # The levels' drops add, so their sum is held to the 3% as well as each to its share.
@@ -184,6 +184,18 @@ target-checks:
 	grep '^target_checks:' $(CHECKS_OUT)/targets/rsu_top.log || status=1; \
 	exit $$status
 
+# MUTANT PROOFS
+# Sign-off's mutant survivors that no test can reach, each proved to change no output. The proofs
+# of 6 and 96 cut a part of the slice out, and slice_order and table_lanes prove that part alone.
+MUTANT_PROOFS ?= slice_91 slice_92 slice_6 slice_order top_96 table_lanes top_99
+
+mutant-proofs:
+	@status=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  tclsh $(CHECKS_ROOT)/scripts/mutant_proof.tcl $$proof $(CHECKS_OUT)/proofs/$$proof || status=1; \
+	done; \
+	exit $$status
+
 # FAILURES ON BAD INPUTS
 # Each check is run once on an input from tests/cases that it must reject. The target fails when
 # a check passes there.
@@ -228,4 +240,7 @@ checks-fail-once: $(CHECKS_OUT)/rsu_slice/chains.txt
 	@$(call checks_expect_failure,drop split with the top over its share, \
 	  tclsh $(CHECKS_ROOT)/scripts/drop_split.tcl $(CHECKS_ROOT)/tests/cases/drop_split_slice.json \
 	  $(CHECKS_ROOT)/tests/cases/drop_split_top_over.json)
+	@$(call checks_expect_failure,mutant proof of a write stage that misses the hit, \
+	  ! tclsh $(CHECKS_ROOT)/scripts/mutant_proof.tcl stage_enable_lost $(CHECKS_BAD)/proofs/stage_enable_lost \
+	  | grep 'stage_enable_lost FAILS')
 	@echo "checks-fail-once: every check rejected its bad input"
