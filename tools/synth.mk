@@ -39,7 +39,7 @@ endef
 $(eval $(call synth_level,rsu_slice,designs/rsu_slice.json,,))
 $(eval $(call synth_level,rsu_top,design.json,rsu_slice,$(SYNTH_TOP_VIEWS)))
 
-.PHONY: synth-always synth-slice synth-top eqcheck-slice eqcheck-slice-placed
+.PHONY: synth-always synth-slice synth-top eqcheck-slice eqcheck-slice-placed eqcheck-mutant
 
 synth-always:
 
@@ -86,3 +86,40 @@ eqcheck-slice-placed: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
 	EQ_DEF=$(EQ_DEF) EQ_PLACED_NETLIST=$(EQ_PLACED_NETLIST) $(OPENROAD) -no_init -exit \
 	  $(SYNTH_ROOT)/tools/eqcheck/def_to_verilog.tcl > $(dir $(EQ_PLACED_NETLIST))/def_to_verilog.log 2>&1
 	$(call eqcheck_run,$(EQ_PLACED_NETLIST))
+
+# MUTANTS
+# A mutant of the sign-off draw (tests/cases/mutant_NAME.sed) is written into a copy of its level's
+# RTL, synthesized, and checked against the unchanged RTL register by register, with the slice's
+# job. The sequencer has no scan ports, and the slice's constraints give it its clock.
+MUTANT ?= slice_91
+MUTANT_LEVEL ?= rsu_slice
+mutant_sources_rsu_slice = $(shell cat $(rsu_slice_SYNTH_DIR)/sources.f 2>/dev/null)
+mutant_sources_rsu_sequencer = rtl/rsu_sequencer.sv
+mutant_scan_rsu_slice = scan_out
+
+eqcheck-mutant: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
+	@set -e; \
+	build=$$(realpath $(SYNTH_ROOT)/build); test -n "$$build"; \
+	work=$$build/proofs/eqcheck_$(MUTANT); rm -rf $$work; mkdir -p $$work/rtl $$work/synth $$work/check/in; \
+	cd $(SYNTH_ROOT); \
+	for file in $(mutant_sources_$(MUTANT_LEVEL)); do \
+	  sed -f tests/cases/mutant_$(MUTANT).sed $$file > $$work/$$file; \
+	  echo $$work/$$file >> $$work/synth/sources.f; \
+	done; \
+	if diff -q -r rtl $$work/rtl | grep -q differ; then :; else echo "eqcheck-mutant: $(MUTANT) changed nothing"; exit 1; fi; \
+	$(GATESYN) tools/synth.tcl $(MUTANT_LEVEL) $$work/synth constraints/rsu_slice.sdc $$work/synth/sources.f \
+	  > $$work/synth/synth.log 2>&1; \
+	$(GATESYN) ref --top $(MUTANT_LEVEL) $$(sed 's/^/--lib /' $$work/synth/libraries.txt) \
+	  $(addprefix --remove-port ,$(mutant_scan_$(MUTANT_LEVEL))) --findings $$work/check/in/ref.findings \
+	  -o $$work/check/in/ref.v $(mutant_sources_$(MUTANT_LEVEL)) > $$work/check/ref.log 2>&1; \
+	if [ -n "$(mutant_scan_$(MUTANT_LEVEL))" ]; then \
+	  $(PYTHON) tools/eqcheck/remove_ports.py $$work/synth/$(MUTANT_LEVEL).v $$work/check/in/net.v $(MUTANT_LEVEL) \
+	    $(mutant_scan_$(MUTANT_LEVEL)); \
+	else cp $$work/synth/$(MUTANT_LEVEL).v $$work/check/in/net.v; fi; \
+	cp -r $$work/synth/stages $$work/check/in/stages; \
+	sed -e "s|@LIBRARIES@|$$(sed "s/.*/'&'/" $$work/synth/libraries.txt | paste -sd, -)|" \
+	  -e 's|@THREADS@|$(SYNTH_THREADS)|' -e "s|'rsu_slice'|'$(MUTANT_LEVEL)'|" \
+	  $(if $(mutant_scan_$(MUTANT_LEVEL)),,-e '/^constants:/d') tools/eqcheck/rsu_slice.yaml > $$work/check/job.yaml; \
+	echo "eqcheck: mutant $(MUTANT) of $(MUTANT_LEVEL) against the RTL in $$work/check"; \
+	cd $$work/check; status=0; $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+	grep -h 'Verdict\|Found difference\|suspect\|points that differ' run.log || true; exit $$status
