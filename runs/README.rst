@@ -142,5 +142,16 @@ tree and routing. Area is standard-cell area without macros.
      - 0
      - 2,238
      - ``r05_rebuild_and_eco.rst``
+   * - r06
+     - ``6dab8c9``
+     - ``rsu_slice``, ``rsu_top``
+     - function checks and mutant proofs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r06_mutant_survivors.rst``
 
 Positive figures in brackets are the worst slack where no path fails.
