@@ -54,8 +54,9 @@ Equivalence checker
 
 Each mutant was first written into a copy of the RTL by its sed case
 (``tests/cases/mutant_NAME.sed``), synthesized and checked against the RTL
-register by register (``make eqcheck-mutant``, at the slice for the slice's
-mutants and 96, at the sequencer for 99). None was proved:
+register by register by the equivalence checker, through the make target that
+the tool notes list (at the slice for the slice's mutants and 96, at the
+sequencer for 99). None was proved:
 
 .. list-table::
    :header-rows: 1
