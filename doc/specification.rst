@@ -266,8 +266,8 @@ flop.
    * - ``total``
      - out
      - 16
-     - Sum of all counts of the half just scanned, valid with ``done`` after a
-       scan and held until the next scan starts.
+     - Sum of all counts of the half just scanned. It changes only on the
+       edge that raises ``done`` at the end of a scan, and is 0 after a reset.
 
 A broadcast vector takes the same cycles in every slice, so ``rsu_stage_fifo``
 merges the four slices' outputs with an OR. The control inputs pass the slice
@@ -279,6 +279,11 @@ write. ``ctl_base_load`` must come at least one cycle after ``done`` and at
 least one cycle before the first vector of the pass is on ``bc_``. The
 sequencer allows acceptance in the cycle after it, so the first vector reaches
 the slice input register 5 cycles after the base load.
+
+A clear or a scan is sent only when the slice is idle, after the ``done`` of
+the one before or after a reset. ``bc_scatter`` stays 0 from a reset or a
+``ctl_clear`` until a later scan has raised ``done``, because the offsets hold
+no defined value until then.
 
 ``rsu_hist_lane``
 ~~~~~~~~~~~~~~~~~
