@@ -233,4 +233,4 @@ foreach iterm [buffered_loads $sc_ready_net] {
 utl::info ECO 43 "$change: $masked of sc_ready's gates masked"
 
 # LONG NETS
-dict lappend ::eco_record $change {*}[eco_buffer_long_nets $change 40 {output}]
+dict lappend ::eco_record $change {*}[eco_buffer_long_nets $change 60 {output}]

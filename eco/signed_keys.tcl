@@ -51,4 +51,4 @@ dict lappend ::eco_record $change {*}[eco_apply_patch $change $::env(ECO_PATCH_D
   {digit control} {^control_signed u_regport.%s ^segment_signed u_sequencer.%s}]
 
 # LONG NETS
-dict lappend ::eco_record $change {*}[eco_buffer_long_nets $change 40 {digit control}]
+dict lappend ::eco_record $change {*}[eco_buffer_long_nets $change 60 {digit control}]

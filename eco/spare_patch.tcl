@@ -522,7 +522,18 @@ proc eco_buffer_long_nets {change limit groups} {
     if {$far <= $limit} {
       continue
     }
-    set buffer [eco_take_spare BUFx2_ASAP7_75t_R [list $x $y] $groups 1]
+    # A buffer helps only beside the driver; with none free within 15 um the net stays as it is.
+    set buffer [eco_take_spare_in BUFx2_ASAP7_75t_R [list $x $y] {}]
+    if {$buffer eq ""} {
+      utl::warn ECO 16 "$change: $name is [format %.0f $far] um long and no spare buffer is free"
+      continue
+    }
+    lassign [eco_center $buffer] buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) > 15.0} {
+      utl::warn ECO 16 "$change: $name is [format %.0f $far] um long and no spare buffer lies within 15 um of its driver"
+      continue
+    }
+    dict set ::eco_spares_used $buffer $change
     set driven [odb::dbNet_create $block "eco_${change}_long_[dict size $::eco_port_nets]"]
     dict set ::eco_port_nets $change.[$driven getName] $driven
     foreach spare_pin [$buffer getITerms] {
