@@ -80,7 +80,7 @@ lassign [eco_source [eco_pin_net $port_buffer A]] register inverted
 if {$register eq "" || ![regexp {^u_stage_fifo\.sc_valid\$} [eco_plain [$register getName]]] || !$inverted} {
   utl::error ECO 24 "the port buffer's input is not sc_valid through buffers and an inverter"
 }
-dict set bindings sc_valid [list net [eco_pin_net $port_buffer A]]
+dict set bindings sc_valid [list net [eco_pin_net $port_buffer A] exact]
 dict set bindings port_valid [list pins [list [$port_buffer findITerm A]]]
 dict set bindings hole_n [list pins {}]
 dict set bindings hold_n [list pins {}]

@@ -14,8 +14,7 @@ gds = "build/rsu_top_hole/final/rsu_top_hole.gds"
 start = "build/rsu_top/final/rsu_top.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "outline"]
 layers = ["M1"]
-except = ["spare_*_sdfhx1_*", "u_stage_fifo.run_count*", "u_stage_fifo.at_last", "u_stage_fifo.beat_accepted_copy",
-  "u_regport.control_signed", "u_sequencer.segment_signed"]
+except = ["spare_*_sdfhx1_*", "u_stage_fifo.run_count*", "u_stage_fifo.at_last", "u_stage_fifo.beat_accepted_copy"]
 reason = "each spare scan flop that revision B takes is renamed after the register it stands for, so equivalence pairs the two, and its clock pin leaves its tie for a leaf of the ungated clk tree"
 
 # REVISION B TARGETS
