@@ -823,9 +823,9 @@ proc eco_apply_patch {change path bindings groups names} {
       }
       $inst rename $renamed
       utl::info ECO 14 "$change: $spare_name stands for $renamed"
-      lappend record [list [$inst getName] $spare_master $name $spare_name]
+      lappend record [list [$inst getName] [[$inst getMaster] getName] $name $spare_name]
     } else {
-      lappend record [list [$inst getName] $spare_master $name]
+      lappend record [list [$inst getName] [[$inst getMaster] getName] $name]
     }
   }
 

@@ -35,11 +35,12 @@ if {[info exists ::env(SPARE_ECO_DIR)] && [file isdirectory $::env(SPARE_ECO_DIR
       if {[llength $fields] < 3 || [lindex $fields 0] in {"" instance}} {
         continue
       }
-      lassign $fields instance master role
+      # A spare flop is renamed after the register it stands for; its spare name comes fourth.
+      lassign $fields instance master role spare_name
       if {[dict exists $listed $instance]} {
         lappend faults "$instance is listed by both [lindex [dict get $listed $instance] 0] and $change"
       }
-      dict set listed $instance [list $change $master $role]
+      dict set listed $instance [list $change $master $role $spare_name]
       dict lappend changes $change $instance
     }
     close $channel
@@ -49,7 +50,11 @@ if {[info exists ::env(SPARE_ECO_DIR)] && [file isdirectory $::env(SPARE_ECO_DIR
 # GROUPS
 set groups [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_([a-z0-9]+)_(.+)$} [$inst getName] -> group kind]} {
+  set spare_name [$inst getName]
+  if {[dict exists $listed $spare_name] && [lindex [dict get $listed $spare_name] 3] ne ""} {
+    set spare_name [lindex [dict get $listed $spare_name] 3]
+  }
+  if {[regexp {^spare_([a-z0-9]+)_(.+)$} $spare_name -> group kind]} {
     dict lappend groups $group $inst
   }
 }
@@ -190,7 +195,7 @@ dict for {group members} $groups {
 dict for {instance entry} $listed {
   if {[$block findInst $instance] eq "NULL"} {
     lappend faults "[lindex $entry 0] lists $instance, which the layout lacks"
-  } elseif {![string match spare_* $instance]} {
+  } elseif {![string match spare_* $instance] && ![string match spare_* [lindex $entry 3]]} {
     lappend faults "[lindex $entry 0] lists $instance, which is no spare cell"
   }
 }

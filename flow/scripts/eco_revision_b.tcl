@@ -28,6 +28,9 @@ foreach change $::env(ECO_CHANGES) {
 # One file for each change, a row for each spare taken: instance, master and the patch cell it
 # stands for.
 file mkdir $::env(ECO_RECORD_DIR)
+foreach old [glob -nocomplain -directory $::env(ECO_RECORD_DIR) *.tsv] {
+  file delete $old
+}
 set used 0
 dict for {change rows} $::eco_record {
   set channel [open $::env(ECO_RECORD_DIR)/$change.tsv w]

@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
 set revision_b_groups {
   output {
     flavour SL
-    cells {SDFHx1 10 INVx1 38 NOR2x1 26 NAND2x1 26 AO22x1 16 XOR2x1 4 BUFx2 6}
+    cells {SDFHx1 12 INVx1 38 NOR2x1 26 NAND2x1 26 AO22x1 30 XOR2x1 4 BUFx2 6}
     registers {^u_stage_fifo\.(prefetch_count|prefetch_head|offer|sc_valid|beat_accepted|read_pending)\M}
   }
   digit {
