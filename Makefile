@@ -75,18 +75,26 @@ early-top: synth-top $(SRAM_VIEW)
 ci: bench bench-slice synth-slice place-ci eqcheck-ci early
 
 # LAYOUT AND SIGN-OFF
-# Both levels from synthesis to GDS, the top's hold ECO, the pictures, the whole sign-off of each
-# level (the top's reads the slice's verdict) and the project's own checks.
+# Both levels from synthesis to GDS, the top's hold ECO, the pictures, revision B's ECOs, the whole
+# sign-off of each level (the tops read the slice's verdict) and the project's own checks. Every
+# step runs even when one before it fails, and make signoff fails if any did. SIGNOFF_FLAGS takes
+# --record or --release.
+SIGNOFF_FLAGS ?=
 layout: pnr-slice pnr-slice-final pnr-slice-views pnr-top pnr-top-final pnr-top-eco pnr-pictures
 
 signoff-slice: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/rsu_slice.toml --out build/signoff/rsu_slice -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rsu_slice.toml --out build/signoff/rsu_slice -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/rsu_top.toml --out build/signoff/rsu_top -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rsu_top.toml --out build/signoff/rsu_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff: signoff-slice
-	$(MAKE) --no-print-directory signoff-top
+signoff: layout
+	$(MAKE) --no-print-directory layout-b
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || { echo "signoff: signoff-slice failed"; status=1; }; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-b signoff-hole || { echo "signoff: a top's sign-off failed"; status=1; }; \
+	$(MAKE) --no-print-directory -k -j 2 checks checks-b || { echo "signoff: the checks failed"; status=1; }; \
+	exit $$status
 
 # REVISION B SIGN-OFF
 # The slices are revision A's. Revision B's top has its own sign-off and checks; the hole alone,
@@ -95,7 +103,7 @@ layout-b: rtl-b synth-b
 	$(MAKE) --no-print-directory pnr-revb pnr-hole
 
 signoff-b: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/rsu_top_b.toml --out build/signoff/rsu_top_b -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rsu_top_b.toml --out build/signoff/rsu_top_b -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-hole: $(SRAM_VIEW)
 	$(SIGNOFF) run signoff/rsu_top_hole.toml --only lock,equiv,frozen --out build/signoff/rsu_top_hole -j $(SIGNOFF_JOBS)
@@ -121,9 +129,12 @@ frozen-m1-fail-once:
 	  echo "frozen-m1-fail-once: an added M1 wire passed"; exit 1; fi
 	@echo "frozen-m1-fail-once: the added M1 wire was rejected"
 
-release: layout
-	$(MAKE) --no-print-directory signoff
-	$(MAKE) --no-print-directory checks
+# The release bars on every level, after make signoff.
+RELEASE_LEVELS = rsu_slice rsu_top rsu_top_b
+release: $(foreach level,$(RELEASE_LEVELS),release-$(level))
+
+release-%: $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/$*.toml --release --out build/signoff/release_$* -j $(SIGNOFF_JOBS)
 
 # HAND-OFF
 # build/handoff holds the views of the slice, of revision A's top and of revision B's top, and the

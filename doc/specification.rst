@@ -498,10 +498,13 @@ when they join a flop to a clock leaf.
 
 Revision B is built from these spares alone. Each change is written as a patch
 to the RTL (``eco/``) and as a patch module (``eco/*_patch.sv``) that computes
-the changed next states from revision A's registers and next states.
-Synthesis of each patch module from the spare masters alone gives its cell
-count, and the top has three more groups with twice those counts, each placed
-at the centre of the registers that its patch reads and drives.
+what the change adds from revision A's registers and nets. Synthesis of each
+patch module from the spare masters alone gives its cell count (``make
+eco-count``). The hole also needs one AO22 for each of ``sc_ready``'s gates
+that it masks, which only the layout shows (eleven in revision A's layout).
+The top has three more groups with at least twice those counts, each 10 um
+from the centre of the registers that its patch reads and drives, toward the
+core's centre, so that it does not take the rows of the logic it serves.
 
 .. list-table::
    :header-rows: 1
@@ -511,25 +514,26 @@ at the centre of the registers that its patch reads and drives.
      - Group, beside
      - Group's cells
    * - Scatter hole
-     - 5 flops, 2 XOR2, 13 NAND2, 12 NOR2, 17 INV, 8 AO22
-     - ``spare_output``, the prefetch count and head, ``offer``, ``sc_valid``,
-       ``beat_accepted`` and ``read_pending``
-     - 10 flops, 4 XOR2, 26 NAND2, 26 NOR2, 38 INV, 16 AO22, 4 BUF
+     - 6 flops, 15 INV, 11 NOR2, 5 NAND2, 4 AO22, 3 BUF, and about 11 AO22 or
+       NAND2 masks
+     - ``spare_output`` (SLVT), the prefetch count and head, ``offer``,
+       ``sc_valid``, ``beat_accepted`` and ``read_pending``
+     - 12 flops, 4 XOR2, 26 NAND2, 26 NOR2, 38 INV, 30 AO22, 6 BUF
    * - Signed keys, digit part
      - 8 XOR2, 4 NOR2, 2 INV
-     - ``spare_digit``, bit 7 of the current and next digit registers
-     - 2 flops, 16 XOR2, 8 NOR2, 4 INV, 2 BUF
+     - ``spare_digit`` (SLVT), bit 7 of the current and next digit registers
+     - 2 flops, 16 XOR2, 8 NOR2, 4 INV, 6 BUF
    * - Signed keys, control part
      - 2 flops, 12 NAND2, 11 NOR2, 9 INV, 2 AO22
      - ``spare_control``, ``control_hold``, ``core_rdata[0]``, the sequencer's
        state and ``finish_ready``
-     - 4 flops, 2 XOR2, 24 NAND2, 22 NOR2, 18 INV, 4 AO22, 2 BUF
+     - 4 flops, 2 XOR2, 24 NAND2, 22 NOR2, 18 INV, 4 AO22, 6 BUF
 
-The counts are from ``make eco-count``, which synthesizes each patch module,
-with one AO22 more for the hole, which gates the output gates' enable term
-found in the layout. The digit part of the signed-key patch is the XOR gates
-and the gates that feed only them. The buffers are there for hold and slew repair of the
-revision B nets.
+The digit part of the signed-key patch is the XOR gates and the gates that
+feed only them. The buffers drive the long wires between the control and digit
+parts and delay the hole's copy of ``beat_accepted`` for hold. The hole's and
+the digit's groups are SLVT because their cells join the grant path and the
+digit registers' inputs, which are SLVT there too.
 
 The changes are:
 
@@ -541,15 +545,22 @@ The changes are:
   the current digit is 3 and of each lane's next digit when the next digit is
   3, by an XOR ahead of each of those eight digit-register inputs. The rank
   compares digits for equality, so it needs no change.
-* Scatter hole. A 4-bit count of ``beat_accepted`` and a flop ``at_last`` that
-  holds count = 15. The hole is ``beat_accepted`` and ``at_last``, both flops,
-  and gates ``sc_valid`` after its flop. In the hole cycle, with a beat
-  offered and no port reset, ``hold`` keeps every register that ``advance``
-  moves: the prefetch count takes its value for a cycle without acceptance,
-  the prefetch head stays, ``sc_valid`` and ``offer`` stay high, the output
-  register's gate enable is cleared on its registered side, and
-  ``beat_accepted`` is cleared. Nothing is added between ``sc_ready`` and the
-  gates it already drives.
+* Scatter hole. A 4-bit count of accepted beats and a flop ``at_last`` that
+  holds count = 15, both cleared by ``reset_core``. The count reads a spare
+  copy of ``beat_accepted``, loaded from the acceptance gate's first buffer
+  through six delay stages, because the register itself stands far from the
+  port. The hole is the copy and ``at_last``, both flops, and gates
+  ``sc_valid`` ahead of the port's buffer. In the hole cycle, with a beat
+  offered, ``hold`` does what ``sc_ready`` low would do. The masks sit on the
+  registered inputs of ``sc_ready``'s gates and after the gate that makes
+  ``advance``: each gate that ``advance`` reaches gets ``hold_n`` ANDed into
+  another input of the same product term, the gates behind ``advance``'s
+  inverter get ``hold`` ORed into another input of the same sum or a NAND2 of
+  their own, the output gates' OAI21 gets ``hold_n`` on its AND term, and the
+  acceptance AND gets ``hole_n`` on another input. The script finds each gate
+  by query and picks the input from the cell's Liberty function, and stops on
+  any structure that it does not know. Nothing is put between ``sc_ready`` and
+  the gates it drives.
 
 The new flops are clocked from the nearest leaf of the ungated ``clk`` tree,
 never from a leaf behind a clock gate (there the hole would stop its own

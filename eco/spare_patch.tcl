@@ -107,14 +107,9 @@ proc eco_source {net} {
 # from its copy of the same polarity nearest the site, so the patch adds no long wire to it, nor
 # load near the root of a tree that carries a late signal. Each buffer or inverter on the way
 # counts as 2 um, so that of two copies about as near the earlier one is read.
-proc eco_nearest_copy {net site} {
-  set best $net
-  set driver [eco_driver $net]
+proc eco_nearest_copy {net site {polarity 0}} {
+  set best ""
   set best_distance 1e12
-  if {$driver ne ""} {
-    lassign [eco_center [$driver getInst]] x y
-    set best_distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
-  }
   set queue [list [list $net 0 0]]
   set seen [dict create]
   while {[llength $queue]} {
@@ -124,8 +119,9 @@ proc eco_nearest_copy {net site} {
       continue
     }
     dict set seen [$current getName] 1
-    if {!$inverted && $current ne $net} {
-      lassign [eco_center [[eco_driver $current] getInst]] x y
+    set driver [eco_driver $current]
+    if {$inverted == $polarity && $driver ne ""} {
+      lassign [eco_center [$driver getInst]] x y
       set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1]) + 2.0 * $depth}]
       if {$distance < $best_distance} {
         set best $current
@@ -145,7 +141,7 @@ proc eco_nearest_copy {net site} {
       }
     }
   }
-  return $best
+  return [list $best $best_distance]
 }
 
 # PATCH NETLIST
@@ -183,9 +179,10 @@ proc eco_read_patch {path} {
 }
 
 # SPARES
-# A spare is free while every input is on its group's tie nets.
+# A spare is free while every input is on its group's tie nets and no change has taken it.
 proc eco_is_free {inst} {
-  if {![regexp {^spare_([a-z0-9]+)_} [$inst getName] -> group]} {
+  if {![regexp {^spare_([a-z0-9]+)_} [$inst getName] -> group]
+      || ([info exists ::eco_spares_used] && [dict exists $::eco_spares_used $inst])} {
     return 0
   }
   foreach iterm [$inst getITerms] {
@@ -522,33 +519,57 @@ proc eco_buffer_long_nets {change limit groups} {
     if {$far <= $limit} {
       continue
     }
-    # A buffer helps only beside the driver; with none free within 15 um the net stays as it is.
+    # A buffer helps only beside the driver. With no spare buffer free within 15 um, two spare
+    # inverters there serve; with neither the net stays as it is.
+    set stages {}
     set buffer [eco_take_spare_in BUFx2_ASAP7_75t_R [list $x $y] {}]
-    if {$buffer eq ""} {
-      utl::warn ECO 16 "$change: $name is [format %.0f $far] um long and no spare buffer is free"
-      continue
-    }
-    lassign [eco_center $buffer] buffer_x buffer_y
-    if {abs($buffer_x - $x) + abs($buffer_y - $y) > 15.0} {
-      utl::warn ECO 16 "$change: $name is [format %.0f $far] um long and no spare buffer lies within 15 um of its driver"
-      continue
-    }
-    dict set ::eco_spares_used $buffer $change
-    set driven [odb::dbNet_create $block "eco_${change}_long_[dict size $::eco_port_nets]"]
-    dict set ::eco_port_nets $change.[$driven getName] $driven
-    foreach spare_pin [$buffer getITerms] {
-      if {[$spare_pin isInputSignal]} {
-        eco_disconnect $spare_pin
+    if {$buffer ne ""} {
+      lassign [eco_center $buffer] buffer_x buffer_y
+      if {abs($buffer_x - $x) + abs($buffer_y - $y) <= 15.0} {
+        set stages [list $buffer]
       }
     }
-    eco_connect [$buffer findITerm A] $net
-    eco_connect [$buffer findITerm Y] $driven
+    if {![llength $stages]} {
+      set first [eco_take_spare_in INVx1_ASAP7_75t_R [list $x $y] {}]
+      if {$first ne ""} {
+        dict set ::eco_spares_used $first $change
+        set second [eco_take_spare_in INVx1_ASAP7_75t_R [list $x $y] {}]
+        dict unset ::eco_spares_used $first
+        if {$second ne ""} {
+          lassign [eco_center $second] second_x second_y
+          if {abs($second_x - $x) + abs($second_y - $y) <= 15.0} {
+            set stages [list $first $second]
+          }
+        }
+      }
+    }
+    if {![llength $stages]} {
+      utl::warn ECO 16 "$change: $name is [format %.0f $far] um long and no spare buffer or inverter pair lies within 15 um of its driver"
+      continue
+    }
+    set input $net
+    foreach stage $stages {
+      dict set ::eco_spares_used $stage $change
+      set driven [odb::dbNet_create $block "eco_${change}_long_[dict size $::eco_port_nets]"]
+      dict set ::eco_port_nets $change.[$driven getName] $driven
+      foreach spare_pin [$stage getITerms] {
+        if {[$spare_pin isInputSignal]} {
+          eco_disconnect $spare_pin
+        }
+      }
+      eco_connect [$stage findITerm A] $input
+      eco_connect [$stage findITerm Y] $driven
+      set input $driven
+    }
+    set buffer [lindex $stages end]
     foreach load $moved {
       eco_connect $load $driven
     }
     utl::info ECO 15 [format "%s: %s reaches %d loads up to %.0f um away through %s" $change $name \
-      [llength $moved] $far [$buffer getName]]
-    lappend record [list [$buffer getName] [[$buffer getMaster] getName] long_net]
+      [llength $moved] $far [join [lmap stage $stages {$stage getName}] ", "]]
+    foreach stage $stages {
+      lappend record [list [$stage getName] [[$stage getMaster] getName] long_net]
+    }
   }
   return $record
 }
@@ -566,7 +587,7 @@ proc eco_gate_net {change net loads enable role groups} {
     set sum_y [expr {$sum_y + $y}]
   }
   set site [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-  set inst [eco_take_spare AO22x1_ASAP7_75t_R $site $groups]
+  set inst [eco_take_spare AO22x1_ASAP7_75t_R $site $groups 1]
   regexp {^(spare_[a-z0-9]+)_} [$inst getName] -> group
   set low [$block findNet ${group}_low_data]
   set gated [odb::dbNet_create $block "eco_${change}_${role}_[dict size $::eco_port_nets]"]
@@ -590,7 +611,7 @@ proc eco_gate_net {change net loads enable role groups} {
 # A spare AO22 with each pair joined ORs force into a net of revision A for one pin.
 proc eco_force_pin {change iterm force role groups} {
   set block [ord::get_db_block]
-  set inst [eco_take_spare AO22x1_ASAP7_75t_R [eco_center [$iterm getInst]] $groups]
+  set inst [eco_take_spare AO22x1_ASAP7_75t_R [eco_center [$iterm getInst]] $groups 1]
   set forced [odb::dbNet_create $block "eco_${change}_${role}_[dict size $::eco_port_nets]"]
   dict set ::eco_port_nets $change.[$forced getName] $forced
   set net [$iterm getNet]
@@ -619,7 +640,7 @@ proc eco_nand_pins {change net enable iterms role groups} {
     set sum_y [expr {$sum_y + $y}]
   }
   set site [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-  set inst [eco_take_spare NAND2x1_ASAP7_75t_R $site $groups]
+  set inst [eco_take_spare NAND2x1_ASAP7_75t_R $site $groups 1]
   set output [odb::dbNet_create $block "eco_${change}_${role}_[dict size $::eco_port_nets]"]
   dict set ::eco_port_nets $change.[$output getName] $output
   foreach spare_pin [$inst getITerms] {
@@ -754,28 +775,11 @@ proc eco_apply_patch {change path bindings groups names} {
     }
   }
 
-  # Inputs bound to a spreading net are read from the copy nearest the cells that read them.
-  set copy_sites [dict create]
-  foreach cell $cells {
-    lassign $cell name master pins
-    dict for {pin net_name} $pins {
-      if {[dict exists $bindings $net_name] && [lindex [dict get $bindings $net_name] 0] eq "net"
-          && [lindex [dict get $bindings $net_name] 2] ne "exact"} {
-        dict set copy_sites $net_name [dict get $sites $name]
-      }
-    }
-  }
-  dict for {port site} $copy_sites {
-    set copy [eco_nearest_copy [dict get $nets $port] $site]
-    if {$copy ne [dict get $nets $port]} {
-      utl::info ECO 11 "$change: $port read from [$copy getName]"
-    }
-    dict set nets $port $copy
-  }
+  set record {}
 
   # Cells
-  set record {}
   set flops {}
+  set taken [dict create]
   foreach cell $cells {
     lassign $cell name master pins
     set spare_master [expr {[string match DFFHQN* $master] ? "SDFHx1_ASAP7_75t_R" : $master}]
@@ -796,7 +800,50 @@ proc eco_apply_patch {change path bindings groups names} {
         }
       }
     }
-    set inst [eco_take_spare $spare_master $site [eco_nearest_group $group_site $groups] $near]
+    dict set taken $name [eco_take_spare $spare_master $site [eco_nearest_group $group_site $groups] $near]
+  }
+
+  # Inputs bound to a spreading net are read from the copy nearest the spares that read them.
+  set copy_sites [dict create]
+  foreach cell $cells {
+    lassign $cell name master pins
+    dict for {pin net_name} $pins {
+      if {[dict exists $bindings $net_name] && [lindex [dict get $bindings $net_name] 0] eq "net"
+          && [lindex [dict get $bindings $net_name] 2] ne "exact"} {
+        dict lappend copy_sites $net_name [eco_center [dict get $taken $name]]
+      }
+    }
+  }
+  # Where the nearest copy of the same polarity lies over 30 um away and one of the other
+  # polarity within it, that one is read through a spare inverter beside the cells.
+  dict for {port points} $copy_sites {
+    set site [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    lassign [eco_nearest_copy [dict get $nets $port] $site 0] copy distance
+    lassign [eco_nearest_copy [dict get $nets $port] $site 1] inverse inverse_distance
+    if {$distance > 30.0 && $inverse ne "" && $inverse_distance <= 30.0} {
+      set inverter [eco_take_spare INVx1_ASAP7_75t_R $site $groups]
+      set copy [odb::dbNet_create $block "eco_${change}_[string map {[ _ ] _} $port]_copy"]
+      foreach spare_pin [$inverter getITerms] {
+        if {[$spare_pin isInputSignal]} {
+          eco_disconnect $spare_pin
+        }
+      }
+      eco_connect [$inverter findITerm A] $inverse
+      eco_connect [$inverter findITerm Y] $copy
+      lappend record [list [$inverter getName] [[$inverter getMaster] getName] copy_inverter]
+      utl::info ECO 11 "$change: $port read from [$inverse getName] through [$inverter getName]"
+    } elseif {$copy ne [dict get $nets $port]} {
+      utl::info ECO 11 "$change: $port read from [$copy getName]"
+    }
+    dict set nets $port $copy
+  }
+
+  # Connections
+  foreach cell $cells {
+    lassign $cell name master pins
+    set spare_master [expr {[string match DFFHQN* $master] ? "SDFHx1_ASAP7_75t_R" : $master}]
+    set inst [dict get $taken $name]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         eco_disconnect $iterm
