@@ -225,14 +225,19 @@ Rebuilding
    * - ``make layout``
      - both levels of revision A from synthesis to GDS, the slice's views
        and the top's hold ECO
+   * - ``make layout-b``
+     - the patched RTL, its synthesis, and both ECO variants on revision A's
+       routed top: revision B (``build/rsu_top_b/final``) and the hole alone
+       (``build/rsu_top_hole/final``)
    * - ``make signoff``
-     - sign-off of the slice and then of the top
+     - all of the above, then the sign-off of the slice, of both tops and of
+       the hole alone (equivalence and frozen comparison), and the project's
+       own checks of revision A and of revision B
+   * - ``make release``
+     - the release bars of the slice, revision A's top and revision B's top
    * - ``make handoff``
-     - the hand-off views of revision A, then those of revision B and the
-       spare-cell map. It stops with the missing file's name while revision
-       B's layout (``build/rsu_top_b/final/rsu_top_b.def`` and ``.gds``, and
-       the netlist of its flow variant) does not exist. ``make handoff-a
-       spare-map`` does the rest.
+     - the hand-off views of revision A and of revision B, and the spare-cell
+       map
    * - ``make spare-map``
      - ``build/handoff/spare_map.txt`` alone
 
@@ -254,14 +259,25 @@ the signed-key change is not approved. The RTL of each change is a patch in
 ``eco/`` that ``make rtl-b`` applies to copies of the RTL, and each script is
 proved equivalent to its patched RTL and signed off to revision A's targets.
 
-A script takes its logic from the spare cells alone and changes only metal
-above M1. Cells, placement, clock buffers and M1 stay as in revision A. A new
-flop is clocked from the nearest leaf of the ungated ``clk`` tree, never from
-``clk_reg`` or behind a clock gate, and joins the nearest ``clk`` scan chain
-between two of its flops. Each script lists the spare cells it takes in
-``build/rsu_top_b/eco/CHANGE.tsv``, one tab-separated row each with the
-instance, master and role, where CHANGE is ``signed_keys`` or
-``scatter_hole``.
+A script takes its logic from the spare cells alone and adds metal from M2 up.
+Cells, placement, clock buffers and M1 stay as in revision A. A pin that
+changes net keeps its M1 shape and gets a VIA12 landing on it, which does not
+change the M1 mask (``make frozen-m1``). Other nets near the rewired ones are
+held in place while the router runs. A new flop is clocked from the nearest
+leaf of the ungated ``clk`` tree, never from ``clk_reg`` or behind a clock
+gate, joins the nearest ``clk`` scan chain ahead of a flop on its own leaf,
+and takes the name of the register it stands for. Each script lists the spare
+cells it takes in ``build/rsu_top_b/eco/CHANGE.tsv``, one tab-separated row
+each with the instance, master, role and, for a renamed flop, its spare name,
+where CHANGE is ``signed_keys`` or ``scatter_hole``.
+
+To apply a script by hand, load revision A's final top database in the layout
+tool with the flow's libraries, source ``flow/scripts/eco_revision_b.tcl``
+with ``ECO_CHANGES`` naming the changes in order (``signed_keys scatter_hole``
+for revision B, ``scatter_hole`` for the fallback), ``ECO_DIR`` at ``eco/``,
+``ECO_PATCH_DIR`` at the synthesized patches (``make eco-count``) and
+``ECO_RECORD_DIR`` for the lists. ``make pnr-revb`` and ``make pnr-hole`` do
+exactly that and then write the GDS and DEF.
 
 Spare-cell map
 --------------

@@ -163,4 +163,10 @@ Beside the sign-off command, the project runs a scan shift through every
 chain at both levels, a four-state simulation in which no control output is
 unknown after reset, flat timing across the hierarchy, the target checks
 of the floorplan (utilization, channels, SLVT share, spare cells and their
-reach), and the mutant proofs.
+reach), and the mutant proofs. Revision B gets the same checks on its own
+layout and patched RTL (``make checks-b``), with spare coverage counted over
+the spares left after its ECOs, and a check of its M1 mask against revision A
+(``make frozen-m1``): no M1 wire changes, and every VIA12 that comes or goes
+lands inside a cell's M1 pin. Sign-off's frozen comparison counts those VIA12
+among M1's changes, so that item stands open with the reason in
+``signoff/pending``.

@@ -2,32 +2,32 @@ name,figure,value
 rsu_slice,bench_record_latency_max,10
 rsu_slice,bench_sort_cycles,5537
 rsu_slice,bench_sort_records,4096
-rsu_slice,cell_area_um2,1874.42
+rsu_slice,cell_area_um2,1869.9
 rsu_slice,core_area_um2,4546.16
 rsu_slice,die_area_um2,4698.03
 rsu_slice,excepted_endpoints,0
 rsu_slice,exceptions,1
-rsu_slice,hold_slack_ns,0.008275
+rsu_slice,hold_slack_ns,0.012156
 rsu_slice,period_ns,0.943
-rsu_slice,power_mw,8.23236
-rsu_slice,setup_slack_ns,0.029609
+rsu_slice,power_mw,8.2363
+rsu_slice,setup_slack_ns,0.026077
 rsu_slice,synth_cells,11493
 rsu_slice,timed_endpoints,7580
-rsu_slice,wire_length_um,84831.2
+rsu_slice,wire_length_um,87886.5
 rsu_top,bench_record_latency_max,10
 rsu_top,bench_sort_cycles,5537
 rsu_top,bench_sort_records,4096
-rsu_top,cell_area_um2,2245.39
+rsu_top,cell_area_um2,2367
 rsu_top,core_area_um2,32702.1
 rsu_top,die_area_um2,33510.2
 rsu_top,excepted_endpoints,644
 rsu_top,exceptions,7
-rsu_top,hold_slack_ns,0.007517
+rsu_top,hold_slack_ns,0.011585
 rsu_top,max_delays_ns,10.943
 rsu_top,period_ns,0.943
-rsu_top,power_mw,49.6899
-rsu_top,setup_slack_ns,0.014076
+rsu_top,power_mw,49.9647
+rsu_top,setup_slack_ns,0.000785
 rsu_top,sort_cycles_over_bound,-83
 rsu_top,synth_cells,7847
 rsu_top,timed_endpoints,13410
-rsu_top,wire_length_um,177281
+rsu_top,wire_length_um,178728
