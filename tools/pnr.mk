@@ -108,17 +108,21 @@ pnr-slice-final: $(call pnr_results,rsu_slice)/3_place.odb
 	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) finish
 	$(call pnr_export,rsu_slice,$(RSU_SLICE_NETLIST))
 
-# The DEF is written from the final database, and the GDS is the flow's merge of it. Each replaces
-# the exported file only when its content differs, so that the views and the top behind them are
+# The DEF is written from the final database, and the GDS is the flow's merge of it. The DEF
+# replaces the exported one only when its content differs, and the GDS, which carries the date of
+# its merge, only with it, so that the views, the top and the sign-off's judgment of the level are
 # made again only for a changed layout.
 define pnr_export
 	mkdir -p $(call pnr_final,$(1))
 	$(call pnr_flow,$(1),$(2)) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/export.tcl \
 	  RUN_LOG_NAME_STEM=export EXPORT_DEF=$(call pnr_final,$(1))/$(1).def.new
-	cmp -s $(call pnr_final,$(1))/$(1).def.new $(call pnr_final,$(1))/$(1).def \
-	  && rm $(call pnr_final,$(1))/$(1).def.new || mv $(call pnr_final,$(1))/$(1).def.new $(call pnr_final,$(1))/$(1).def
-	cmp -s $(call pnr_results,$(1))/6_final.gds $(call pnr_final,$(1))/$(1).gds \
-	  || cp $(call pnr_results,$(1))/6_final.gds $(call pnr_final,$(1))/$(1).gds
+	if cmp -s $(call pnr_final,$(1))/$(1).def.new $(call pnr_final,$(1))/$(1).def \
+	    && test -f $(call pnr_final,$(1))/$(1).gds; then \
+	  rm $(call pnr_final,$(1))/$(1).def.new; \
+	else \
+	  mv $(call pnr_final,$(1))/$(1).def.new $(call pnr_final,$(1))/$(1).def; \
+	  cp $(call pnr_results,$(1))/6_final.gds $(call pnr_final,$(1))/$(1).gds; \
+	fi
 endef
 
 $(call pnr_final,rsu_slice)/rsu_slice.def:
