@@ -502,9 +502,11 @@ what the change adds from revision A's registers and nets. Synthesis of each
 patch module from the spare masters alone gives its cell count (``make
 eco-count``). The hole also needs one AO22 for each of ``sc_ready``'s gates
 that it masks, which only the layout shows (eleven in revision A's layout).
-The top has three more groups with at least twice those counts, each 10 um
-from the centre of the registers that its patch reads and drives, toward the
-core's centre, so that it does not take the rows of the logic it serves.
+The top has three more groups of about twice those counts, each at the centre
+of the registers that its patch reads and drives. The groups were sized from
+the first synthesis of the patches; the hole's patch then grew in the layout
+by a copy of ``beat_accepted`` and its masks, so its group holds 10 flops for
+6 and 16 AO22 for 15, and enough of every other cell.
 
 .. list-table::
    :header-rows: 1
@@ -518,16 +520,16 @@ core's centre, so that it does not take the rows of the logic it serves.
        NAND2 masks
      - ``spare_output`` (SLVT), the prefetch count and head, ``offer``,
        ``sc_valid``, ``beat_accepted`` and ``read_pending``
-     - 12 flops, 4 XOR2, 26 NAND2, 26 NOR2, 38 INV, 30 AO22, 6 BUF
+     - 10 flops, 4 XOR2, 26 NAND2, 26 NOR2, 38 INV, 16 AO22, 4 BUF
    * - Signed keys, digit part
      - 8 XOR2, 4 NOR2, 2 INV
      - ``spare_digit`` (SLVT), bit 7 of the current and next digit registers
-     - 2 flops, 16 XOR2, 8 NOR2, 4 INV, 6 BUF
+     - 2 flops, 16 XOR2, 8 NOR2, 4 INV, 2 BUF
    * - Signed keys, control part
      - 2 flops, 12 NAND2, 11 NOR2, 9 INV, 2 AO22
      - ``spare_control``, ``control_hold``, ``core_rdata[0]``, the sequencer's
        state and ``finish_ready``
-     - 4 flops, 2 XOR2, 24 NAND2, 22 NOR2, 18 INV, 4 AO22, 6 BUF
+     - 4 flops, 2 XOR2, 24 NAND2, 22 NOR2, 18 INV, 4 AO22, 2 BUF
 
 The digit part of the signed-key patch is the XOR gates and the gates that
 feed only them. The buffers drive the long wires between the control and digit

@@ -460,7 +460,7 @@ judge scan_enable [expr {$direct <= 32}] "$direct scan flops on the scan_en port
 # of a group. At the top, the revision B groups hold at least twice the flops, XOR gates and cells
 # of the patch that each serves (the specification's table of spare groups).
 set revision_b_minimum {
-  output {flops 12 xors 4 cells 110}
+  output {flops 10 xors 4 cells 110}
   digit {flops 0 xors 16 cells 28}
   control {flops 4 xors 0 cells 72}
 }

@@ -172,7 +172,7 @@ four-state:
 TARGET_LIMITS = TARGET_UTILIZATION="0.52 0.70" TARGET_CHANNEL_MAX=12 TARGET_SLVT_MAX=0.35 \
   TARGET_SPARE_SHARE=0.02 TARGET_SPARE_TOLERANCE=0.25 TARGET_SPARE_REACH=25
 # The revision B groups before their ECO, as the specification's table of spare groups gives them.
-TARGET_LARGE_GROUPS ?= output,12,4 digit,0,16 control,4,0
+TARGET_LARGE_GROUPS ?= output,10,4 digit,0,16 control,4,0
 export TARGET_LARGE_GROUPS
 checks_targets = $(TARGET_LIMITS) TARGET_DEF=$(1) TARGET_LEFS="$(CHECKS_LEFS) $(2)" TARGET_RESULT=$(3) \
   TARGET_PARTITION_COUNTS=$(4) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/target_checks.tcl

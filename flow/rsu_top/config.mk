@@ -68,9 +68,9 @@ export RSU_SPARE_SHARE = 0.02
 # Routed cell area over the placed logic, from the last full layout (2245.4 over 1832.9 um2).
 export RSU_SPARE_GROWTH = 1.22
 export RSU_SPARE_REACH = 25
-# Placed on the registers' centre, the output group took the rows of the grant logic beside it,
-# and the grant paths lost about 30 ps (run r06). 10 um toward the core's centre leaves them.
-export RSU_SPARE_B_OFFSET = 10
+# 10 um toward the core's centre gave the grant paths about 25 ps back, but the output region's
+# port registers then came 53 ps after the mean clock arrival, over the port-skew limit (run r07).
+export RSU_SPARE_B_OFFSET = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/spares_cover.tcl
 export SKIP_REPORT_METRICS = 1

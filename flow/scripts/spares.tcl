@@ -102,16 +102,16 @@ foreach inst [$block getInsts] {
 set revision_b_groups {
   output {
     flavour SL
-    cells {SDFHx1 12 INVx1 38 NOR2x1 26 NAND2x1 26 AO22x1 30 XOR2x1 4 BUFx2 6}
+    cells {SDFHx1 10 INVx1 38 NOR2x1 26 NAND2x1 26 AO22x1 16 XOR2x1 4 BUFx2 4}
     registers {^u_stage_fifo\.(prefetch_count|prefetch_head|offer|sc_valid|beat_accepted|read_pending)\M}
   }
   digit {
     flavour SL
-    cells {XOR2x1 16 NOR2x1 8 INVx1 4 SDFHx1 2 BUFx2 6}
+    cells {XOR2x1 16 NOR2x1 8 INVx1 4 SDFHx1 2 BUFx2 2}
     registers {^u_digit\.(digit|next)_reg\[\d\]\[7\]}
   }
   control {
-    cells {SDFHx1 4 NAND2x1 24 NOR2x1 22 INVx1 18 AO22x1 4 XOR2x1 2 BUFx2 6}
+    cells {SDFHx1 4 NAND2x1 24 NOR2x1 22 INVx1 18 AO22x1 4 XOR2x1 2 BUFx2 2}
     registers {^u_regport\.(control_hold|core_rdata\[0\])|^u_sequencer\.(state|finish_ready)\M}
   }
 }
