@@ -26,6 +26,66 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+set touched [dict create]
+
+# HOLD BUFFER TRIM
+# The flow's hold repair ran on estimated wires and put buffers on stems that the grant paths
+# from sc_ready share, where the extracted wires show that hold needs fewer. A hold buffer
+# through which the worst setup slack is under trim_setup is taken out, its loads joined to its
+# input, where the worst hold slack through it less its own fast delay is still trim_hold; the
+# most critical one first, and the slacks are read again after each.
+set trim_setup 25.0
+set trim_hold 15.0
+set trimmed {}
+while {1} {
+  set best ""
+  set best_setup 1e9
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold[0-9]+$} $name] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} {
+      continue
+    }
+    set setup [get_property [get_pins $name/Y] slack_max]
+    if {![string is double -strict $setup] || $setup >= $trim_setup} {
+      continue
+    }
+    set hold [get_property [get_pins $name/Y] slack_min]
+    set edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
+    set delay [expr {max([get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+    if {![string is double -strict $hold] || $hold - $delay < $trim_hold} {
+      continue
+    }
+    if {$setup < $best_setup} {
+      set best $inst
+      set best_setup $setup
+      set best_hold $hold
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  set input [[$best findITerm A] getNet]
+  set output [[$best findITerm Y] getNet]
+  puts [format "eco_hold: trim %s, setup %.1f ps, hold %.1f ps through it" [$best getName] $best_setup $best_hold]
+  lappend trimmed [$best getName]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $best} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$best findITerm A] disconnect
+  [$best findITerm Y] disconnect
+  odb::dbInst_destroy $best
+  dict unset touched [$output getName]
+  odb::dbNet_destroy $output
+  dict set touched [$input getName] $input
+}
+puts "eco_hold: [llength $trimmed] hold buffers trimmed, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
 # ECO_HOLD_ARGS holds the layout tool's own options for this repair (see tools/), such as the
 # one that keeps it to the ends under the margin rather than padding those that meet it.
 set extra_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
@@ -48,7 +108,6 @@ foreach inst [$block getInsts] {
 }
 
 # Nets whose pins changed lose their wires and are routed again.
-set touched [dict create]
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
