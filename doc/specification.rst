@@ -483,6 +483,15 @@ and a slice has a whole cycle less the clock-to-output and setup times. Timing
 is signed off at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also at
 FF.
 
+The grant paths from ``sc_ready`` are the top's most critical, and revision
+B's hole adds a gate on some of them, so the top's routed ECO keeps them clear.
+The flow's hold repair works on estimated wires and pads the stems that these
+paths share with short ones. On the routed top, a hold buffer through which
+the worst setup slack is under 25 ps is taken out wherever the worst hold
+slack through it, less its own fast-corner delay, is still 15 ps on the
+extracted wires, and the remaining hold misses are then mended at a margin of
+12 ps.
+
 Spare cells and revision B
 --------------------------
 
@@ -533,7 +542,9 @@ by a copy of ``beat_accepted`` and its masks, so its group holds 10 flops for
 
 The digit part of the signed-key patch is the XOR gates and the gates that
 feed only them. The buffers drive the long wires between the control and digit
-parts and delay the hole's copy of ``beat_accepted`` for hold. The hole's and
+parts and delay the hole's copy of ``beat_accepted`` for hold. A new wire
+longer than 60 um gets a buffer beside its driver, and loads beyond 60 um get
+a second buffer near them where a free one lies within 30 um. The hole's and
 the digit's groups are SLVT because their cells join the grant path and the
 digit registers' inputs, which are SLVT there too.
 
@@ -550,7 +561,7 @@ The changes are:
 * Scatter hole. A 4-bit count of accepted beats and a flop ``at_last`` that
   holds count = 15, both cleared by ``reset_core``. The count reads a spare
   copy of ``beat_accepted``, loaded from the acceptance gate's first buffer
-  through six delay stages, because the register itself stands far from the
+  through eight delay stages, because the register itself stands far from the
   port. The hole is the copy and ``at_last``, both flops, and gates
   ``sc_valid`` ahead of the port's buffer. In the hole cycle, with a beat
   offered, ``hold`` does what ``sc_ready`` low would do. The masks sit on the
@@ -562,7 +573,11 @@ The changes are:
   acceptance AND gets ``hole_n`` on another input. The script finds each gate
   by query and picks the input from the cell's Liberty function, and stops on
   any structure that it does not know. Nothing is put between ``sc_ready`` and
-  the gates it drives.
+  the gates it drives. A NAND2 is slower than the inverter it stands in for,
+  and most buffers ahead of that inverter are revision A's hold buffers, so
+  each NAND2 reads ``advance`` from the earliest buffer of that chain at which
+  its paths still meet hold at the fast corner with 20 ps to spare, judged
+  on estimated wires in the script's own timing run.
 
 The new flops are clocked from the nearest leaf of the ungated ``clk`` tree,
 never from a leaf behind a clock gate (there the hole would stop its own

@@ -145,6 +145,7 @@ proc reaches {net pattern} {
 set sc_ready_net [[$block findBTerm sc_ready] getNet]
 set cone [eco_cone $sc_ready_net]
 set masked 0
+set advance_nands {}
 foreach iterm [buffered_loads $sc_ready_net] {
   set gate [$iterm getInst]
   set master [[$gate getMaster] getName]
@@ -177,7 +178,9 @@ foreach iterm [buffered_loads $sc_ready_net] {
           }
         }
         foreach pin $without {
-          dict lappend ::eco_record $change [eco_nand_pins $change [eco_pin_net $next A] $hold_n [list $pin] inverted_advance {output}]
+          set row [eco_nand_pins $change [eco_pin_net $next A] $hold_n [list $pin] inverted_advance {output}]
+          lappend advance_nands [$block findInst [lindex $row 0]]
+          dict lappend ::eco_record $change $row
         }
         continue
       }
@@ -234,3 +237,48 @@ utl::info ECO 43 "$change: $masked of sc_ready's gates masked"
 
 # LONG NETS
 dict lappend ::eco_record $change {*}[eco_buffer_long_nets $change 60 {output}]
+
+# ADVANCE TAPS
+# A NAND2 is slower than the inverter it stands in for, on the grant path from sc_ready, and most
+# buffers between advance's gate and that inverter are revision A's hold buffers. Each NAND2 reads
+# advance from the earliest net of that chain at which the worst hold slack through it, over the
+# corners, is still tap_hold_margin. Wires are revision A's extracted ones, except on nets whose
+# pins changed, which the timer then takes without wire; that read within 3 ps of the routed
+# result, and flat timing reads hold a few ps worse than the top alone.
+set tap_hold_margin 20.0
+proc advance_chain {net} {
+  set chain [list $net]
+  while {1} {
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $chain
+    }
+    set net [eco_pin_net [$driver getInst] A]
+    set chain [linsert $chain 0 $net]
+  }
+}
+
+foreach nand $advance_nands {
+  set pin [$nand findITerm A]
+  set original [$pin getNet]
+  set output [get_pins [$nand getName]/Y]
+  set chosen $original
+  foreach candidate [advance_chain $original] {
+    $pin disconnect
+    $pin connect $candidate
+    set hold [get_property $output slack_min]
+    set setup [get_property $output slack_max]
+    utl::info ECO 46 [format "%s: %s reading %s: hold %.1f ps, setup %.1f ps" $change [$nand getName] \
+      [$candidate getName] $hold $setup]
+    if {$hold >= $tap_hold_margin} {
+      set chosen $candidate
+      break
+    }
+  }
+  $pin disconnect
+  $pin connect $original
+  if {$chosen ne $original} {
+    eco_connect $pin $chosen
+  }
+  utl::info ECO 47 "$change: [$nand getName] reads advance from [$chosen getName]"
+}

@@ -21,6 +21,8 @@ module scatter_hole_patch (
   logic       copy_delay3;
   logic       copy_delay4;
   logic       copy_delay5;
+  logic       copy_delay6;
+  logic       copy_delay7;
   logic       copy_n;
   logic       count_copy_n;
   logic       at_last_n;
@@ -33,7 +35,8 @@ module scatter_hole_patch (
   // Drawn cell by cell: a copy of beat_accepted, loaded from the same D net, keeps the register's
   // long wires off the path, and the hole takes two gates from the flops to the port's buffer.
   // The copy loads a little after the acceptance gate, far ahead of revision A's hold buffers on
-  // the way to the register, so it has six stages of its own.
+  // the way to the register, so it has eight stages of its own, enough for hold at the fast corner
+  // in flat timing too.
   BUFx2_ASAP7_75t_R u_copy_delay0 (
     .A (beat_accepted_next),
     .Y (copy_delay0)
@@ -64,9 +67,19 @@ module scatter_hole_patch (
     .Y (copy_delay5)
   );
 
+  INVx1_ASAP7_75t_R u_copy_delay6 (
+    .A (copy_delay5),
+    .Y (copy_delay6)
+  );
+
+  INVx1_ASAP7_75t_R u_copy_delay7 (
+    .A (copy_delay6),
+    .Y (copy_delay7)
+  );
+
   DFFHQNx1_ASAP7_75t_R beat_accepted_copy (
     .CLK (clk),
-    .D   (copy_delay5),
+    .D   (copy_delay7),
     .QN  (copy_n)
   );
 

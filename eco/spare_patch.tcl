@@ -481,8 +481,9 @@ proc eco_cone {net} {
 
 # LONG NETS
 # A net that reaches a spare of the change more than limit um from its driver gets a spare BUFx2
-# beside the driver, which takes over those loads (every load where a spare drives the net), so
-# that no weak spare and no driver of revision A drives a long new wire.
+# beside the driver, or two inverters where no buffer is near, which takes over those loads
+# (every load where a spare drives the net), so that no weak spare and no driver of revision A
+# drives a long new wire.
 proc eco_buffer_long_nets {change limit groups} {
   set ::eco_change $change
   set block [ord::get_db_block]
@@ -519,8 +520,7 @@ proc eco_buffer_long_nets {change limit groups} {
     if {$far <= $limit} {
       continue
     }
-    # A buffer helps only beside the driver. With no spare buffer free within 15 um, two spare
-    # inverters there serve; with neither the net stays as it is.
+    set rows_before [llength $record]
     set stages {}
     set buffer [eco_take_spare_in BUFx2_ASAP7_75t_R [list $x $y] {}]
     if {$buffer ne ""} {
@@ -545,33 +545,78 @@ proc eco_buffer_long_nets {change limit groups} {
     }
     if {![llength $stages]} {
       utl::warn ECO 16 "$change: $name is [format %.0f $far] um long and no spare buffer or inverter pair lies within 15 um of its driver"
-      continue
     }
     set input $net
     foreach stage $stages {
-      dict set ::eco_spares_used $stage $change
-      set driven [odb::dbNet_create $block "eco_${change}_long_[dict size $::eco_port_nets]"]
-      dict set ::eco_port_nets $change.[$driven getName] $driven
-      foreach spare_pin [$stage getITerms] {
-        if {[$spare_pin isInputSignal]} {
-          eco_disconnect $spare_pin
-        }
-      }
-      eco_connect [$stage findITerm A] $input
-      eco_connect [$stage findITerm Y] $driven
-      set input $driven
-    }
-    set buffer [lindex $stages end]
-    foreach load $moved {
-      eco_connect $load $driven
-    }
-    utl::info ECO 15 [format "%s: %s reaches %d loads up to %.0f um away through %s" $change $name \
-      [llength $moved] $far [join [lmap stage $stages {$stage getName}] ", "]]
-    foreach stage $stages {
+      set input [eco_repeat $change $stage $input]
       lappend record [list [$stage getName] [[$stage getMaster] getName] long_net]
     }
+
+    # FAR STAGE
+    # Loads more than limit um from the driver are the far ones. The free spare buffer nearest
+    # their centre, if it lies within half of limit of it, is a second stage, and each load takes
+    # the nearer of the two stages. The grid groups hold no buffer, and their single inverters
+    # lie too far apart to serve as pairs.
+    set taps [list [list $x $y $input]]
+    set far_loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $moved {
+      lassign [eco_center [$load getInst]] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $limit} {
+        lappend far_loads $load
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+      }
+    }
+    if {[llength $far_loads]} {
+      set point [list [expr {$sum_x / [llength $far_loads]}] [expr {$sum_y / [llength $far_loads]}]]
+      set stage [eco_take_spare_in BUFx2_ASAP7_75t_R $point {}]
+      if {$stage ne ""} {
+        lassign [eco_center $stage] stage_x stage_y
+        if {abs($stage_x - [lindex $point 0]) + abs($stage_y - [lindex $point 1]) <= $limit / 2.0} {
+          set input [eco_repeat $change $stage $input]
+          lappend record [list [$stage getName] [[$stage getMaster] getName] long_net]
+          lappend taps [list $stage_x $stage_y $input]
+        }
+      }
+    }
+    foreach load $moved {
+      lassign [eco_center [$load getInst]] load_x load_y
+      set best ""
+      set best_distance 1e12
+      foreach tap $taps {
+        lassign $tap tap_x tap_y tap_net
+        set distance [expr {abs($load_x - $tap_x) + abs($load_y - $tap_y)}]
+        if {$distance < $best_distance} {
+          set best $tap_net
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        eco_connect $load $best
+      }
+    }
+    utl::info ECO 15 [format "%s: %s reaches %d loads up to %.0f um away through %d stages" $change $name \
+      [llength $moved] $far [expr {[llength $record] - $rows_before}]]
   }
   return $record
+}
+
+# One stage of a long net: the spare takes the input net and drives a new net, which it returns.
+proc eco_repeat {change stage input} {
+  set block [ord::get_db_block]
+  dict set ::eco_spares_used $stage $change
+  set driven [odb::dbNet_create $block "eco_${change}_long_[dict size $::eco_port_nets]"]
+  dict set ::eco_port_nets $change.[$driven getName] $driven
+  foreach spare_pin [$stage getITerms] {
+    if {[$spare_pin isInputSignal]} {
+      eco_disconnect $spare_pin
+    }
+  }
+  eco_connect [$stage findITerm A] $input
+  eco_connect [$stage findITerm Y] $driven
+  return $driven
 }
 
 # GATED NETS
@@ -800,7 +845,16 @@ proc eco_apply_patch {change path bindings groups names} {
         }
       }
     }
-    dict set taken $name [eco_take_spare $spare_master $site [eco_nearest_group $group_site $groups] $near]
+    # Only groups with a free spare of the master compete, so that a cell whose nearest group
+    # has none goes to the next group named rather than to a grid group between them.
+    set stocked {}
+    foreach group $groups {
+      if {[eco_take_spare_in $spare_master $site [list $group]] ne ""} {
+        lappend stocked $group
+      }
+    }
+    set group [expr {[llength $stocked] ? [eco_nearest_group $group_site $stocked] : ""}]
+    dict set taken $name [eco_take_spare $spare_master $site $group $near]
   }
 
   # Inputs bound to a spreading net are read from the copy nearest the spares that read them.
