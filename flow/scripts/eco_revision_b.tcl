@@ -7,6 +7,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# TIMING
+# For the choices that the scripts judge by timing. Revision A's extracted wires are read ahead
+# of the constraints, so that the port budgets count from the register that sign-off chooses.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(RSU_SDC)
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
 # Cells are known by their database handles, since a spare flop takes its register's name.
 set before [dict create]
