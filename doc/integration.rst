@@ -271,11 +271,20 @@ cells it takes in ``build/rsu_top_b/eco/CHANGE.tsv``, one tab-separated row
 each with the instance, master, role and, for a renamed flop, its spare name,
 where CHANGE is ``signed_keys`` or ``scatter_hole``.
 
+The scatter hole reads timing once. Its NAND2s that stand in for revision A's
+inverter of ``advance`` read that signal as far up revision A's buffer chain
+as keeps 20 ps of hold, so the session needs revision A's extracted SPEF at
+each corner and the top's constraints, which ``eco_revision_b.tcl`` reads
+before the changes. The choice, with the slacks it saw, is in the run's log
+(``ECO-0046`` and ``ECO-0047``).
+
 To apply a script by hand, load revision A's final top database in the layout
 tool with the flow's libraries, source ``flow/scripts/eco_revision_b.tcl``
 with ``ECO_CHANGES`` naming the changes in order (``signed_keys scatter_hole``
 for revision B, ``scatter_hole`` for the fallback), ``ECO_DIR`` at ``eco/``,
-``ECO_PATCH_DIR`` at the synthesized patches (``make eco-count``) and
+``ECO_PATCH_DIR`` at the synthesized patches (``make eco-count``),
+``ECO_SOURCE`` at the folder of revision A's ``6_final.odb`` and
+``6_final.spef``, ``RSU_SDC`` at ``constraints/rsu_top.sdc`` and
 ``ECO_RECORD_DIR`` for the lists. ``make pnr-revb`` and ``make pnr-hole`` do
 exactly that and then write the GDS and DEF.
 

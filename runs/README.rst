@@ -153,5 +153,71 @@ tree and routing. Area is standard-cell area without macros.
      - \-
      - \-
      - ``r06_mutant_survivors.rst``
-
-Positive figures in brackets are the worst slack where no path fails.
+   * - r07 first
+     - ``9621128``
+     - ``rsu_slice``, ``rsu_top``
+     - GDS; slice ``SIGNOFF PASS`` after the scan-enable fix, top's sign-off
+       stopped after its slack and clocks passed
+     - +0.8 ps
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r07_revision_a_final.rst``
+   * - r07 second
+     - ``0c424bf``
+     - ``rsu_slice``, ``rsu_top``
+     - GDS; slice ``SIGNOFF PASS``, top ``SIGNOFF FAIL`` (port skew 52.9 ps)
+     - +4.6 ps
+     - 0
+     - +11.8 ps
+     - \-
+     - 0
+     - 2,326
+     - ``r07_revision_a_final.rst``
+   * - r07 third
+     - ``540e217``
+     - ``rsu_slice``, ``rsu_top``
+     - GDS; ``SIGNOFF PASS`` at both levels, grant path at +0.8 ps
+     - +0.8 ps
+     - 0
+     - +11.6 ps
+     - 1,075
+     - 0
+     - 2,367
+     - ``r07_revision_a_final.rst``
+   * - r07 final
+     - ``0fa01a8``
+     - ``rsu_slice``, ``rsu_top``
+     - GDS with the hold-buffer trim in the top's ECO; ``SIGNOFF PASS`` at
+       both levels, signed off at ``7dff7ec``
+     - +25.4 ps
+     - 0
+     - +11.6 ps
+     - 1,075
+     - 0
+     - 2,367
+     - ``r07_revision_a_final.rst``
+   * - r08 first
+     - ``540e217``
+     - ``rsu_top_b`` (and the hole alone)
+     - GDS by ECO; setup, slew and frozen M1 open
+     - -4.4 ps
+     - -4.4 ps
+     - +4.3 ps
+     - \-
+     - 0
+     - 2,367
+     - ``r08_revision_b.rst``
+   * - r08 final
+     - ``7dff7ec``
+     - ``rsu_top_b`` (and the hole alone)
+     - GDS by ECO; 29 checks pass, frozen M1 open (``tool:``)
+     - +15.6 ps
+     - 0
+     - +11.6 ps
+     - \-
+     - 0
+     - 2,367
+     - ``r08_revision_b.rst``
