@@ -191,7 +191,7 @@ tree and routing. Area is standard-cell area without macros.
      - ``0fa01a8``
      - ``rsu_slice``, ``rsu_top``
      - GDS with the hold-buffer trim in the top's ECO; ``SIGNOFF PASS`` at
-       both levels, signed off at ``7dff7ec``
+       both levels, signed off at ``fe87bcd``
      - +25.4 ps
      - 0
      - +11.6 ps
@@ -211,7 +211,7 @@ tree and routing. Area is standard-cell area without macros.
      - 2,367
      - ``r08_revision_b.rst``
    * - r08 final
-     - ``7dff7ec``
+     - ``fe87bcd``
      - ``rsu_top_b`` (and the hole alone)
      - GDS by ECO; 29 checks pass, frozen M1 open (``tool:``)
      - +15.6 ps

@@ -5,7 +5,7 @@ Revision A was laid out again with spare groups for revision B, and signed off
 with the outline goals of the locked limits. Three layouts of the top were
 made at the same RTL. The third is final, with a routed ECO that trims hold
 buffers from the grant paths (commit ``0fa01a8``). Its figures below are of
-that layout, signed off at commit ``7dff7ec`` with 8 threads; the release run
+that layout, signed off with the files of commit ``fe87bcd`` and 8 threads; the release run
 of ``make signoff`` from an empty ``build/`` is in ``runs/README.rst``.
 
 Spare cells

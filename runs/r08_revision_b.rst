@@ -3,7 +3,7 @@ r08: revision B as two ECO scripts on revision A
 
 Revision B was built by ``make layout-b`` on the routed revision A top of r07
 (the third layout with its trimmed ECO) and signed off with
-``signoff/rsu_top_b.toml``, at commit ``7dff7ec`` with 8 threads. The hole
+``signoff/rsu_top_b.toml``, with the files of commit ``fe87bcd`` and 8 threads. The hole
 alone was built the same way and held to equivalence and the frozen
 comparison. The release run of ``make signoff`` from an empty ``build/`` is in
 ``runs/README.rst``.
@@ -60,7 +60,7 @@ changes for their clock pins), with no cell added, resized or moved.
 
    * - Figure
      - first round (``540e217``)
-     - final (``7dff7ec``)
+     - final (``fe87bcd``)
    * - Setup slack, func, SS
      - -4.4 ps (``sc_ready`` to ``prefetch_count[1]``)
      - +15.6 ps (``sc_ready`` to ``beat_accepted``)
