@@ -144,7 +144,7 @@ handoff: handoff-a handoff-b spare-map
 
 # The constraints are written once for each sign-off mode. The top's flow has no typical corner,
 # so its libraries are named here for the typical views.
-HANDOFF_MODES = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/rsu_top.toml", "rb"))["mode"]))')
+HANDOFF_MODES = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/rsu_top.common.toml", "rb"))["mode"]))')
 RSU_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(SLICE_RESULTS)/rsu_slice_typical.lib
 
 # SPARE-CELL MAP
