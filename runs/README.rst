@@ -221,3 +221,15 @@ tree and routing. Area is standard-cell area without macros.
      - 0
      - 2,367
      - ``r08_revision_b.rst``
+   * - r09 release
+     - ``1bf4cfd``
+     - all levels, from an empty ``build/``
+     - ``make signoff`` (status 0, 41 min) and the release bars: slice and
+       revision A PASS, revision B FAIL on frozen M1 (``tool:``)
+     - +25.4 ps (A), +15.6 ps (B)
+     - 0
+     - +11.6 ps
+     - 1,075
+     - 0
+     - 2,367
+     - ``r09_release.rst``

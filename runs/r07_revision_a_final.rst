@@ -6,7 +6,7 @@ with the outline goals of the locked limits. Three layouts of the top were
 made at the same RTL. The third is final, with a routed ECO that trims hold
 buffers from the grant paths (commit ``0fa01a8``). Its figures below are of
 that layout, signed off with the files of commit ``fe87bcd`` and 8 threads; the release run
-of ``make signoff`` from an empty ``build/`` is in ``runs/README.rst``.
+of ``make signoff`` from an empty ``build/`` (r09, ``r09_release.rst``) reproduced them.
 
 Spare cells
 -----------

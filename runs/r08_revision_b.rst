@@ -5,8 +5,8 @@ Revision B was built by ``make layout-b`` on the routed revision A top of r07
 (the third layout with its trimmed ECO) and signed off with
 ``signoff/rsu_top_b.toml``, with the files of commit ``fe87bcd`` and 8 threads. The hole
 alone was built the same way and held to equivalence and the frozen
-comparison. The release run of ``make signoff`` from an empty ``build/`` is in
-``runs/README.rst``.
+comparison. The release run of ``make signoff`` from an empty ``build/`` (r09,
+``r09_release.rst``) reproduced its figures.
 
 What the scripts do
 -------------------
