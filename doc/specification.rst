@@ -511,31 +511,32 @@ what the change adds from revision A's registers and nets. Synthesis of each
 patch module from the spare masters alone gives its cell count (``make
 eco-count``). The hole also needs one AO22 for each of ``sc_ready``'s gates
 that it masks, which only the layout shows (eleven in revision A's layout).
-The top has three more groups of about twice those counts, each at the centre
-of the registers that its patch reads and drives. The groups were sized from
-the first synthesis of the patches; the hole's patch then grew in the layout
-by a copy of ``beat_accepted`` and its masks, so its group holds 10 flops for
-6 and 16 AO22 for 15, and enough of every other cell.
+The top has three more groups of at least twice those counts, each at the
+centre of the registers that its patch reads and drives. The groups are sized
+from the patches as revision B lays them out, since the hole's copy of
+``beat_accepted``, its masks and the buffers of long wires come only with the
+layout: the hole takes 6 flops, 14 AO22, 17 INV, 16 NAND2 and NOR2 and 3 BUF,
+and the signed keys 2 flops, 8 XOR2, 27 NAND2 and NOR2, 11 INV, 2 AO22 and
+3 BUF (r08).
 
 .. list-table::
    :header-rows: 1
 
    * - Change
-     - Cells of the patch
+     - Cells of the patch in revision B's layout (r08)
      - Group, beside
      - Group's cells
    * - Scatter hole
-     - 6 flops, 15 INV, 11 NOR2, 5 NAND2, 4 AO22, 3 BUF, and about 11 AO22 or
-       NAND2 masks
+     - 6 flops, 17 INV, 10 NOR2, 6 NAND2, 14 AO22 (masks among them), 3 BUF
      - ``spare_output`` (SLVT), the prefetch count and head, ``offer``,
        ``sc_valid``, ``beat_accepted`` and ``read_pending``
-     - 10 flops, 4 XOR2, 26 NAND2, 26 NOR2, 38 INV, 16 AO22, 4 BUF
+     - 12 flops, 4 XOR2, 26 NAND2, 26 NOR2, 38 INV, 30 AO22, 6 BUF
    * - Signed keys, digit part
-     - 8 XOR2, 4 NOR2, 2 INV
+     - 8 XOR2, 4 NOR2, 2 INV, 2 BUF
      - ``spare_digit`` (SLVT), bit 7 of the current and next digit registers
-     - 2 flops, 16 XOR2, 8 NOR2, 4 INV, 2 BUF
+     - 2 flops, 16 XOR2, 8 NOR2, 4 INV, 4 BUF
    * - Signed keys, control part
-     - 2 flops, 12 NAND2, 11 NOR2, 9 INV, 2 AO22
+     - 2 flops, 12 NAND2, 11 NOR2, 9 INV, 2 AO22, 1 BUF
      - ``spare_control``, ``control_hold``, ``core_rdata[0]``, the sequencer's
        state and ``finish_ready``
      - 4 flops, 2 XOR2, 24 NAND2, 22 NOR2, 18 INV, 4 AO22, 2 BUF

@@ -17,36 +17,36 @@ rsu_slice,wire_length_um,87886.5
 rsu_top,bench_record_latency_max,10
 rsu_top,bench_sort_cycles,5537
 rsu_top,bench_sort_records,4096
-rsu_top,cell_area_um2,2367
+rsu_top,cell_area_um2,2165.13
 rsu_top,core_area_um2,32702.1
 rsu_top,die_area_um2,33510.2
 rsu_top,excepted_endpoints,644
 rsu_top,exceptions,7
-rsu_top,hold_slack_ns,0.011599
+rsu_top,hold_slack_ns,0.011581
 rsu_top,max_delays_ns,10.943
 rsu_top,period_ns,0.943
-rsu_top,power_mw,49.9647
-rsu_top,setup_slack_ns,0.025353
+rsu_top,power_mw,49.3974
+rsu_top,setup_slack_ns,0.028688
 rsu_top,sort_cycles_over_bound,-83
 rsu_top,synth_cells,7847
 rsu_top,timed_endpoints,13410
-rsu_top,wire_length_um,178728
+rsu_top,wire_length_um,170746
 rsu_top_b,bench_hole_cycles,255
 rsu_top_b,bench_record_latency_max,11
 rsu_top_b,bench_sort_cycles,5468
 rsu_top_b,bench_sort_cycles_raw,5723
 rsu_top_b,bench_sort_records,4096
-rsu_top_b,cell_area_um2,2367
+rsu_top_b,cell_area_um2,2165.13
 rsu_top_b,core_area_um2,32702.1
 rsu_top_b,die_area_um2,33510.2
 rsu_top_b,excepted_endpoints,648
 rsu_top_b,exceptions,7
-rsu_top_b,hold_slack_ns,0.011596
+rsu_top_b,hold_slack_ns,0.011586
 rsu_top_b,max_delays_ns,10.943
 rsu_top_b,period_ns,0.943
-rsu_top_b,power_mw,49.8561
-rsu_top_b,setup_slack_ns,0.015581
+rsu_top_b,power_mw,49.2995
+rsu_top_b,setup_slack_ns,0.022675
 rsu_top_b,sort_cycles_over_bound,-152
 rsu_top_b,synth_cells,7953
 rsu_top_b,timed_endpoints,13442
-rsu_top_b,wire_length_um,180582
+rsu_top_b,wire_length_um,172368

@@ -457,12 +457,12 @@ judge scan_enable [expr {$direct <= 32}] "$direct scan flops on the scan_en port
 
 # SPARE CELLS
 # About RSU_SPARE_SHARE of the logic area, and every row point within RSU_SPARE_REACH of the middle
-# of a group. At the top, the revision B groups hold at least twice the flops, XOR gates and cells
+# of a group. At the top, the revision B groups hold at least twice the flops, XOR gates, AO22 and cells
 # of the patch that each serves (the specification's table of spare groups).
 set revision_b_minimum {
-  output {flops 10 xors 4 cells 110}
-  digit {flops 0 xors 16 cells 28}
-  control {flops 4 xors 0 cells 72}
+  output {flops 12 xors 4 ao22s 28 cells 112}
+  digit {flops 0 xors 16 ao22s 0 cells 32}
+  control {flops 4 xors 0 ao22s 4 cells 74}
 }
 set groups [dict create]
 set spare_area 0.0
@@ -487,19 +487,22 @@ dict for {group members} $groups {
   set sum_y 0.0
   set flops 0
   set xors 0
+  set ao22s 0
   foreach member $members {
     lassign $member box master
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
     incr flops [string match SDF* $master]
     incr xors [string match XOR* $master]
+    incr ao22s [string match AO22* $master]
   }
   lappend centers [list [um [expr {$sum_x / [llength $members]}]] [um [expr {$sum_y / [llength $members]}]]]
   if {[dict exists $revision_b_minimum $group]} {
     set cells [expr {[llength $members] - 2}]
     set minimum [dict get $revision_b_minimum $group]
-    if {$flops < [dict get $minimum flops] || $xors < [dict get $minimum xors] || $cells < [dict get $minimum cells]} {
-      lappend faults "group $group holds $flops scan flops, $xors XOR gates and $cells cells"
+    if {$flops < [dict get $minimum flops] || $xors < [dict get $minimum xors] || $ao22s < [dict get $minimum ao22s] ||
+        $cells < [dict get $minimum cells]} {
+      lappend faults "group $group holds $flops scan flops, $xors XOR gates, $ao22s AO22 and $cells cells"
     }
   }
 }

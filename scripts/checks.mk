@@ -172,7 +172,7 @@ four-state:
 TARGET_LIMITS = TARGET_UTILIZATION="0.52 0.70" TARGET_CHANNEL_MAX=12 TARGET_SLVT_MAX=0.35 \
   TARGET_SPARE_SHARE=0.02 TARGET_SPARE_TOLERANCE=0.25 TARGET_SPARE_REACH=25
 # The revision B groups before their ECO, as the specification's table of spare groups gives them.
-TARGET_LARGE_GROUPS ?= output,10,4 digit,0,16 control,4,0
+TARGET_LARGE_GROUPS ?= output,12,4,28 digit,0,16,0 control,4,0,4
 export TARGET_LARGE_GROUPS
 checks_targets = $(TARGET_LIMITS) TARGET_DEF=$(1) TARGET_LEFS="$(CHECKS_LEFS) $(2)" TARGET_RESULT=$(3) \
   TARGET_PARTITION_COUNTS=$(4) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/target_checks.tcl
@@ -235,12 +235,18 @@ checks-fail-once: $(CHECKS_OUT)/rsu_slice/chains.txt
 	$(call checks_case,$(TOP_DEF),wide_channel)
 	$(call checks_case,$(TOP_DEF),slvt_heavy)
 	$(call checks_case,$(TOP_DEF),spares_removed)
+	$(call checks_case,$(TOP_DEF),output_ao22_short)
 	@$(call checks_expect_failure,slice utilization with half its small cells gone, \
 	  $(CHECKS_MAKE) target-checks CHECKS_OUT=$(CHECKS_BAD)/sparse_slice SLICE_DEF=$(CHECKS_BAD)/sparse_slice.def)
 	@for case in wide_channel slvt_heavy spares_removed; do \
 	  $(call checks_expect_failure,top $$case, \
 	    $(CHECKS_MAKE) target-checks CHECKS_OUT=$(CHECKS_BAD)/$$case TOP_DEF=$(CHECKS_BAD)/$$case.def); \
 	done
+	@$(call checks_expect_failure,top with the hole's group short of AO22, \
+	  $(CHECKS_MAKE) target-checks CHECKS_OUT=$(CHECKS_BAD)/output_ao22_short TOP_DEF=$(CHECKS_BAD)/output_ao22_short.def \
+	  > $(CHECKS_BAD)/output_ao22_short.log 2>&1)
+	@grep -q 'group output has 12 scan flops, 4 XOR gates and 27 AO22' $(CHECKS_BAD)/output_ao22_short.log || \
+	  { echo "checks-fail-once: the AO22 shortage of the hole's group is not the fault reported"; exit 1; }
 	@$(call checks_expect_failure,drop split with the top over its share, \
 	  tclsh $(CHECKS_ROOT)/scripts/drop_split.tcl $(CHECKS_ROOT)/tests/cases/drop_split_slice.json \
 	  $(CHECKS_ROOT)/tests/cases/drop_split_top_over.json)

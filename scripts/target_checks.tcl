@@ -192,6 +192,7 @@ set faults {}
 dict for {group members} $groups {
   set flops 0
   set xors 0
+  set ao22s 0
   set gates 0
   set box {1e18 1e18 -1e18 -1e18}
   foreach member $members {
@@ -202,6 +203,7 @@ dict for {group members} $groups {
       incr xors
       incr gates
     } elseif {![string match TIE* $master]} {
+      incr ao22s [string match AO22* $master]
       incr gates
     }
     set box [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
@@ -212,20 +214,20 @@ dict for {group members} $groups {
   } else {
     lappend faults "group $group has $flops flops and $gates gates"
   }
-  dict set contents $group [list $flops $xors]
+  dict set contents $group [list $flops $xors $ao22s]
 }
-# Each entry of TARGET_LARGE_GROUPS reads name,flops,xors: the least that a revision B group
+# Each entry of TARGET_LARGE_GROUPS reads name,flops,xors,ao22s: the least that a revision B group
 # holds before its ECO. A layout after the ECO sets none.
 if {$level ne "rsu_slice" && [info exists ::env(TARGET_LARGE_GROUPS)]} {
   foreach entry $::env(TARGET_LARGE_GROUPS) {
-    lassign [split $entry ,] group large_flops large_xors
+    lassign [split $entry ,] group large_flops large_xors large_ao22s
     if {![dict exists $contents $group]} {
       lappend faults "no group $group"
       continue
     }
-    lassign [dict get $contents $group] flops xors
-    if {$flops < $large_flops || $xors < $large_xors} {
-      lappend faults "group $group has $flops scan flops and $xors XOR gates"
+    lassign [dict get $contents $group] flops xors ao22s
+    if {$flops < $large_flops || $xors < $large_xors || $ao22s < $large_ao22s} {
+      lappend faults "group $group has $flops scan flops, $xors XOR gates and $ao22s AO22"
     }
   }
 }

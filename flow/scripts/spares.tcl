@@ -91,7 +91,8 @@ foreach inst [$block getInsts] {
 }
 
 # REVISION B GROUPS
-# Twice the cells of each change's patch as synthesized from spare masters, beside the registers
+# Twice the cells of each change's patch as laid out in revision B (the hole's masks on sc_ready's
+# gates and the buffers of long wires come only with the layout), beside the registers
 # that the patch reads and drives: the output register and prefetch state for the scatter hole,
 # the digit registers for the inverted key bit, and the register port and sequencer for
 # CONTROL.SIGNED and its copy at segment start, with buffers for the long wires between the last
@@ -102,12 +103,12 @@ foreach inst [$block getInsts] {
 set revision_b_groups {
   output {
     flavour SL
-    cells {SDFHx1 10 INVx1 38 NOR2x1 26 NAND2x1 26 AO22x1 16 XOR2x1 4 BUFx2 4}
+    cells {SDFHx1 12 INVx1 38 NOR2x1 26 NAND2x1 26 AO22x1 30 XOR2x1 4 BUFx2 6}
     registers {^u_stage_fifo\.(prefetch_count|prefetch_head|offer|sc_valid|beat_accepted|read_pending)\M}
   }
   digit {
     flavour SL
-    cells {XOR2x1 16 NOR2x1 8 INVx1 4 SDFHx1 2 BUFx2 2}
+    cells {XOR2x1 16 NOR2x1 8 INVx1 4 SDFHx1 2 BUFx2 4}
     registers {^u_digit\.(digit|next)_reg\[\d\]\[7\]}
   }
   control {
