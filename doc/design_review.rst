@@ -176,8 +176,9 @@ Layout checks marked "at GDS" have not run yet.
        the hole's gates, and the digit group sits on the broadcast copies far
        from where the key bit is inverted.
      - medium
-     - Each patch is synthesized from the spare masters and counted. The top
-       has three groups of at least twice those counts, each at the centre of
-       the registers that its patch reads and drives.
+     - Each patch is synthesized from the spare masters and counted, and
+       counted again as revision B's layout takes it (r08). The top has three
+       groups of at least twice the layout's counts, each at the centre of
+       the registers that its patch reads and drives (r10).
      - ``make eco-count``, the placement check's group figures and the
        spare-cell map

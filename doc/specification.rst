@@ -517,7 +517,9 @@ from the patches as revision B lays them out, since the hole's copy of
 ``beat_accepted``, its masks and the buffers of long wires come only with the
 layout: the hole takes 6 flops, 14 AO22, 17 INV, 16 NAND2 and NOR2 and 3 BUF,
 and the signed keys 2 flops, 8 XOR2, 27 NAND2 and NOR2, 11 INV, 2 AO22 and
-3 BUF (r08).
+3 BUF (r08). The far buffers of the signed keys' long wires are taken only
+where a free one lies near the far loads, so their count follows the stock:
+on the groups below the signed keys take 5 BUF and the hole 16 INV (r10).
 
 .. list-table::
    :header-rows: 1

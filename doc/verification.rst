@@ -170,3 +170,12 @@ the spares left after its ECOs, and a check of its M1 mask against revision A
 lands inside a cell's M1 pin. Sign-off's frozen comparison counts those VIA12
 among M1's changes, so that item stands open with the reason in
 ``signoff/pending``.
+
+Each of these checks is run once on an input that it must reject (``make
+checks-fail-once``, ``make frozen-m1-fail-once`` and ``make
+spare-map-fail-once``): flat timing with a 400 ps setup margin, a scan chain
+with a cut link, RTL with a lost reset, a slice with half its small cells
+gone, a channel widened, an SLVT-heavy top, half the spare groups removed, the
+hole's spare group three AO22 short of twice the hole's, a drop split over
+the top's share, a mutant proof of a wrong write stage, an added M1 wire and a
+spare input moved off its tie.

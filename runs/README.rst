@@ -233,3 +233,28 @@ tree and routing. Area is standard-cell area without macros.
      - 0
      - 2,367
      - ``r09_release.rst``
+   * - r10
+     - ``3ccb10b``
+     - ``rsu_top`` (revision A) and ``rsu_top_b``
+     - GDS; revision B's spare groups at twice the patches; A PASS, B open on
+       frozen M1 (``tool:``)
+     - +28.7 ps (A), +22.7 ps (B)
+     - 0
+     - +11.6 ps
+     - 821
+     - 0
+     - 2,165
+     - ``r10_spare_groups.rst``
+   * - r11 release
+     - ``3ccb10b``
+     - all levels, from an empty ``build/``
+     - ``make signoff`` (status 0, 46 min) and the release bars: slice and
+       revision A PASS, revision B FAIL on frozen M1 (``tool:``); figures as
+       r10
+     - +28.7 ps (A), +22.7 ps (B)
+     - 0
+     - +11.6 ps
+     - 821
+     - 0
+     - 2,165
+     - ``r11_release.rst``

@@ -155,7 +155,8 @@ Open
 
 * The output group holds 10 flops and 16 AO22 for a hole patch that grew to
   6 flops and 15 AO22 on this layout, short of twice the count for those two
-  cells; every other cell has twice its count or more.
+  cells; every other cell has twice its count or more. r10 gives the group
+  twice the counts of revision B's layout.
 * Flat hold at FF is +11.6 ps. Revision B's changes add no path across the
   slice boundary, and its own scripts keep 20 ps of hold on the paths they
   touch; B's flat hold at FF came out at +8.9 ps (r08).
