@@ -59,8 +59,8 @@
    "+rev=b +test=reset_hole +seed=15",
    "+rev=b +test=backpressure +seed=1",
    "+rev=b +test=backpressure +seed=2",
-   "+rev=b +test=sizes +seed=3",
-   "+rev=b +test=reset_core +seed=6",
+   "+rev=b +test=sizes +seed=3 +then=digits",
+   "+rev=b +test=reset_core +seed=6 +then=reset_reg",
    "+rev=b +test=registers +seed=8",
    "+rev=b +test=queue +seed=9",
    "+rev=b +test=reset_restart +seed=10 +reg_period_ns=1.6"

@@ -144,12 +144,21 @@ by ``make rtl-b``) with these runs, all with ``+rev=b``:
        and at the remaining count after ``rst_reg_n``; ``SIGNED`` cleared by
        ``rst_n`` and kept through ``rst_reg_n``; both resets again with beats
        flowing
-   * - ``test=backpressure`` (seeds 1 and 2), ``test=sizes``,
-       ``test=reset_core``, ``test=registers``, ``test=queue``,
-       ``test=reset_restart``
-     - revision A's runs, under the hole rule
+   * - ``test=backpressure`` (seeds 1 and 2), ``test=sizes`` followed by
+       ``test=digits``, ``test=reset_core`` followed by ``test=reset_reg``,
+       ``test=registers``, ``test=queue``, ``test=reset_restart``
+     - revision A's runs, under the hole rule. ``+then=NAME`` runs a second
+       test in the same run once the first has ended and the unit is idle,
+       since the sign-off bench takes twelve runs at most; revision A's
+       ``backpressure`` seed 3 and ``latency`` are left out
 
-We ran the twelve runs on the patched copy, and also on revision A's RTL and on
+Before ``+then`` (r08), the twelve runs left out ``digits`` and
+``reset_reg``, and sign-off's mutants of revision B had four survivors that
+revision A's draw did not have: the register reset's synchronizer stuck
+deasserted, bit 13 of a lane's bucket count, all four lanes hitting one
+bucket, and the register port's answer taken in any state. r12 runs them.
+
+The twelve runs of r08 (before ``+then``) were run on the patched copy, and also on revision A's RTL and on
 a copy of the patched RTL whose hole does not hold the output register and the
 prefetch buffer. On revision A eleven runs fail, at the first hole or at the
 first ``CONTROL`` read. ``test=reset_restart`` passes there, because its passes

@@ -1,9 +1,9 @@
 r04: first full pass to GDS and sign-off of both levels
 =======================================================
 
-We took both levels from synthesis to GDS with the clock-tree, routing and
-finishing steps of commit ``731819e``, wrote the slice's LEF and one timing
-view per corner from its routed layout, and ran the whole sign-off on
+Both levels went from synthesis to GDS with the clock-tree, routing and
+finishing steps of commit ``731819e``, the slice's LEF and one timing
+view per corner were written from its routed layout, and the whole sign-off ran on
 ``rsu_slice`` and then on ``rsu_top``. The layouts came out of one clean
 rebuild (``make pnr-slice pnr-slice-final pnr-slice-views pnr-top
 pnr-top-final``, 8 threads). The slice took 2 min 16 s and the top about

@@ -2,9 +2,9 @@ r06: the six mutant survivors, a slice bench and proofs
 =======================================================
 
 r05 left six mutants of the sign-off draw alive, each with an argument and no
-proof: slice 6, 91, 92 and 105, and top 96 and 99. We ran the draw again at
+proof: slice 6, 91, 92 and 105, and top 96 and 99. The draw was run again at
 commit ``3b7a7de`` (``signoff run signoff/rsu_slice.toml --only mutants`` and
-the same for the top, 4 threads) and got the same six. The design was not
+the same for the top, 4 threads) and gave the same six. The design was not
 changed. The figures after the work are from commit ``6dab8c9``.
 
 Why the bench missed them
