@@ -258,3 +258,15 @@ tree and routing. Area is standard-cell area without macros.
      - 0
      - 2,165
      - ``r11_release.rst``
+   * - r12
+     - ``fe71f70``
+     - ``rsu_top_b`` (and ``rsu_top``), bench checks only
+     - revision B's bench with ``digits`` and ``reset_reg``: mutants 100% and
+       90%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r12_revision_b_bench.rst``

@@ -23,7 +23,7 @@ the first has ended with the unit idle and its status checked, and revision
 B's design file runs ``test=sizes`` then ``test=digits`` and
 ``test=reset_core`` then ``test=reset_reg``. Revision A's runs are unchanged.
 
-Runs, commit ``ee60a0e`` (the bench and design file of this record) on r10's
+Runs with the bench and design file of commit ``fe71f70`` on r10's
 layout, each with its own ``--out``, 4 jobs:
 
     signoff run signoff/rsu_top_b.toml --only lock,design,bench,coverage,mutants,gatesim --out build/signoff/r12_b
