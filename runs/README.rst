@@ -270,3 +270,15 @@ tree and routing. Area is standard-cell area without macros.
      - \-
      - \-
      - ``r12_revision_b_bench.rst``
+   * - r13 release
+     - ``1afddd0``
+     - all levels, from an empty ``build/``
+     - ``make signoff`` (status 0, 38 min) and the release bars: slice and
+       revision A PASS, revision B FAIL on frozen M1 (``tool:``)
+     - +28.7 ps (A), +22.7 ps (B)
+     - 0
+     - +11.6 ps
+     - 821
+     - 0
+     - 2,165
+     - ``r13_release.rst``

@@ -46,7 +46,8 @@ layout, each with its own ``--out``, 4 jobs:
      - 24 items pass
    * - Coverage, lines and branches
      - 100%, 100%
-     - 100%, 100%
+     - 100%, 99.6% (269 of 270: an arm in the register port that only
+       ``reset_reg`` reaches)
      - 100% (665 lines), 100% (270 branches)
    * - Mutants caught, all and control
      - 100%, 90% (unchanged)
@@ -63,5 +64,6 @@ at the same logic, which the mutant proofs of r06 show change no output
 (``make mutant-proofs``); neither patch touches that logic, and the proofs
 were run on revision A's RTL only.
 
-The whole sign-off of every level with this commit's files is the release
-run r13.
+The whole sign-off of every level with these files, from an empty build, is
+the release run r13 (``r13_release.rst``), which gave the same bench,
+coverage and mutant figures.
