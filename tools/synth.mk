@@ -45,7 +45,7 @@ $(eval $(call synth_level,rsu_top,design.json,rsu_slice,$(SYNTH_TOP_VIEWS)))
 $(eval $(call synth_level,rsu_top_b,designs/rsu_top_b.json,rsu_slice,$(SYNTH_TOP_VIEWS),rsu_top,constraints/rsu_top.sdc))
 $(eval $(call synth_level,rsu_top_hole,designs/rsu_top_hole.json,rsu_slice,$(SYNTH_TOP_VIEWS),rsu_top,constraints/rsu_top.sdc))
 
-.PHONY: synth-always synth-slice synth-top synth-b eqcheck-slice eqcheck-slice-placed eqcheck-mutant
+.PHONY: synth-always synth-slice synth-top synth-b equiv-slice equiv-slice-placed equiv-mutant
 
 synth-always:
 
@@ -82,7 +82,7 @@ endef
 
 EQ_NETLIST ?= $(rsu_slice_SYNTH_DIR)/rsu_slice.v
 
-eqcheck-slice: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
+equiv-slice: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
 	$(call eqcheck_run,$(EQ_NETLIST))
 
 # The placed layout comes as DEF and is written out as a netlist by the open tools. Scan flops,
@@ -91,7 +91,7 @@ OPENROAD ?= openroad
 EQ_DEF ?= $(SYNTH_ROOT)/build/rsu_slice/flow/results/asap7/rsu_slice/base/3_place.def
 EQ_PLACED_NETLIST = $(rsu_slice_SYNTH_DIR)/placed/rsu_slice.v
 
-eqcheck-slice-placed: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
+equiv-slice-placed: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
 	mkdir -p $(dir $(EQ_PLACED_NETLIST))
 	EQ_DEF=$(EQ_DEF) EQ_PLACED_NETLIST=$(EQ_PLACED_NETLIST) $(OPENROAD) -no_init -exit \
 	  $(SYNTH_ROOT)/tools/eqcheck/def_to_verilog.tcl > $(dir $(EQ_PLACED_NETLIST))/def_to_verilog.log 2>&1
@@ -129,7 +129,7 @@ mutant_sources_rsu_slice = $(shell cat $(rsu_slice_SYNTH_DIR)/sources.f 2>/dev/n
 mutant_sources_rsu_sequencer = rtl/rsu_sequencer.sv
 mutant_scan_rsu_slice = scan_out
 
-eqcheck-mutant: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
+equiv-mutant: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
 	@set -e; \
 	build=$$(realpath $(SYNTH_ROOT)/build); test -n "$$build"; \
 	work=$$build/proofs/eqcheck_$(MUTANT); rm -rf $$work; mkdir -p $$work/rtl $$work/synth $$work/check/in; \
@@ -138,7 +138,7 @@ eqcheck-mutant: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
 	  sed -f tests/cases/mutant_$(MUTANT).sed $$file > $$work/$$file; \
 	  echo $$work/$$file >> $$work/synth/sources.f; \
 	done; \
-	if diff -q -r rtl $$work/rtl | grep -q differ; then :; else echo "eqcheck-mutant: $(MUTANT) changed nothing"; exit 1; fi; \
+	if diff -q -r rtl $$work/rtl | grep -q differ; then :; else echo "equiv-mutant: $(MUTANT) changed nothing"; exit 1; fi; \
 	$(GATESYN) tools/synth.tcl $(MUTANT_LEVEL) $$work/synth constraints/rsu_slice.sdc $$work/synth/sources.f \
 	  > $$work/synth/synth.log 2>&1; \
 	$(GATESYN) ref --top $(MUTANT_LEVEL) $$(sed 's/^/--lib /' $$work/synth/libraries.txt) \
