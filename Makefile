@@ -4,11 +4,11 @@ SIGNOFF_JOBS ?= 4
 
 include tools/synth.mk
 include tools/pnr.mk
-include tools/poppy.mk
+include tools/simulation.mk
 include tools/handoff.mk
 include scripts/checks.mk
 
-.PHONY: all views rtl-b lock bench bench-slice early early-slice early-top eqcheck-ci place-ci ci clean
+.PHONY: all views rtl-b lock bench bench-slice early early-slice early-top equiv-ci place-ci ci clean
 .PHONY: layout signoff signoff-slice signoff-top release layout-b signoff-b signoff-hole checks-b frozen-m1 frozen-m1-fail-once
 
 all: pnr-top
@@ -59,8 +59,8 @@ place-ci: pnr-slice-ci
 	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl \
 	  DEF_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=write_def_gp
 
-eqcheck-ci: place-ci
-	$(MAKE) --no-print-directory eqcheck-slice-placed EQ_DEF=$(SLICE_GP_DEF)
+equiv-ci: place-ci
+	$(MAKE) --no-print-directory equiv-slice-placed EQ_DEF=$(SLICE_GP_DEF)
 
 # EARLY SIGN-OFF
 early: early-slice early-top
@@ -72,7 +72,7 @@ early-top: synth-top $(SRAM_VIEW)
 	$(SIGNOFF) run signoff/rsu_top.toml --early build/rsu_top/synth/rsu_top.v --out build/signoff/early_top -j $(SIGNOFF_JOBS)
 
 # CONTINUOUS INTEGRATION
-ci: bench bench-slice synth-slice place-ci eqcheck-ci early
+ci: bench bench-slice synth-slice place-ci equiv-ci early
 
 # LAYOUT AND SIGN-OFF
 # Both levels from synthesis to GDS, the top's hold ECO, the pictures, revision B's ECOs, the whole
