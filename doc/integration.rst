@@ -124,6 +124,18 @@ nothing from the crossbar. Like a low ``sc_ready``, it is left out of the
 throughput bound. The interface description (section Revision B) gives the full rules,
 with those of ``CONTROL.SIGNED``.
 
+Power and estimates
+-------------------
+
+The unit draws 49.40 mW at TT in revision A (49.30 mW in revision B),
+41.16 mW of it in the four slices and the five staging SRAMs, each SRAM
+counted at 1.5 mW. Its static drop is 1.448% at the top and 2.240% with a
+slice's own, within 3% a rail (r13). The kit's SRAM view is an abstract with
+a typical timing view only, so these power and drop figures are estimates, as
+is the timing of every path through an SRAM pin, which is taken from the
+typical view with 10% of derate at every corner. The worst setup and hold
+paths of both levels pass through no SRAM.
+
 Pins
 ----
 

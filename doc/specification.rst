@@ -433,6 +433,24 @@ horizontal channel between the rows. Data flows west to east:
 * East band: the five staging SRAMs in a column, the prefetch buffer and the
   output register, with the ``sc_`` pins on the east edge.
 
+The five staging SRAMs set the die's height. Stacked in the east column,
+28 um each with 0.61 um between them, they fill a core 142.56 um high, more
+than the slice rows need (two rows of 52.92 um, the 10.26 um channel and a
+south band of 4.86 um). The rest of the height is a north band of 21.6 um.
+The 1.6:1 outline then makes the die 231.55 x 144.72 um (33,510 um2). East of
+the slices the band is the SRAM column, its keep-outs and 10 um for the output
+register (24.4 um in all), and the west band takes the remaining 25.5 um.
+
+So the top's rows are far from full. Outside the slices they hold 9,925 um2,
+and the top's own cells took 1,224 um2 at the floorplan (13% of the area
+outside the macros and their keep-outs) and 21.6% of the rows once routed
+(target checks, r13), with the clock tree, repair and hold buffers and the
+spare cells. We keep that room rather than a smaller die, since the slices
+block M1 to M6 and every top wire that runs east to west must pass through the
+bands or the channel. It keeps the cells of each unit near their pins and
+leaves the lower layers to those wires. Only the channel runs short of
+tracks (the global-routing overflow that stays open).
+
 Inside a slice the four SRAMs stand along the edge away from the pins, with
 their pins facing the logic, and the offset table sits between them and the
 pin edge. The slice starts at 52% utilization. Sizes are derived from the first
