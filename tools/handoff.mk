@@ -1,14 +1,14 @@
-HANDOFF_DIR = $(PNR_ROOT)/build/handoff
+HANDOFF_DIR = $(RSU_BUILD)/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_THREADS ?= 4
 
 # LAYOUTS
 SLICE_HANDOFF_RESULTS = $(call pnr_results,rsu_slice)
-HANDOFF_A_DEF ?= $(PNR_ROOT)/build/rsu_top/final/rsu_top.def
-HANDOFF_A_GDS ?= $(PNR_ROOT)/build/rsu_top/final/rsu_top.gds
+HANDOFF_A_DEF ?= $(RSU_BUILD)/rsu_top/final/rsu_top.def
+HANDOFF_A_GDS ?= $(RSU_BUILD)/rsu_top/final/rsu_top.gds
 HANDOFF_A_NETLIST ?= $(call pnr_work,rsu_top)/results/asap7/rsu_top/eco/6_final.v
-HANDOFF_B_DEF ?= $(PNR_ROOT)/build/rsu_top_b/final/rsu_top_b.def
-HANDOFF_B_GDS ?= $(PNR_ROOT)/build/rsu_top_b/final/rsu_top_b.gds
+HANDOFF_B_DEF ?= $(RSU_BUILD)/rsu_top_b/final/rsu_top_b.def
+HANDOFF_B_GDS ?= $(RSU_BUILD)/rsu_top_b/final/rsu_top_b.gds
 HANDOFF_B_NETLIST ?= $(call pnr_work,rsu_top)/results/asap7/rsu_top/revb/6_final.v
 
 .PHONY: handoff-a handoff-b handoff-slice handoff-top-a
@@ -49,19 +49,19 @@ handoff_session = $(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=hando
 define handoff_top
 	$(call handoff_need,$@,$(2) $(3) $(4) $(SLICE_HANDOFF_FILES))
 	@test -n '$(HANDOFF_MODES)' || { echo "$@: no modes found for the constraints"; exit 1; }
-	rm -rf $(HANDOFF_DIR)/$(1) $(PNR_ROOT)/build/$(1)/handoff
-	mkdir -p $(HANDOFF_DIR)/$(1) $(PNR_ROOT)/build/$(1)/handoff
+	rm -rf $(HANDOFF_DIR)/$(1) $(RSU_BUILD)/$(1)/handoff
+	mkdir -p $(HANDOFF_DIR)/$(1) $(RSU_BUILD)/$(1)/handoff
 	cp $(3) $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp $(4) $(HANDOFF_DIR)/$(1)/$(1).v
-	sed '/^[[:space:]]*set_driving_cell/d' $(PNR_ROOT)/constraints/rsu_top.sdc > $(PNR_ROOT)/build/$(1)/handoff/views.sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $(PNR_ROOT)/constraints/rsu_top.sdc > $(RSU_BUILD)/$(1)/handoff/views.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
-	  log=$(PNR_ROOT)/build/$(1)/handoff/$$corner.log; echo "$@: $(1) at the $$corner corner, $$log"; \
+	  log=$(RSU_BUILD)/$(1)/handoff/$$corner.log; echo "$@: $(1) at the $$corner corner, $$log"; \
 	  $(call handoff_session,$(1),$(2)) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/handoff_corner.tcl CORNERS=$$corner \
-	    HANDOFF_VIEW_SDC=$(PNR_ROOT)/build/$(1)/handoff/views.sdc RUN_LOG_NAME_STEM=handoff_$$corner \
+	    HANDOFF_VIEW_SDC=$(RSU_BUILD)/$(1)/handoff/views.sdc RUN_LOG_NAME_STEM=handoff_$$corner \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
 	@for mode in $(HANDOFF_MODES); do \
-	  log=$(PNR_ROOT)/build/$(1)/handoff/$$mode.log; echo "$@: $(1) constraints of mode $$mode, $$log"; \
+	  log=$(RSU_BUILD)/$(1)/handoff/$$mode.log; echo "$@: $(1) constraints of mode $$mode, $$log"; \
 	  $(call handoff_session,$(1),$(2)) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/handoff_mode.tcl CORNERS='slow fast' \
 	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PNR_ROOT)/constraints/rsu_top.sdc RUN_LOG_NAME_STEM=handoff_$$mode \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \

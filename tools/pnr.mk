@@ -3,9 +3,10 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 PNR_CORES ?= 8
+RSU_BUILD ?= $(PNR_ROOT)/build
 
-RSU_SLICE_NETLIST ?= $(PNR_ROOT)/build/rsu_slice/synth/rsu_slice.v
-RSU_TOP_NETLIST ?= $(PNR_ROOT)/build/rsu_top/synth/rsu_top.v
+RSU_SLICE_NETLIST ?= $(RSU_BUILD)/rsu_slice/synth/rsu_slice.v
+RSU_TOP_NETLIST ?= $(RSU_BUILD)/rsu_top/synth/rsu_top.v
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. Scan flops are
 # allowed here, because the flow swaps them in and repair may size them.
@@ -19,13 +20,13 @@ PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
 # top that padding took 591 buffers for 27 ends under the margin; kept to those ends it took 11.
 PNR_ECO_HOLD_ARGS = -hold_missed_only
 
-pnr_work = $(PNR_ROOT)/build/$(1)/flow
+pnr_work = $(RSU_BUILD)/$(1)/flow
 pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
 
 # ORFS would rebuild every stage when the netlist is newer than its own copy, so the copies are
 # made here and ORFS takes them as up to date (-o).
 pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(PNR_ROOT)/flow/$(1)$(RSU_SUFFIX)/config.mk \
   WORK_HOME=$(call pnr_work,$(1)) \
   FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYPNR) \
@@ -60,8 +61,9 @@ define pnr_settings
 $(call pnr_work,$(1))/settings.sha256: pnr-always
 	@mkdir -p $$(@D)
 	@cd $(PNR_ROOT) && { $(LAYPNR) -version 2>/dev/null | head -1; \
-	  echo "dont use: $(PNR_DONT_USE)"; echo "clock tree: $(PNR_CTS_ARGS)"; \
-	  sha256sum flow/$(1)/config.mk $$$$(grep -o 'scripts/[A-Za-z0-9_]*\.tcl' flow/$(1)/config.mk | sort -u | sed 's|^|flow/|') \
+	  echo "dont use: $(PNR_DONT_USE)"; echo "clock tree: $(PNR_CTS_ARGS)"; echo "core period: $(RSU_CORE_PERIOD_PS)"; \
+	  sha256sum $(sort flow/$(1)/config.mk flow/$(1)$(RSU_SUFFIX)/config.mk) \
+	    $$$$(cat $(sort flow/$(1)/config.mk flow/$(1)$(RSU_SUFFIX)/config.mk) | grep -o 'scripts/[A-Za-z0-9_]*\.tcl' | sort -u | sed 's|^|flow/|') \
 	    flow/scripts/spare_cells.tcl flow/scripts/place_report.tcl; \
 	  } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): layout settings changed"; fi
@@ -93,7 +95,7 @@ pnr-slice-ci: $(call pnr_results,rsu_slice)/1_2_yosys.v $(call pnr_results,rsu_s
 # SLICE CLOCK TREE, ROUTING AND FINISH
 # The flow redoes a stage only when its input database is newer, so after a change to a stage's
 # hooks its results (4_* for the tree, 5_* for routing) are removed first.
-pnr_final = $(PNR_ROOT)/build/$(1)/final
+pnr_final = $(RSU_BUILD)/$(1)/final
 
 pnr-slice-cts: $(call pnr_results,rsu_slice)/3_place.odb
 	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) cts
@@ -205,7 +207,7 @@ pnr-$(1): $(foreach change,$(2),$(PNR_ROOT)/build/eco/$(change)/$(change)_patch.
 	cp $(call pnr_results,rsu_top)/1_2_yosys.* $(call pnr_work,rsu_top)/results/asap7/rsu_top/$(1)/
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/eco_revision_b.tcl \
 	  RUN_LOG_NAME_STEM=eco_revision_b ECO_SOURCE=$(pnr_eco_results) ECO_CHANGES='$(2)' ECO_DIR=$(PNR_ROOT)/eco \
-	  ECO_PATCH_DIR=$(PNR_ROOT)/build/eco ECO_RECORD_DIR=$(PNR_ROOT)/build/$(3)/eco
+	  ECO_PATCH_DIR=$(PNR_ROOT)/build/eco ECO_RECORD_DIR=$(RSU_BUILD)/$(3)/eco
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=$(1) do-6_report do-gds
 	mkdir -p $(call pnr_final,$(3))
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/export.tcl \
@@ -220,15 +222,15 @@ $(eval $(call pnr_revision,hole,scatter_hole,rsu_top_hole))
 # laypnr draws nothing, so openroad draws the placed DEF.
 pnr_picture = QT_QPA_PLATFORM=offscreen $(call pnr_flow,$(1),$(2)) run \
   OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/picture.tcl \
-  RUN_LOG_NAME_STEM=picture PICTURE=$(PNR_ROOT)/build/$(1)/$(1)_placed.png
+  RUN_LOG_NAME_STEM=picture PICTURE=$(RSU_BUILD)/$(1)/$(1)_placed.png
 
 # The routed pictures show every routing layer of the final DEF, the top's after its ECO.
 .PHONY: pnr-pictures
 pnr-pictures: $(call pnr_final,rsu_slice)/rsu_slice.def
 	$(call pnr_picture,rsu_slice,$(RSU_SLICE_NETLIST)) PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=picture_routed \
-	  PICTURE_LAYERS='M2 M3 M4 M5 M6' PICTURE=$(PNR_ROOT)/build/rsu_slice/rsu_slice_routed.png
+	  PICTURE_LAYERS='M2 M3 M4 M5 M6' PICTURE=$(RSU_BUILD)/rsu_slice/rsu_slice_routed.png
 	$(call pnr_picture,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=eco PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=picture_routed \
-	  PICTURE_LAYERS='M2 M3 M4 M5 M6 M7' PICTURE=$(PNR_ROOT)/build/rsu_top/rsu_top_routed.png
+	  PICTURE_LAYERS='M2 M3 M4 M5 M6 M7' PICTURE=$(RSU_BUILD)/rsu_top/rsu_top_routed.png
 
 pnr-clean:
 	rm -rf $(call pnr_work,rsu_slice) $(call pnr_work,rsu_top)

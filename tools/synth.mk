@@ -2,6 +2,7 @@ SYNTH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 PYTHON ?= python3
+RSU_BUILD ?= $(SYNTH_ROOT)/build
 SYNTH_THREADS ?= 4
 export SYNTH_THREADS
 
@@ -15,25 +16,30 @@ SYNTH_TOP_VIEWS ?=
 synth_sources = $(if $(wildcard $(SYNTH_ROOT)/$(1)),$(shell cd $(SYNTH_ROOT) && $(PYTHON) -c \
   'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith(("sim/", "tb/"))))' $(1)),$(patsubst $(SYNTH_ROOT)/%,%,$(sort $(wildcard $(SYNTH_ROOT)/rtl/*.sv))))
 
+# A level whose SYNTH_PERIOD_<level> is set is synthesized at that core period in ps, whatever the
+# grade's; the layout still closes it at the grade's.
+SYNTH_PERIOD_rsu_slice ?=
+synth_period = $(or $(SYNTH_PERIOD_$(1)),$(RSU_CORE_PERIOD_PS))
+
 # LEVELS
 # $(1) level, $(2) design file, $(3) black boxes, $(4) their views, $(5) top module and $(6) its
 # constraints where they are not the level's. The stamp holds the hash of every input and is
 # rewritten only when that changes, so a touch alone rebuilds nothing.
 define synth_level
-$(1)_SYNTH_DIR := $(SYNTH_ROOT)/build/$(1)/synth
+$(1)_SYNTH_DIR := $(RSU_BUILD)/$(1)/synth
 $(1)_SOURCES := $$(call synth_sources,$(2))
 $(1)_TOP := $(if $(5),$(5),$(1))
 $(1)_SDC := $(if $(6),$(6),constraints/$(1).sdc)
 
 $$($(1)_SYNTH_DIR)/inputs.sha256: synth-always
 	@mkdir -p $$(@D)
-	@cd $(SYNTH_ROOT) && { $(GATESYN) --version; echo "black boxes: $(3)"; echo "views: $(4)"; \
+	@cd $(SYNTH_ROOT) && { $(GATESYN) --version; echo "black boxes: $(3)"; echo "core period: $(call synth_period,$(1))"; echo "views: $(4)"; \
 	  sha256sum $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl /opt/signoff/sdc.tcl $(4); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): synthesis inputs changed"; fi
 
 $$($(1)_SYNTH_DIR)/$(1).v: $$($(1)_SYNTH_DIR)/inputs.sha256
 	printf '%s\n' $$($(1)_SOURCES) > $$(@D)/sources.f
-	cd $(SYNTH_ROOT) && SYNTH_MACRO_LIBS='$(4)' $(GATESYN) tools/synth.tcl $$($(1)_TOP) $$(@D) $$($(1)_SDC) $$(@D)/sources.f $(3) \
+	cd $(SYNTH_ROOT) && RSU_CORE_PERIOD_PS='$(call synth_period,$(1))' SYNTH_MACRO_LIBS='$(4)' $(GATESYN) tools/synth.tcl $$($(1)_TOP) $$(@D) $$($(1)_SDC) $$(@D)/sources.f $(3) \
 	  > $$(@D)/synth.log 2>&1 || { rm -f $$@; tail -20 $$(@D)/synth.log; exit 1; }
 	@test "$$($(1)_TOP)" = "$(1)" || mv $$(@D)/$$($(1)_TOP).v $$@
 	ln -sf $(1).v $$(@D)/synth.v
@@ -65,7 +71,7 @@ synth-b: rtl-b
 # $(1) netlist.
 define eqcheck_run
 	@set -e; \
-	build=$$(realpath $(SYNTH_ROOT)/build); test -n "$$build"; \
+	build=$$(realpath $(RSU_BUILD)); test -n "$$build"; \
 	synth=$(rsu_slice_SYNTH_DIR); work=$$build/rsu_slice/synth/eqcheck; \
 	rm -rf $$work; mkdir -p $$work/in; \
 	cd $(SYNTH_ROOT); \
@@ -88,7 +94,7 @@ equiv-slice: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
 # The placed layout comes as DEF and is written out as a netlist by the open tools. Scan flops,
 # spares and taps need nothing more in the job.
 OPENROAD ?= openroad
-EQ_DEF ?= $(SYNTH_ROOT)/build/rsu_slice/flow/results/asap7/rsu_slice/base/3_place.def
+EQ_DEF ?= $(RSU_BUILD)/rsu_slice/flow/results/asap7/rsu_slice/base/3_place.def
 EQ_PLACED_NETLIST = $(rsu_slice_SYNTH_DIR)/placed/rsu_slice.v
 
 equiv-slice-placed: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
@@ -131,7 +137,7 @@ mutant_scan_rsu_slice = scan_out
 
 equiv-mutant: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
 	@set -e; \
-	build=$$(realpath $(SYNTH_ROOT)/build); test -n "$$build"; \
+	build=$$(realpath $(RSU_BUILD)); test -n "$$build"; \
 	work=$$build/proofs/eqcheck_$(MUTANT); rm -rf $$work; mkdir -p $$work/rtl $$work/synth $$work/check/in; \
 	cd $(SYNTH_ROOT); \
 	for file in $(mutant_sources_$(MUTANT_LEVEL)); do \
