@@ -2,6 +2,25 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
+# GRADES
+# Release 1.0 is built in build/ at 1.06 GHz. The 1.12 GHz grade (RSU_GRADE=fast) is the same RTL
+# built in build/fast, with the constraints' period set to 893 ps, the flow settings of
+# flow/LEVEL_fast and the sign-off configurations signoff/LEVEL_fast.toml.
+RSU_GRADE ?=
+ifeq ($(RSU_GRADE),fast)
+export RSU_CORE_PERIOD_PS := 893
+export RSU_BUILD := $(CURDIR)/build/fast
+RSU_SUFFIX := _fast
+# The slice is synthesized at 943 ps, so that its cells fill release 1.0's outline at 52%. At 893 ps
+# synthesis gave 3.2% more cell area, which at 52% would have made the die 4,842 um2.
+SYNTH_PERIOD_rsu_slice := 943
+else ifeq ($(RSU_GRADE),)
+export RSU_BUILD := $(CURDIR)/build
+RSU_SUFFIX :=
+else
+$(error there is no grade $(RSU_GRADE))
+endif
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/simulation.mk
@@ -83,10 +102,10 @@ SIGNOFF_FLAGS ?=
 layout: pnr-slice pnr-slice-final pnr-slice-views pnr-top pnr-top-final pnr-top-eco pnr-pictures
 
 signoff-slice: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/rsu_slice.toml --out build/signoff/rsu_slice -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/rsu_slice$(RSU_SUFFIX).toml --out $(RSU_BUILD)/signoff/rsu_slice -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/rsu_top.toml --out build/signoff/rsu_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/rsu_top$(RSU_SUFFIX).toml --out $(RSU_BUILD)/signoff/rsu_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: layout
 	$(MAKE) --no-print-directory layout-b
@@ -103,14 +122,14 @@ layout-b: rtl-b synth-b
 	$(MAKE) --no-print-directory pnr-revb pnr-hole
 
 signoff-b: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/rsu_top_b.toml --out build/signoff/rsu_top_b -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/rsu_top_b.toml --out $(RSU_BUILD)/signoff/rsu_top_b -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-hole: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/rsu_top_hole.toml --only lock,equiv,frozen --out build/signoff/rsu_top_hole -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rsu_top_hole.toml --only lock,equiv,frozen --out $(RSU_BUILD)/signoff/rsu_top_hole -j $(SIGNOFF_JOBS)
 
 checks-b: frozen-m1
-	$(MAKE) --no-print-directory checks TOP_DEF=$(CURDIR)/build/rsu_top_b/final/rsu_top_b.def \
-	  CHECKS_OUT=$(CURDIR)/build/checks_b TOP_SIGNOFF=rsu_top_b TARGET_LARGE_GROUPS= \
+	$(MAKE) --no-print-directory checks TOP_DEF=$(RSU_BUILD)/rsu_top_b/final/rsu_top_b.def \
+	  CHECKS_OUT=$(RSU_BUILD)/checks_b TOP_SIGNOFF=rsu_top_b TARGET_LARGE_GROUPS= \
 	  FOUR_STATE_RTL=$(CURDIR)/$(REV_B_RTL)
 
 # M1 OF REVISION B
@@ -118,8 +137,8 @@ checks-b: frozen-m1
 # mask itself: no M1 wire changed, and every VIA12 that came or went lands inside a cell's M1 pin.
 M1_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 frozen-m1:
-	python3 scripts/frozen_m1.py build/rsu_top/final/rsu_top.def build/rsu_top_b/final/rsu_top_b.def $(M1_LEFS)
-	python3 scripts/frozen_m1.py build/rsu_top/final/rsu_top.def build/rsu_top_hole/final/rsu_top_hole.def $(M1_LEFS)
+	python3 scripts/frozen_m1.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/rsu_top_b/final/rsu_top_b.def $(M1_LEFS)
+	python3 scripts/frozen_m1.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/rsu_top_hole/final/rsu_top_hole.def $(M1_LEFS)
 
 frozen-m1-fail-once:
 	mkdir -p build/f4/bad
@@ -134,7 +153,39 @@ RELEASE_LEVELS = rsu_slice rsu_top rsu_top_b
 release: $(foreach level,$(RELEASE_LEVELS),release-$(level))
 
 release-%: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/$*.toml --release --out build/signoff/release_$* -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml --release --out $(RSU_BUILD)/signoff/release_$* -j $(SIGNOFF_JOBS)
+
+# 1.12 GHZ GRADE
+# make signoff-fast builds both levels of the grade from synthesis to GDS, signs them off and runs
+# the project's checks on them. It then runs revision B's ECO scripts and the hole alone on the
+# grade's routed top as a test of their queries, held to equivalence, the frozen comparison and
+# timing. make release-fast runs the grade's release bars and make handoff-fast writes its views
+# to build/fast/handoff.
+.PHONY: signoff-fast release-fast handoff-fast grade-signoff grade-b
+signoff-fast:
+	$(MAKE) --no-print-directory RSU_GRADE=fast grade-signoff
+
+grade-signoff: layout
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || { echo "signoff-fast: signoff-slice failed"; status=1; }; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top grade-b || { echo "signoff-fast: the top or revision B failed"; status=1; }; \
+	$(MAKE) --no-print-directory checks || { echo "signoff-fast: the checks failed"; status=1; }; \
+	exit $$status
+
+grade-b: layout-b $(SRAM_VIEW)
+	@status=0; \
+	$(SIGNOFF) run signoff/rsu_top_b$(RSU_SUFFIX).toml --only lock,equiv,frozen,timing --out $(RSU_BUILD)/signoff/rsu_top_b \
+	  -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/rsu_top_hole$(RSU_SUFFIX).toml --only lock,equiv,frozen --out $(RSU_BUILD)/signoff/rsu_top_hole \
+	  -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory frozen-m1 || status=1; \
+	exit $$status
+
+release-fast:
+	$(MAKE) --no-print-directory -k RSU_GRADE=fast RELEASE_LEVELS="rsu_slice_fast rsu_top_fast" release
+
+handoff-fast:
+	$(MAKE) --no-print-directory RSU_GRADE=fast handoff-a
 
 # HAND-OFF
 # build/handoff holds the views of the slice, of revision A's top and of revision B's top, and the
@@ -144,7 +195,7 @@ handoff: handoff-a handoff-b spare-map
 
 # The constraints are written once for each sign-off mode. The top's flow has no typical corner,
 # so its libraries are named here for the typical views.
-HANDOFF_MODES = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/rsu_top.common.toml", "rb"))["mode"]))')
+HANDOFF_MODES = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/rsu_top.grade.toml", "rb"))["mode"]))')
 RSU_TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(SLICE_RESULTS)/rsu_slice_typical.lib
 
 # SPARE-CELL MAP

@@ -7,8 +7,17 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set shift [expr {$mode eq "shift"}]
 
+# GRADE
+# The core period in ps. The 1.12 GHz grade sets RSU_CORE_PERIOD_PS to 893.
+set functional_period 943
+if {[info exists ::RSU_CORE_PERIOD_PS] && $::RSU_CORE_PERIOD_PS ne ""} {
+    set functional_period $::RSU_CORE_PERIOD_PS
+} elseif {[info exists ::env(RSU_CORE_PERIOD_PS)] && $::env(RSU_CORE_PERIOD_PS) ne ""} {
+    set functional_period $::env(RSU_CORE_PERIOD_PS)
+}
+
 # CLOCK
-set core_period [expr {$shift ? 10000 : 943}]
+set core_period [expr {$shift ? 10000 : $functional_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

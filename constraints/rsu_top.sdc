@@ -7,8 +7,17 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set shift [expr {$mode eq "shift"}]
 
+# GRADE
+# The core period in ps. The 1.12 GHz grade sets RSU_CORE_PERIOD_PS to 893.
+set functional_period 943
+if {[info exists ::RSU_CORE_PERIOD_PS] && $::RSU_CORE_PERIOD_PS ne ""} {
+    set functional_period $::RSU_CORE_PERIOD_PS
+} elseif {[info exists ::env(RSU_CORE_PERIOD_PS)] && $::env(RSU_CORE_PERIOD_PS) ne ""} {
+    set functional_period $::env(RSU_CORE_PERIOD_PS)
+}
+
 # CLOCKS
-set core_period [expr {$shift ? 10000 : 943}]
+set core_period [expr {$shift ? 10000 : $functional_period}]
 set register_period [expr {$shift ? 10000 : 5000}]
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name clk_reg -period $register_period [get_ports clk_reg]
@@ -40,19 +49,23 @@ set core [at_mean_arrival clk]
 set register [at_mean_arrival clk_reg]
 
 # SCATTER PORT
+# The crossbar and the load unit run on clk, so their budgets are shares of its period: 65.0% at
+# the scatter port and 44.5% on the record stream and read request, rounded up to the ps.
+set scatter_budget [expr {int(ceil(0.650 * $functional_period))}]
+set stream_budget [expr {int(ceil(0.445 * $functional_period))}]
 set scatter_inputs [get_ports sc_ready]
 set scatter_outputs [get_ports -filter "direction == output" sc_*]
-set_input_delay {*}$core -max 613 $scatter_inputs
+set_input_delay {*}$core -max $scatter_budget $scatter_inputs
 set_input_delay {*}$core -min 0 $scatter_inputs
-set_output_delay {*}$core -max 613 $scatter_outputs
+set_output_delay {*}$core -max $scatter_budget $scatter_outputs
 set_output_delay {*}$core -min 0 $scatter_outputs
 
 # RECORD STREAM AND READ REQUEST
 set stream_inputs [get_ports {rec_valid rec_data* rd_ready}]
 set stream_outputs [get_ports {rec_ready rd_valid rd_addr*}]
-set_input_delay {*}$core -max 420 $stream_inputs
+set_input_delay {*}$core -max $stream_budget $stream_inputs
 set_input_delay {*}$core -min 0 $stream_inputs
-set_output_delay {*}$core -max 420 $stream_outputs
+set_output_delay {*}$core -max $stream_budget $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # REGISTER PORT

@@ -1,5 +1,6 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECKS_OUT ?= $(CHECKS_ROOT)/build/checks
+RSU_BUILD ?= $(CHECKS_ROOT)/build
+CHECKS_OUT ?= $(RSU_BUILD)/checks
 CHECKS_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_OPENROAD ?= openroad -exit -no_init -threads $(CHECKS_THREADS)
@@ -15,8 +16,8 @@ checks: flat-timing scan-flush four-state target-checks drop-split mutant-proofs
 # The levels' drops add, so their sum is held to the 3% as well as each to its share.
 # TOP_SIGNOFF names the top's sign-off run, rsu_top_b for revision B.
 TOP_SIGNOFF ?= rsu_top
-DROP_SLICE_REPORT ?= $(CHECKS_ROOT)/build/signoff/rsu_slice/report.json
-DROP_TOP_REPORT ?= $(CHECKS_ROOT)/build/signoff/$(TOP_SIGNOFF)/report.json
+DROP_SLICE_REPORT ?= $(RSU_BUILD)/signoff/rsu_slice/report.json
+DROP_TOP_REPORT ?= $(RSU_BUILD)/signoff/$(TOP_SIGNOFF)/report.json
 
 drop-split:
 	tclsh $(CHECKS_ROOT)/scripts/drop_split.tcl $(DROP_SLICE_REPORT) $(DROP_TOP_REPORT)
@@ -36,8 +37,8 @@ CHECKS_LIBS_fast = $(call checks_libs,FF)
 # LAYOUTS
 # The routed DEF of a level is taken once it exists, otherwise the placed one. Every check prints
 # the DEF it read.
-checks_placed = $(CHECKS_ROOT)/build/$(1)/flow/results/asap7/$(1)/base
-checks_final = $(CHECKS_ROOT)/build/$(1)/final
+checks_placed = $(RSU_BUILD)/$(1)/flow/results/asap7/$(1)/base
+checks_final = $(RSU_BUILD)/$(1)/final
 checks_pick = $(if $(wildcard $(1)),$(1),$(2))
 SLICE_DEF ?= $(call checks_pick,$(call checks_final,rsu_slice)/rsu_slice.def,$(call checks_placed,rsu_slice)/3_place.def)
 TOP_DEF ?= $(call checks_pick,$(call checks_final,rsu_top)/rsu_top.def,$(call checks_placed,rsu_top)/3_place.def)
@@ -69,7 +70,7 @@ FLAT_SDC ?= $(CHECKS_ROOT)/constraints/rsu_top.sdc
 FLAT_CLOCK_TREE ?= $(if $(wildcard $(call checks_final,rsu_top)/rsu_top.def),1,0)
 # Sign-off names its extracted corners by process: SS for slow and FF for fast.
 checks_process = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,$(1)))
-checks_spef = $(CHECKS_ROOT)/build/signoff/$(1)/parasitics/$(call checks_process,$(2)).spef
+checks_spef = $(RSU_BUILD)/signoff/$(1)/parasitics/$(call checks_process,$(2)).spef
 checks_extracted = $(if $(and $(wildcard $(call checks_spef,rsu_slice,$(1))),$(wildcard $(call checks_spef,$(TOP_SIGNOFF),$(1)))),$(call checks_spef,rsu_slice,$(1)) $(call checks_spef,$(TOP_SIGNOFF),$(1)))
 
 flat-timing: $(CHECKS_OUT)/rsu_slice/netlist.v $(CHECKS_OUT)/rsu_top/netlist.v

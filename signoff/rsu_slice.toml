@@ -1,4 +1,4 @@
-include = "signoff/rsu_slice.limits.toml"
+include = ["signoff/rsu_slice.limits.toml", "signoff/rsu_slice.common.toml"]
 design = "designs/rsu_slice.json"
 patience = 3
 
@@ -6,24 +6,6 @@ patience = 3
 synth = "build/rsu_slice/synth/rsu_slice.v"
 def = "build/rsu_slice/final/rsu_slice.def"
 gds = "build/rsu_slice/final/rsu_slice.gds"
-
-# SRAM
-[[macro]]
-name = "fakeregfile_64x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = "build/views/fakeregfile_64x64.lib"
-model = ["sim/fakeregfile_64x64.sv"]
-
-# OTHER PORTS
-# The specification budgets the functional ports in func and the scan ports in
-# shift. This entry covers the rest (clocks, resets, scan ports in func and
-# functional ports in shift), which sign-off wants constrained in every mode.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
 
 # MODES
 [[mode]]
@@ -33,13 +15,6 @@ sdc = ["constraints/rsu_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rsu_slice.sdc"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 # SLICE BENCH
 # The top's bench sees only the top's ports. This bench drives a slice alone in the top's order and

@@ -7,14 +7,6 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = "build/views/fakeregfile_64x64.lib"
 model = ["sim/fakeregfile_64x64.sv"]
 
-# SLICE
-# Views of the routed slice, each corner written in a session of its own.
-[[macro]]
-name = "rsu_slice"
-lef = "build/rsu_slice/flow/results/asap7/rsu_slice/base/rsu_slice.lef"
-gds = "build/rsu_slice/final/rsu_slice.gds"
-lib = { slow = "build/rsu_slice/flow/results/asap7/rsu_slice/base/rsu_slice_slow.lib", typical = "build/rsu_slice/flow/results/asap7/rsu_slice/base/rsu_slice_typical.lib", fast = "build/rsu_slice/flow/results/asap7/rsu_slice/base/rsu_slice_fast.lib" }
-
 # POWER FEED
 # The cluster grid reaches the M7 straps every 21.6 um in both directions. The
 # table is written by scripts/feed_points.py.
@@ -32,15 +24,6 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/rsu_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rsu_top.sdc"]
 
 # SCAN
 [[inserted]]

@@ -1,4 +1,4 @@
-include = ["signoff/rsu_top.limits.toml", "signoff/rsu_top.common.toml"]
+include = ["signoff/rsu_top.limits.toml", "signoff/rsu_top.common.toml", "signoff/rsu_top.grade.toml"]
 name = "rsu_top_b"
 design = "designs/rsu_top_b.json"
 

@@ -40,7 +40,27 @@ foreach inst [$block getInsts] {
 # south band, so their pins take the matching half of the edge.
 set_io_pin_constraint -pin_names [lanes rec_data* 64 0 1] -region left:$middle-$die_height
 set_io_pin_constraint -pin_names [lanes rec_data* 64 2 3] -region left:0-$middle
-set_io_pin_constraint -pin_names [concat [ports rec_valid] [ports rec_ready] [ports rd_*] [ports clk] [ports rst_n]] \
+# A grade may keep the record handshake pins within RSU_HANDSHAKE_SPAN um of the channel's height,
+# where their logic crosses to the east.
+set stream_controls [concat [ports rec_valid] [ports rec_ready]]
+if {[info exists ::env(RSU_HANDSHAKE_SPAN)]} {
+  set south_top 0
+  set north_bottom $die_height
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(RSU_PARTITION)} continue
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2.0 / $dbu < $middle} {
+      set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
+    } else {
+      set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
+    }
+  }
+  set channel_middle [expr {($south_top + $north_bottom) / 2}]
+  set_io_pin_constraint -pin_names $stream_controls -region \
+    left:[expr {$channel_middle - $::env(RSU_HANDSHAKE_SPAN)}]-[expr {$channel_middle + $::env(RSU_HANDSHAKE_SPAN)}]
+  set stream_controls {}
+}
+set_io_pin_constraint -pin_names [concat $stream_controls [ports rd_*] [ports clk] [ports rst_n]] \
   -region left:*
 
 # SCATTER PORT

@@ -47,6 +47,20 @@ if {[llength $plain]} {
   utl::warn FLW 904 "Scan: [llength $plain] registers have no scan twin, such as [lrange $plain 0 4]."
 }
 
+# CLOCK GATES
+# A grade may take its clock gates in a faster flavour (RSU_CLOCK_GATE_FLAVOUR), for the setup time
+# of their enables. They are swapped before the tree is built, which then balances their delay.
+if {[info exists ::env(RSU_CLOCK_GATE_FLAVOUR)]} {
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> gate]} {
+      $inst swapMaster [$db findMaster ${gate}_ASAP7_75t_$::env(RSU_CLOCK_GATE_FLAVOUR)]
+      incr gates
+    }
+  }
+  utl::info FLW 905 "Clock gates: $gates swapped to flavour $::env(RSU_CLOCK_GATE_FLAVOUR)."
+}
+
 # CONSTRAINTS
 # An exception that named a swapped flop went with it, so the constraints are read again and find
 # the scan flops under the same names.
