@@ -3,7 +3,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../rsu_top/config.mk
 # FLOORPLAN
 # The record handshake drives the reader's input clock gate, which stands among its registers in
 # the channel's east half. With the pins at the die's north-west corner that path missed by 5 ps
-# in the flow; at the channel's height it is 75 um shorter.
+# in the flow; at the channel's height it is about 85 um shorter.
 export RSU_HANDSHAKE_SPAN = 5
 # Clock gates are clocked up to 250 ps ahead of the mean register arrival, from which the port
 # budgets count, so their enable setup binds: about 60 ps in RVT at SS, 40 ps in SLVT.
