@@ -124,6 +124,19 @@ nothing from the crossbar. Like a low ``sc_ready``, it is left out of the
 throughput bound. The interface description (section Revision B) gives the full rules,
 with those of ``CONTROL.SIGNED``.
 
+1.12 GHz grade
+--------------
+
+The grade of revision A runs ``clk`` at 1.12 GHz (0.893 ns) with the same
+ports, outline, pins' edges and register port. The crossbar and load-unit
+budgets keep their share of the period: ``sc_`` 581 ps, ``rec_`` and ``rd_``
+398 ps. Note that ``rec_valid`` and ``rec_ready`` stand within 5 um of the
+channel's height on the west edge (about 69 um above the south edge) rather
+than anywhere along it. ``make handoff-fast`` writes the grade's views, as
+listed below for revision A, to ``build/fast/handoff``. The grade draws
+52.55 mW at TT with each SRAM counted at 1.6 mW (r15, an estimate for the
+reasons below).
+
 Power and estimates
 -------------------
 

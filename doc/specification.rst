@@ -510,6 +510,36 @@ slack through it, less its own fast-corner delay, is still 15 ps on the
 extracted wires, and the remaining hold misses are then mended at a margin of
 12 ps.
 
+The 1.12 GHz grade
+------------------
+
+The grade is revision A's RTL, outline and targets at a core period of
+893 ps. The register port (200 MHz) and scan shift (100 MHz) are unchanged,
+and the crossbar and load-unit budgets keep their share of the period, 65.0%
+(581 ps) and 44.5% (398 ps). Each level's constraints take the period from
+``RSU_CORE_PERIOD_PS`` and derive both budgets from it, rounded up to the ps.
+``make RSU_GRADE=fast`` sets the variable for synthesis, the layout and our
+checks, and builds in ``build/fast``. The grade's sign-off configurations
+set it in every mode.
+
+The slice is synthesized at 943 ps, as in release 1.0, and is closed at
+893 ps by the layout. Synthesis at 893 ps gave 12,405 cells and 2,566.8 um2,
+3.2% more area, which at 52% starting utilization would have made the die
+4,842 um2 against the goal of 4,700 um2. With release 1.0's netlist the slice
+keeps its outline and placed with 7 ps to spare at 893 ps. Its worst path
+still starts at ``slice_index``, which keeps its 300 ps input budget because
+no exception covers it.
+
+At the top the first routed pass at 893 ps missed only on clock-gate
+enables. ``rec_valid`` reached the reader's input gate 5.3 ps late and
+``sc_ready`` the output gates 0.1 ps late in the flow's timing. The gates are
+clocked 165 to 250 ps ahead of the registers' mean arrival, from which the
+port budgets count, and an RVT gate needs about 60 ps of enable setup at SS.
+The grade therefore uses SLVT for the top's 22 clock gates (about 40 ps of
+setup) and puts ``rec_valid`` and ``rec_ready`` on the west edge within 5 um
+of the channel's height, about 85 um closer to the input gate than the north
+corner, where the pin placer had put them.
+
 Spare cells and revision B
 --------------------------
 

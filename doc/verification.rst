@@ -165,6 +165,16 @@ first ``CONTROL`` read. ``test=reset_restart`` passes there, because its passes
 have 16 beats, so every hole falls after a pass's last beat with nothing
 waiting. Without the hold eleven runs fail on a lost beat or a hung pass.
 
+The 1.12 GHz grade
+------------------
+
+The grade is judged by the same bench. Its design files
+(``designs/rsu_top_fast.json`` and ``designs/rsu_slice_fast.json``) hold
+revision A's twelve runs unchanged, each with ``+period_ns=0.893``, and the
+slice's own bench runs the same way. The grade's RTL is revision A's, so the
+mutant proofs and the four-state check hold for it as they are. The other own
+checks run on its layout (``make RSU_GRADE=fast checks``).
+
 Own checks
 ----------
 
@@ -187,4 +197,6 @@ with a cut link, RTL with a lost reset, a slice with half its small cells
 gone, a channel widened, an SLVT-heavy top, half the spare groups removed, the
 hole's spare group three AO22 short of twice the hole's, a drop split over
 the top's share, a mutant proof of a wrong write stage, an added M1 wire and a
-spare input moved off its tie.
+spare input moved off its tie. The scan-chain trace follows the clock
+inverters (``CKINV*``) that timing repair placed on a chain in the grade's
+slice; that change was not run again on a cut chain (r15).

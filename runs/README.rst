@@ -282,3 +282,29 @@ tree and routing. Area is standard-cell area without macros.
      - 0
      - 2,165
      - ``r13_release.rst``
+   * - r14 release 1.0
+     - ``e0bb8d1``
+     - all levels, from an empty ``build/``
+     - ``make signoff`` (status 0, 34 min), the release bars (slice and
+       revision A PASS, revision B FAIL on frozen M1, ``tool:``) and
+       ``make handoff``; every figure as r13's
+     - +28.7 ps (A), +22.7 ps (B)
+     - 0
+     - +11.6 ps
+     - 821
+     - 0
+     - 2,165
+     - ``r14_release_1_0.rst``
+   * - r15
+     - ``aac9637``
+     - ``rsu_slice_fast``, ``rsu_top_fast``, revision B and the hole on the
+       grade's top
+     - 1.12 GHz grade to GDS and whole sign-off: SIGNOFF PASS at both
+       levels; revision B's scripts pass equivalence on the grade's top
+     - +18.3 ps (slice), +42.6 ps (top)
+     - 0
+     - +9.5 ps (slice), +11.3 ps (top)
+     - 575
+     - 0
+     - 2,228
+     - ``r15_grade_1_12.rst``

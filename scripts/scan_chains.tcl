@@ -35,7 +35,8 @@ if {$partition_table ne ""} {
   close $channel
 }
 
-# Follows a net through buffers and inverters and returns {load inverted} for every chain load
+# Follows a net through buffers and inverters (repair also uses the clock inverters CKINVDC on
+# data) and returns {load inverted} for every chain load
 # found: an SI pin, a partition's scan_in pin or a scan_out port.
 proc chain_loads {net} {
   set found {}
@@ -62,7 +63,7 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[regexp {^(BUF|HB)} $master]} {
         lappend queue [list [[$inst findITerm Y] getNet] $inverted]
-      } elseif {[regexp {^INV} $master]} {
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
         lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
       } elseif {($pin eq "SI" && [string match SDF* $master])
                 || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
