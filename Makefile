@@ -165,14 +165,17 @@ release-%: $(SRAM_VIEW)
 signoff-fast:
 	$(MAKE) --no-print-directory RSU_GRADE=fast grade-signoff
 
+# Revision B's layout runs first, and alone: under -j the flow would write its report and merge
+# its GDS side by side, and the merge would start before the report has written the DEF.
 grade-signoff: layout
+	$(MAKE) --no-print-directory layout-b
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-slice || { echo "signoff-fast: signoff-slice failed"; status=1; }; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-top grade-b || { echo "signoff-fast: the top or revision B failed"; status=1; }; \
 	$(MAKE) --no-print-directory checks || { echo "signoff-fast: the checks failed"; status=1; }; \
 	exit $$status
 
-grade-b: layout-b $(SRAM_VIEW)
+grade-b: $(SRAM_VIEW)
 	@status=0; \
 	$(SIGNOFF) run signoff/rsu_top_b$(RSU_SUFFIX).toml --only lock,equiv,frozen,timing --out $(RSU_BUILD)/signoff/rsu_top_b \
 	  -j $(SIGNOFF_JOBS) || status=1; \
