@@ -199,4 +199,4 @@ hole's spare group three AO22 short of twice the hole's, a drop split over
 the top's share, a mutant proof of a wrong write stage, an added M1 wire and a
 spare input moved off its tie. The scan-chain trace follows the clock
 inverters (``CKINV*``) that timing repair placed on a chain in the grade's
-slice; that change was not run again on a cut chain (r15).
+slice, and still rejects the cut chain (r16).

@@ -308,3 +308,17 @@ tree and routing. Area is standard-cell area without macros.
      - 0
      - 2,228
      - ``r15_grade_1_12.rst``
+   * - r16 release 1.1
+     - ``c9e3282`` and ``3beacf7``
+     - all levels and the grade, from an empty ``build/``
+     - ``make signoff`` and ``make signoff-fast`` (status 0, 36 and 38 min),
+       the release bars (slice, revision A and both grade levels PASS,
+       revision B FAIL on frozen M1, ``tool:``), both hand-offs; every
+       figure as r14's and r15's
+     - +28.7 ps (A), +42.6 ps (grade top)
+     - 0
+     - +11.6 ps (A), +11.3 ps (grade top)
+     - 821 (A), 575 (grade)
+     - 0
+     - 2,165 (A), 2,228 (grade)
+     - ``r16_release_1_1.rst``
