@@ -64,7 +64,7 @@ $(call pnr_work,$(1))/settings.sha256: pnr-always
 	  echo "dont use: $(PNR_DONT_USE)"; echo "clock tree: $(PNR_CTS_ARGS)"; echo "core period: $(RSU_CORE_PERIOD_PS)"; \
 	  sha256sum $(sort flow/$(1)/config.mk flow/$(1)$(RSU_SUFFIX)/config.mk) \
 	    $$$$(cat $(sort flow/$(1)/config.mk flow/$(1)$(RSU_SUFFIX)/config.mk) | grep -o 'scripts/[A-Za-z0-9_]*\.tcl' | sort -u | sed 's|^|flow/|') \
-	    flow/scripts/spare_cells.tcl flow/scripts/place_report.tcl; \
+	    flow/scripts/spare_cells.tcl flow/scripts/place_report.tcl flow/scripts/landing_pins.tcl; \
 	  } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): layout settings changed"; fi
 endef
