@@ -77,5 +77,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold inside the slice reads a few ps worse in flat timing at the top than alone.
 export HOLD_SLACK_MARGIN = 10
 
+# ROUTING
+# Each spare output gets a VIA12 and an M2 landing before detailed routing, and each tied input
+# reached on M1 a landing of its own on its tie net, so that a metal-only change can take the spare
+# from M2 up and leave V1 as it is.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/spare_landings.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/spare_landings_join.tcl
+
 # FINISH
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl

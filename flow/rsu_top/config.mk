@@ -87,6 +87,13 @@ export HOLD_SLACK_MARGIN = 10
 # The sign-off's extraction read the clock gate enables about 16 ps slower than the flow's.
 export SETUP_SLACK_MARGIN = 20
 
+# ROUTING
+# Each spare output gets a VIA12 and an M2 landing before detailed routing, and each tied input
+# reached on M1 a landing of its own on its tie net, so that a metal-only change can take the spare
+# from M2 up and leave V1 as it is.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/spare_landings.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/spare_landings_join.tcl
+
 # FINISH
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl
 
