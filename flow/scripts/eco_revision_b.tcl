@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] landing_pins.tcl]
 
 # TIMING
 # For the choices that the scripts judge by timing. Revision A's extracted wires are read ahead
@@ -24,8 +25,25 @@ foreach inst [$block getInsts] {
   dict set before $inst [list [$inst getMaster] [$inst getLocation]]
 }
 
+# PINS BEFORE
+# The net of every signal pin in revision A, so that each pin that the changes move can keep the
+# VIA12 that it had on its old net.
+set pins_before [dict create]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins_before $iterm $net
+    dict lappend nets_before $net $iterm
+  }
+}
+
 # CHANGES
 set ::eco_touched [dict create]
+set ::landing_count 0
 set ::eco_record [dict create]
 set ::eco_port_nets [dict create]
 set ::eco_spares_used [dict create]
@@ -66,23 +84,34 @@ if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $before
 }
 
 # ROUTING
+# Every net whose pins changed is routed again from M2 up. Each of its pins keeps the VIA12 that
+# it had in revision A, on whatever net that was, with the M2 landing round it: for the routing,
+# the pin leaves its net and the landing stands in for it as a pin of the net on M2, so that the
+# router joins the landings and lays no cut of its own. Afterwards the pins join their nets
+# again, and each net's wire gets the kept cut, its landing and the short M2 piece from the cut to
+# the point where the router reached the landing.
 set channel [open $::env(ECO_RECORD_DIR)/nets_routed.txt w]
 puts $channel [join [lsort [dict keys $::eco_touched]] \n]
 close $channel
-dict for {name net} $::eco_touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco_revision_b: $used spares used, [dict size $::eco_touched] nets routed again"
 
-# HELD WIRES
-# The router would move wires of other nets near the new ones, and so change M1 and its vias.
-# Every other routed net within 10 um of a touched net is made special for the routing, which
-# the routers pass over, with a copy of its shapes as special wiring, which they keep clear of;
-# afterwards both are undone and the net keeps the wire it had.
+set tech [[ord::get_db] getTech]
+set m1 [$tech findLayer M1]
+set m2 [$tech findLayer M2]
+set via12 [$tech findVia VIA12]
 set dbu [$block getDbUnitsPerMicron]
+set m2_width [$m2 getWidth]
+set m2_space [$m2 getSpacing]
+# A landing keeps the old net's M2 up to this far either side of the cut; it is never shorter
+# than M2's minimum area allows, nor than the cut's own M2 enclosure.
+set landing_reach 54
+set min_length [expr {int(ceil([$m2 getArea] / double($m2_width)))}]
+# M2 ends that face each other on one track keep this apart (the end-to-end rule).
+set end_to_end 31
+
+# WINDOWS
+# Every other routed net within 10 um of a touched net is held for the routing: made special,
+# with a copy of its shapes as special wiring, which the router keeps clear of; afterwards both
+# are undone and the net keeps the wire it had.
 set margin [expr {10 * $dbu}]
 set windows {}
 dict for {name net} $::eco_touched {
@@ -119,8 +148,9 @@ proc overlaps {box windows} {
   return 0
 }
 
-# A net with a shape over a spare that the changes took, up to 1 um round it, is not held, so
-# that the new connections can reach pins that had none.
+# A net with a shape over a spare that the changes took, up to 1 um round it, is not held but
+# routed again with the touched nets, its pins on their landings too, so that the new connections
+# have room to reach the spares' landings.
 set reach [expr {1 * $dbu}]
 set cells {}
 dict for {change rows} $::eco_record {
@@ -142,9 +172,67 @@ proc touches {rect windows} {
   return 0
 }
 
+# The shapes of a routed wire: rectangles {layer x0 y0 x1 y1} with each via's boxes, the wires and
+# patches alone, and the vias {via x y}.
+proc wire_shapes {wire} {
+  set rects {}
+  set segments {}
+  set vias {}
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      set via_box [$via getBBox]
+      set x [expr {[$shape xMin] - [$via_box xMin]}]
+      set y [expr {[$shape yMin] - [$via_box yMin]}]
+      foreach box [$via getBoxes] {
+        lappend rects [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+      lappend vias [list $via $x $y]
+    } else {
+      lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      lappend segments [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [list $rects $segments $vias]
+}
+
+# The same for a net's special wiring.
+proc swire_shapes {net} {
+  set rects {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        set via_box [$via getBBox]
+        set x [expr {[$box xMin] - [$via_box xMin]}]
+        set y [expr {[$box yMin] - [$via_box yMin]}]
+        foreach part [$via getBoxes] {
+          lappend rects [list [$part getTechLayer] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+        }
+        lappend vias [list $via $x $y]
+      } else {
+        lappend rects [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [list $rects $vias]
+}
+
 set held {}
+set freed {}
 set shapes 0
-set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $::eco_touched [$net getName]] || [$net getWire] eq "NULL"} {
     continue
@@ -154,28 +242,8 @@ foreach net [$block getNets] {
   if {$bbox eq "NULL" || ![overlaps $bbox $windows]} {
     continue
   }
-  set rects {}
-  set segments {}
-  set vias {}
+  lassign [wire_shapes $wire] rects segments vias
   set free 1
-  set itr [odb::dbWireShapeItr]
-  $itr begin $wire
-  while {[$itr next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set via_box [$via getBBox]
-      set x [expr {[$shape xMin] - [$via_box xMin]}]
-      set y [expr {[$shape yMin] - [$via_box yMin]}]
-      foreach box [$via getBoxes] {
-        lappend rects [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-      }
-      lappend vias [list via $via $x $y 0]
-    } else {
-      lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      lappend segments [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
   foreach rect $rects {
     if {[touches [lrange $rect 1 4] $cells]} {
       set free 0
@@ -183,6 +251,7 @@ foreach net [$block getNets] {
     }
   }
   if {!$free} {
+    lappend freed $net
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
@@ -192,14 +261,312 @@ foreach net [$block getNets] {
     incr shapes
   }
   foreach entry $vias {
-    lassign $entry - via x y
+    lassign $entry via x y
     odb::dbSBox_create $special $via $x $y NONE
     incr shapes
   }
   $net setSpecial
   lappend held [list $net $special]
 }
-puts "eco_revision_b: [llength $held] nets held in place with $shapes shapes"
+puts "eco_revision_b: [llength $held] nets held in place with $shapes shapes, [llength $freed] nets near the spares routed again"
+
+# The nets to route: the touched ones and those freed near the spares.
+set routed [dict create]
+dict for {name net} $::eco_touched {
+  dict set routed $name $net
+}
+foreach net $freed {
+  dict set routed [$net getName] $net
+}
+
+# CUTS
+proc pin_holds {iterm x y} {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $::m1} {
+        continue
+      }
+      lassign [landing_placed_rect [$iterm getInst] $box] x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The landing of a cut at {x y}: the old net's M2 on the cut's track that joins the cut's own
+# enclosure, as one interval, kept to landing_reach either side of the cut, or with short to the
+# least length that M2's minimum area allows, but never beyond the old metal.
+proc landing {rects x y {short 0}} {
+  set half [expr {$::m2_width / 2}]
+  set spans {}
+  foreach rect $rects {
+    lassign $rect layer x0 y0 x1 y1
+    if {$layer ne $::m2 || $y0 > $y - $half || $y1 < $y + $half} {
+      continue
+    }
+    lappend spans [list $x0 $x1]
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set lo $x
+  set hi $x
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach span $spans {
+      lassign $span a b
+      if {$a <= $hi && $b >= $lo && ($a < $lo || $b > $hi)} {
+        set lo [expr {min($lo, $a)}]
+        set hi [expr {max($hi, $b)}]
+        set grown 1
+      }
+    }
+  }
+  set reach $::landing_reach
+  if {$short} {
+    set reach [expr {($::min_length + 1) / 2}]
+  }
+  set clipped_lo [expr {max($lo, $x - $reach)}]
+  set clipped_hi [expr {min($hi, $x + $reach)}]
+  # Too short where the old metal ends near the cut: the length is made up on the other side.
+  if {$clipped_hi - $clipped_lo < $::min_length} {
+    set clipped_lo [expr {max($lo, min($clipped_lo, $clipped_hi - $::min_length))}]
+    set clipped_hi [expr {min($hi, max($clipped_hi, $clipped_lo + $::min_length))}]
+  }
+  return [list $clipped_lo [expr {$y - $half}] $clipped_hi [expr {$y + $half}]]
+}
+
+# The cuts of revision A on every pin of the routed nets, found on the wires of the nets that those
+# pins were on: {x y landing} for each pin.
+set cuts [dict create]
+set scanned [dict create]
+set sources {}
+dict for {name net} $routed {
+  lappend sources $net
+  foreach iterm [$net getITerms] {
+    if {[dict exists $pins_before $iterm]} {
+      lappend sources [dict get $pins_before $iterm]
+    }
+  }
+}
+set unplaced_cuts 0
+foreach source $sources {
+  if {[dict exists $scanned $source]} {
+    continue
+  }
+  dict set scanned $source 1
+  if {[$source isSpecial]} {
+    lassign [swire_shapes $source] rects vias
+  } elseif {[$source getWire] ne "NULL"} {
+    lassign [wire_shapes [$source getWire]] rects segments vias
+  } else {
+    continue
+  }
+  set pins [expr {[dict exists $nets_before $source] ? [dict get $nets_before $source] : {}}]
+  foreach entry $vias {
+    lassign $entry via x y
+    if {$via ne $via12} {
+      continue
+    }
+    set owner ""
+    foreach iterm $pins {
+      if {[pin_holds $iterm $x $y]} {
+        set owner $iterm
+        break
+      }
+    }
+    if {$owner eq ""} {
+      incr unplaced_cuts
+      continue
+    }
+    dict lappend cuts $owner [list $x $y [landing $rects $x $y] $source [landing $rects $x $y 1]]
+  }
+}
+puts "eco_revision_b: [dict size $cuts] pins with a cut in revision A found on [dict size $scanned] nets, $unplaced_cuts cuts on no pin"
+
+# Landings are revision A's own metal, so two of them from different old nets keep the spacing
+# that revision A had. Two from one old net that now belong to different nets may not: where they
+# would come within M2's spacing, on one track (closer than the end-to-end rule) or on
+# neighbouring ones, the pin that changed net loses its kept cut and the router reaches it as it
+# would any pin.
+proc clash {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  if {$ay0 == $by0} {
+    return [expr {$ax0 < $bx1 + $::end_to_end && $bx0 < $ax1 + $::end_to_end}]
+  }
+  if {abs($ay0 - $by0) < 2 * $::m2_width + $::m2_space} {
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 ? 0 : ($ax0 < $bx1 + $::m2_space && $bx0 < $ax1 + $::m2_space)}]
+  }
+  return 0
+}
+
+# Every pin of a routed net, and every pin that left one for no net.
+set plan {}
+set lost {}
+dict for {name net} $routed {
+  foreach iterm [$net getITerms] {
+    lappend plan [list $iterm $net]
+  }
+}
+dict for {source -} $scanned {
+  if {![dict exists $nets_before $source]} {
+    continue
+  }
+  foreach iterm [dict get $nets_before $source] {
+    if {[$iterm getNet] eq "NULL"} {
+      lappend lost $iterm
+    }
+  }
+}
+
+set kept {}
+set unkept {}
+foreach entry $plan {
+  lassign $entry iterm net
+  if {![dict exists $cuts $iterm]} {
+    lappend unkept [list $iterm $net "no cut in revision A"]
+    continue
+  }
+  lappend kept [list $iterm $net [dict get $cuts $iterm]]
+}
+# Clashes between the landings of different nets from one old net: the pins of each clashing pair,
+# by their index in kept.
+proc clashes {kept} {
+  set by_track [dict create]
+  set index 0
+  foreach entry $kept {
+    lassign $entry iterm net pin_cuts
+    foreach cut $pin_cuts {
+      set rect [lindex $cut 2]
+      dict lappend by_track [expr {[lindex $rect 1] / (2 * $::m2_width)}] [list $index $net $rect [lindex $cut 3]]
+    }
+    incr index
+  }
+  set pairs {}
+  dict for {band members} $by_track {
+    set near {}
+    foreach offset {-1 0 1} {
+      set key [expr {$band + $offset}]
+      if {[dict exists $by_track $key]} {
+        lappend near {*}[dict get $by_track $key]
+      }
+    }
+    foreach a $members {
+      lassign $a ia neta recta sourcea
+      foreach b $near {
+        lassign $b ib netb rectb sourceb
+        if {$ia >= $ib || $neta eq $netb || $sourcea ne $sourceb || ![clash $recta $rectb]} {
+          continue
+        }
+        lappend pairs [list $ia $ib]
+      }
+    }
+  }
+  return $pairs
+}
+
+# First the clashing landings are cut back to the least length round their cuts.
+set shortened [dict create]
+foreach pair [clashes $kept] {
+  foreach index $pair {
+    dict set shortened $index 1
+  }
+}
+dict for {index -} $shortened {
+  lassign [lindex $kept $index] iterm net pin_cuts
+  set short {}
+  foreach cut $pin_cuts {
+    lassign $cut x y rect source short_rect
+    lappend short [list $x $y $short_rect $source $short_rect]
+  }
+  lset kept $index [list $iterm $net $short]
+}
+# Where they still clash, the pin that changed net gives way; where both did, the second.
+set dropped [dict create]
+foreach pair [clashes $kept] {
+  lassign $pair ia ib
+  lassign [lindex $kept $ia] iterm_a net_a
+  if {[dict exists $pins_before $iterm_a] && [dict get $pins_before $iterm_a] ne $net_a} {
+    dict set dropped $ia 1
+  } else {
+    dict set dropped $ib 1
+  }
+}
+set landed {}
+set index 0
+foreach entry $kept {
+  if {[dict exists $dropped $index]} {
+    lassign $entry iterm net
+    lappend unkept [list $iterm $net "its landing would clash with another net's"]
+  } else {
+    lappend landed $entry
+  }
+  incr index
+}
+puts "eco_revision_b: [dict size $shortened] landings cut back to the least length, [dict size $dropped] given up"
+
+# Old wires go; spares' landing nets whose pin has left them go too, their cut and landing now the
+# pin's own.
+dict for {name net} $routed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+dict for {source -} $scanned {
+  if {[$source isSpecial] && [llength [$source getITerms]] == 0 && [llength [$source getBTerms]] == 0} {
+    odb::dbNet_destroy $source
+  }
+}
+
+# A pin left without a net keeps its cut and landing as metal of a net that holds only that pin.
+set floating 0
+foreach iterm $lost {
+  if {![dict exists $cuts $iterm]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set net [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]_cut"]
+  $net setSigType SIGNAL
+  set hold [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm connect $net
+  $inst setDoNotTouch $hold
+  $net setSpecial
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach cut [dict get $cuts $iterm] {
+    lassign $cut x y rect
+    odb::dbSBox_create $swire $via12 $x $y NONE
+    odb::dbSBox_create $swire $m2 {*}$rect NONE
+  }
+  incr floating
+}
+
+# Landings stand in for the pins. Pins that revision A reached on their own M2 shapes, with no
+# cut of the router's, get V1 blockages over their M1, so that the router reaches them so again.
+set stand_ins {}
+foreach entry $landed {
+  lassign $entry iterm net pin_cuts
+  lappend stand_ins [landing_stand_in $iterm $net $pin_cuts]
+}
+set on_m2 {}
+foreach entry $unkept {
+  lassign $entry iterm net reason
+  if {$reason eq "no cut in revision A" && [llength [landing_pin_rects $iterm $m2]]} {
+    lappend on_m2 $iterm
+  }
+}
+set blockages [landing_block_v1 $on_m2]
+puts "eco_revision_b: [llength $on_m2] pins reached on their own M2 shapes, under [llength $blockages] V1 blockages"
+puts "eco_revision_b: [llength $landed] pins keep their cuts, [llength $unkept] do not, $floating left without a net keep theirs as floating metal"
+set channel [open $::env(ECO_RECORD_DIR)/cuts_not_kept.txt w]
+foreach entry $unkept {
+  lassign $entry iterm net reason
+  puts $channel "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]\t[$net getName]\t$reason"
+}
+close $channel
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -bottom_routing_layer M2 \
@@ -210,6 +577,11 @@ foreach entry $held {
   odb::dbSWire_destroy $special
   $net clearSpecial
 }
+
+# Pins back on their nets, with the kept cuts.
+landing_unblock $blockages
+lassign [landing_restore $stand_ins] joined apart
+puts "eco_revision_b: $joined kept cuts joined to the router's wire by a point in their landing, $apart by the landing's shape alone"
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
