@@ -132,13 +132,19 @@ checks-b: frozen-m1
 	  CHECKS_OUT=$(RSU_BUILD)/checks_b TOP_SIGNOFF=rsu_top_b TARGET_LARGE_GROUPS= \
 	  FOUR_STATE_RTL=$(CURDIR)/$(REV_B_RTL)
 
-# M1 OF REVISION B
-# Sign-off's frozen comparison counts each new VIA12 among M1's changes; this check holds the M1
-# mask itself: no M1 wire changed, and every VIA12 that came or went lands inside a cell's M1 pin.
+# M1 AND V1 OF REVISION B
+# Sign-off's frozen comparison holds M1 with the VIA12 cuts on it; this check holds the two masks
+# directly: no M1 wire changed and no V1 cut came, went or moved. make via12-causes sorts any cut
+# that differs by the pin it lands on and that pin's nets before and after.
 M1_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: via12-causes
 frozen-m1:
 	python3 scripts/frozen_m1.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/rsu_top_b/final/rsu_top_b.def $(M1_LEFS)
 	python3 scripts/frozen_m1.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/rsu_top_hole/final/rsu_top_hole.def $(M1_LEFS)
+
+via12-causes:
+	python3 scripts/via12_causes.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/rsu_top_b/final/rsu_top_b.def $(M1_LEFS)
+	python3 scripts/via12_causes.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/rsu_top_hole/final/rsu_top_hole.def $(M1_LEFS)
 
 frozen-m1-fail-once:
 	mkdir -p build/f4/bad
@@ -147,6 +153,14 @@ frozen-m1-fail-once:
 	@if python3 scripts/frozen_m1.py build/rsu_top/final/rsu_top.def build/f4/bad/m1_wire_added.def $(M1_LEFS); then \
 	  echo "frozen-m1-fail-once: an added M1 wire passed"; exit 1; fi
 	@echo "frozen-m1-fail-once: the added M1 wire was rejected"
+	sed -f tests/cases/via12_moved.sed build/rsu_top_b/final/rsu_top_b.def > build/f4/bad/via12_moved.def
+	@! cmp -s build/rsu_top_b/final/rsu_top_b.def build/f4/bad/via12_moved.def || { echo "frozen-m1-fail-once: the via case changed nothing"; exit 1; }
+	@if python3 scripts/frozen_m1.py build/rsu_top/final/rsu_top.def build/f4/bad/via12_moved.def $(M1_LEFS); then \
+	  echo "frozen-m1-fail-once: a moved VIA12 passed"; exit 1; fi
+	@echo "frozen-m1-fail-once: the moved VIA12 was rejected"
+	@if python3 scripts/via12_causes.py --require-none build/rsu_top/final/rsu_top.def build/f4/bad/via12_moved.def $(M1_LEFS); then \
+	  echo "frozen-m1-fail-once: via12_causes passed a moved VIA12"; exit 1; fi
+	@echo "frozen-m1-fail-once: via12_causes rejected the moved VIA12"
 
 # The release bars on every level, after make signoff.
 RELEASE_LEVELS = rsu_slice rsu_top rsu_top_b

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Holds a metal-only revision's M1 to its start: the same M1 wires and patches, and every VIA12
-that came or went lands inside an M1 pin shape of a cell, so that the M1 mask is unchanged.
+"""Holds a metal-only revision's M1 and V1 to its start: the same M1 wires and patches, and the
+same V1 cuts (VIA12 and the power grid's via1 arrays) of the same type at the same points, in
+regular and special wiring alike, whichever nets they belong to. A cut that came or went is named
+with whether it lands inside an M1 pin shape of a cell.
 
 usage: frozen_m1.py START.def FINAL.def CELLS.lef...
 """
@@ -65,8 +67,11 @@ def read_def(path):
         components[name] = (master, (int(x), int(y)), orient)
     wires = set()
     vias = set()
-    section = text[text.index("\nNETS"):text.index("\nEND NETS")]
-    for entry in re.split(r"\n\s*- ", section)[1:]:
+    entries = []
+    for start, end in (("\nSPECIALNETS", "\nEND SPECIALNETS"), ("\nNETS", "\nEND NETS")):
+        if start in text:
+            entries += re.split(r"\n\s*- ", text[text.index(start):text.index(end)])[1:]
+    for entry in entries:
         for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
             words = statement.split()
             if not words:
@@ -116,13 +121,12 @@ def main():
     changed = start_vias ^ final_vias
     for via in sorted(changed):
         name, x, y = via
-        if name != "VIA12" or not inside_pin(x, y):
-            faults.append(f"{name} at ({x / 1000:.3f}, {y / 1000:.3f}) {'removed' if via in start_vias else 'added'}, "
-                          "not inside an M1 pin shape")
+        where = "inside an M1 pin shape" if name == "VIA12" and inside_pin(x, y) else "not inside an M1 pin shape"
+        faults.append(f"{name} at ({x / 1000:.3f}, {y / 1000:.3f}) {'removed' if via in start_vias else 'added'}, {where}")
     added = len(final_vias - start_vias)
     removed = len(start_vias - final_vias)
     print(f"frozen_m1: {len(final_wires)} M1 wires, {len(start_wires ^ final_wires)} changed; "
-          f"VIA12 {added} added and {removed} removed, {len(faults)} faults")
+          f"{len(final_vias)} V1 cuts, {added} added and {removed} removed; {len(faults)} faults")
     for fault in faults[:20]:
         print(f"frozen_m1: {fault}")
     if faults or not final_components:
