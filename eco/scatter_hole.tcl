@@ -228,6 +228,30 @@ foreach iterm [buffered_loads $sc_ready_net] {
       utl::error ECO 41 "[$gate getName] does not reach an output gate's enable through an inverter"
     }
     dict lappend ::eco_record $change [eco_gate_pin $change [$gate findITerm B] $hold_n enable_term {output}]
+  } elseif {[string match AOI21* $master] && $pin in {A1 A2}} {
+    # Timing repair may give the same term as an AOI21 and an inverter: the enable is then
+    # (x & sc_ready) | B, and masking x and B both masks the whole term.
+    set inverted 0
+    set net $output
+    while {1} {
+      set next ""
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set next [$load getInst]
+        }
+      }
+      if {$next eq "" || ![regexp {^(BUF|INV)} [[$next getMaster] getName] -> kind]} {
+        break
+      }
+      set inverted [expr {$kind eq "INV" ? !$inverted : $inverted}]
+      set net [eco_pin_net $next Y]
+    }
+    if {!$inverted || ![reaches $net {^u_stage_fifo\.g_lane\[\d\]\.u_output_gate\.}]} {
+      utl::error ECO 46 "[$gate getName] does not reach an output gate's enable through an inverter"
+    }
+    set other [expr {$pin eq "A1" ? "A2" : "A1"}]
+    dict lappend ::eco_record $change [eco_gate_pin $change [$gate findITerm $other] $hold_n enable_term {output}]
+    dict lappend ::eco_record $change [eco_gate_pin $change [$gate findITerm B] $hold_n enable_term {output}]
   } else {
     utl::error ECO 42 "sc_ready reaches [$gate getName] ($master), which the script does not know"
   }
