@@ -171,10 +171,10 @@ release-%: $(SRAM_VIEW)
 
 # 1.12 GHZ GRADE
 # make signoff-fast builds both levels of the grade from synthesis to GDS, signs them off and runs
-# the project's checks on them. It then runs revision B's ECO scripts and the hole alone on the
-# grade's routed top as a test of their queries, held to equivalence, the frozen comparison and
-# timing. make release-fast runs the grade's release bars and make handoff-fast writes its views
-# to build/fast/handoff.
+# the project's checks on them. It then lays out revision B and the hole alone on the grade's
+# routed top, signs off revision B in full and holds the hole to equivalence and the frozen
+# comparison. make release-fast runs the grade's release bars and make handoff-fast writes the views
+# of the grade's slice and of its revision A and revision B tops to build/fast/handoff.
 .PHONY: signoff-fast release-fast handoff-fast grade-signoff grade-b
 signoff-fast:
 	$(MAKE) --no-print-directory RSU_GRADE=fast grade-signoff
@@ -191,18 +191,18 @@ grade-signoff: layout
 
 grade-b: $(SRAM_VIEW)
 	@status=0; \
-	$(SIGNOFF) run signoff/rsu_top_b$(RSU_SUFFIX).toml --only lock,equiv,frozen,timing --out $(RSU_BUILD)/signoff/rsu_top_b \
-	  -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/rsu_top_b$(RSU_SUFFIX).toml --out $(RSU_BUILD)/signoff/rsu_top_b -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/rsu_top_hole$(RSU_SUFFIX).toml --only lock,equiv,frozen --out $(RSU_BUILD)/signoff/rsu_top_hole \
 	  -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory frozen-m1 || status=1; \
 	exit $$status
 
 release-fast:
-	$(MAKE) --no-print-directory -k RSU_GRADE=fast RELEASE_LEVELS="rsu_slice_fast rsu_top_fast" release
+	$(MAKE) --no-print-directory -k RSU_GRADE=fast RELEASE_LEVELS="rsu_slice_fast rsu_top_fast rsu_top_b_fast" release
 
 handoff-fast:
-	$(MAKE) --no-print-directory RSU_GRADE=fast handoff-a
+	$(MAKE) --no-print-directory RSU_GRADE=fast handoff-a handoff-b
 
 # HAND-OFF
 # build/handoff holds the views of the slice, of revision A's top and of revision B's top, and the

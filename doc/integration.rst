@@ -285,10 +285,21 @@ the signed-key change is not approved. The RTL of each change is a patch in
 proved equivalent to its patched RTL and signed off to revision A's targets.
 
 A script takes its logic from the spare cells alone and adds metal from M2 up.
-Cells, placement, clock buffers and M1 stay as in revision A. A pin that
-changes net keeps its M1 shape and gets a VIA12 landing on it, which does not
-change the M1 mask (``make frozen-m1``). Other nets near the rewired ones are
-held in place while the router runs. A new flop is clocked from the nearest
+Cells, placement, clock buffers, M1 and V1 stay as in revision A
+(``make frozen-m1``). Every pin of a net that is routed again keeps the VIA12
+that it had in revision A, on whatever net that was, with the M2 landing
+round it: for the routing the landing stands in for the pin as a pin of its
+net on M2 (``flow/scripts/landing_pins.tcl``), and the router lays M2 and
+above only. A spare output takes its via-ready landing; a pin that revision A
+reached on its own M2 shape gets a V1 blockage, so that the router reaches it
+there again. Landings of one old net that would clash as two nets are first
+cut back to the least length, placed along the old metal where their new
+ends keep clear of other metal; a pin whose landing still clashes, or finds no
+clear place, gives up its cut and is reached as any pin (the run records
+count them). Other nets near the rewired ones are
+held in place while the router runs, and nets within 0.1 um of a taken spare
+(clock nets aside) are routed again on their own landings. ``make via12-causes`` sorts any cut that
+differs from revision A by cause. A new flop is clocked from the nearest
 leaf of the ungated ``clk`` tree, never from ``clk_reg`` or behind a clock
 gate, joins the nearest ``clk`` scan chain ahead of a flop on its own leaf,
 and takes the name of the register it stands for. Each script lists the spare

@@ -553,6 +553,20 @@ tied low through a tie cell with the connection on M2 or above, so that no
 clock pin floats in revision A. The revision B scripts remove that connection
 when they join a flop to a clock leaf.
 
+The spares are via-ready, so that a metal-only change leaves V1 as it is as
+well as M1. Before detailed routing (``flow/scripts/spare_landings.tcl``),
+each spare output gets a VIA12 on its M1 pin and a minimum-area M2 landing
+(38 x 18 nm), as special wiring of a net that holds only that pin, and each
+tied spare pin reached on M1 (the inputs, and the tie cell's own output) a
+landing of its own that stands in for it on its tie net while the router
+runs; afterwards the pin joins its tie net with that cut. Pins with M2
+shapes of their own (the scan flops' ``D``, ``SI`` and ``SE``, XOR2 inputs)
+are reached on M2 and have no cut. Landings sit on M2 tracks inside the
+pin's vertical M1 strips, with 36 nm of M2 between landings on one track and
+24 nm on neighbouring tracks, and clear of cells' own M2 by the same gaps,
+so that any two of them can serve two different nets. A cell's pins are
+placed together by a search over their points.
+
 Revision B is built from these spares alone. Each change is written as a patch
 to the RTL (``eco/``) and as a patch module (``eco/*_patch.sv``) that computes
 what the change adds from revision A's registers and nets. Synthesis of each

@@ -184,11 +184,13 @@ unknown after reset, flat timing across the hierarchy, the target checks
 of the floorplan (utilization, channels, SLVT share, spare cells and their
 reach), and the mutant proofs. Revision B gets the same checks on its own
 layout and patched RTL (``make checks-b``), with spare coverage counted over
-the spares left after its ECOs, and a check of its M1 mask against revision A
-(``make frozen-m1``): no M1 wire changes, and every VIA12 that comes or goes
-lands inside a cell's M1 pin. Sign-off's frozen comparison counts those VIA12
-among M1's changes, so that item stands open with the reason in
-``signoff/pending``.
+the spares left after its ECOs, and a check of its M1 and V1 masks against
+revision A (``make frozen-m1``): no M1 wire changes, and no V1 cut (VIA12 or
+the grid's via1 arrays) comes, goes or moves, in regular and special wiring
+alike. ``make via12-causes`` sorts any VIA12 that differs by the pin it lands
+on and that pin's nets before and after; it gave the breakdown of the 171
+nets that sign-off's frozen comparison found changed in r14, before revision
+A's spares were via-ready (r17).
 
 Each of these checks is run once on an input that it must reject (``make
 checks-fail-once``, ``make frozen-m1-fail-once`` and ``make
@@ -196,7 +198,8 @@ spare-map-fail-once``): flat timing with a 400 ps setup margin, a scan chain
 with a cut link, RTL with a lost reset, a slice with half its small cells
 gone, a channel widened, an SLVT-heavy top, half the spare groups removed, the
 hole's spare group three AO22 short of twice the hole's, a drop split over
-the top's share, a mutant proof of a wrong write stage, an added M1 wire and a
+the top's share, a mutant proof of a wrong write stage, an added M1 wire, a
+moved VIA12 (rejected by both ``frozen_m1.py`` and ``via12_causes.py``) and a
 spare input moved off its tie. The scan-chain trace follows the clock
 inverters (``CKINV*``) that timing repair placed on a chain in the grade's
 slice, and still rejects the cut chain (r16).

@@ -1,6 +1,6 @@
 include = ["signoff/rsu_top_fast.limits.toml", "signoff/rsu_top.common.toml", "signoff/rsu_top_fast.grade.toml"]
 name = "rsu_top_b_fast"
-design = "designs/rsu_top_b.json"
+design = "designs/rsu_top_b_fast.json"
 
 [files]
 synth = "build/fast/rsu_top_b/synth/rsu_top_b.v"
@@ -8,7 +8,7 @@ def = "build/fast/rsu_top_b/final/rsu_top_b.def"
 gds = "build/fast/rsu_top_b/final/rsu_top_b.gds"
 
 # FROZEN
-# The ECO scripts run on the grade's routed top as a test of their queries.
+# Revision B on the grade's routed top, signed off in full like revision B at 1.06 GHz.
 # Revision B is metal-only on revision A's routed top: cells, places, the clock tree's cells and
 # M1 stay as they were.
 [frozen]

@@ -101,9 +101,7 @@ set via12 [$tech findVia VIA12]
 set dbu [$block getDbUnitsPerMicron]
 set m2_width [$m2 getWidth]
 set m2_space [$m2 getSpacing]
-# A landing keeps the old net's M2 up to this far either side of the cut; it is never shorter
-# than M2's minimum area allows, nor than the cut's own M2 enclosure.
-set landing_reach 54
+# A landing cut back keeps M2's minimum length round its cut.
 set min_length [expr {int(ceil([$m2 getArea] / double($m2_width)))}]
 # M2 ends that face each other on one track keep this apart (the end-to-end rule).
 set end_to_end 31
@@ -148,10 +146,12 @@ proc overlaps {box windows} {
   return 0
 }
 
-# A net with a shape over a spare that the changes took, up to 1 um round it, is not held but
+# A net with a shape over a spare that the changes took, up to 0.1 um round it, is not held but
 # routed again with the touched nets, its pins on their landings too, so that the new connections
-# have room to reach the spares' landings.
-set reach [expr {1 * $dbu}]
+# have room to reach the spares' landings. Clock nets are held all the same. (With 1 um, 867 nets
+# were routed again at the 1.06 GHz top, and the router left a corner-spacing fault on M5
+# between two of them.)
+set reach [expr {$dbu / 10}]
 set cells {}
 dict for {change rows} $::eco_record {
   foreach row $rows {
@@ -230,6 +230,15 @@ proc swire_shapes {net} {
   return [list $rects $vias]
 }
 
+# Held nets' M2, filed in bins of 1 um along the track, for the landings that are cut back.
+set held_m2 [dict create]
+proc file_m2 {net rect} {
+  lassign $rect x0 y0 x1 y1
+  for {set bin [expr {$x0 / 1000}]} {$bin <= $x1 / 1000} {incr bin} {
+    dict lappend ::held_m2 "$bin,[expr {($y0 + $y1) / 2 / (2 * $::m2_width)}]" [list $net $rect]
+  }
+}
+
 set held {}
 set freed {}
 set shapes 0
@@ -243,16 +252,25 @@ foreach net [$block getNets] {
     continue
   }
   lassign [wire_shapes $wire] rects segments vias
-  set free 1
-  foreach rect $rects {
-    if {[touches [lrange $rect 1 4] $cells]} {
-      set free 0
-      break
+  # Clock nets are always held: routed again, their non-default rule could not be kept beside
+  # the cells' pins.
+  set near_spare 0
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+    foreach rect $rects {
+      if {[touches [lrange $rect 1 4] $cells]} {
+        set near_spare 1
+        break
+      }
     }
   }
-  if {!$free} {
+  if {$near_spare} {
     lappend freed $net
     continue
+  }
+  foreach rect $rects {
+    if {[lindex $rect 0] eq $m2} {
+      file_m2 $net [lrange $rect 1 4]
+    }
   }
   set special [odb::dbSWire_create $net ROUTED]
   foreach rect $segments {
@@ -296,8 +314,9 @@ proc pin_holds {iterm x y} {
 }
 
 # The landing of a cut at {x y}: the old net's M2 on the cut's track that joins the cut's own
-# enclosure, as one interval, kept to landing_reach either side of the cut, or with short to the
-# least length that M2's minimum area allows, but never beyond the old metal.
+# enclosure, as one interval with the old metal's own ends, so that no new line end comes near
+# another net's metal; with short, cut back to the least length that M2's minimum area allows
+# round the cut, but never beyond the old metal.
 proc landing {rects x y {short 0}} {
   set half [expr {$::m2_width / 2}]
   set spans {}
@@ -323,10 +342,10 @@ proc landing {rects x y {short 0}} {
       }
     }
   }
-  set reach $::landing_reach
-  if {$short} {
-    set reach [expr {($::min_length + 1) / 2}]
+  if {!$short} {
+    return [list $lo [expr {$y - $half}] $hi [expr {$y + $half}]]
   }
+  set reach [expr {($::min_length + 1) / 2}]
   set clipped_lo [expr {max($lo, $x - $reach)}]
   set clipped_hi [expr {min($hi, $x + $reach)}]
   # Too short where the old metal ends near the cut: the length is made up on the other side.
@@ -393,7 +412,7 @@ puts "eco_revision_b: [dict size $cuts] pins with a cut in revision A found on [
 proc clash {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
-  if {$ay0 == $by0} {
+  if {abs($ay0 - $by0) < $::m2_width} {
     return [expr {$ax0 < $bx1 + $::end_to_end && $bx0 < $ax1 + $::end_to_end}]
   }
   if {abs($ay0 - $by0) < 2 * $::m2_width + $::m2_space} {
@@ -433,7 +452,7 @@ foreach entry $plan {
 }
 # Clashes between the landings of different nets from one old net: the pins of each clashing pair,
 # by their index in kept.
-proc clashes {kept} {
+proc clashes {kept fixed} {
   set by_track [dict create]
   set index 0
   foreach entry $kept {
@@ -464,28 +483,137 @@ proc clashes {kept} {
       }
     }
   }
+  # M2 pin shapes of pins reached on M2, which stay where they are: only the landing is named.
+  foreach entry $fixed {
+    lassign $entry netb rectb sourceb
+    set band [expr {[lindex $rectb 1] / (2 * $::m2_width)}]
+    foreach offset {-1 0 1} {
+      set key [expr {$band + $offset}]
+      if {![dict exists $by_track $key]} {
+        continue
+      }
+      foreach a [dict get $by_track $key] {
+        lassign $a ia neta recta sourcea
+        if {$neta ne $netb && $sourcea eq $sourceb && [clash $recta $rectb]} {
+          lappend pairs [list $ia $ia]
+        }
+      }
+    }
+  }
   return $pairs
+}
+
+# The M2 pin shapes of the routed nets' pins that have no cut, with their nets then and before.
+set fixed {}
+foreach entry $unkept {
+  lassign $entry iterm net reason
+  if {![dict exists $pins_before $iterm]} {
+    continue
+  }
+  foreach rect [landing_pin_rects $iterm $m2] {
+    lappend fixed [list $net $rect [dict get $pins_before $iterm]]
+  }
 }
 
 # First the clashing landings are cut back to the least length round their cuts.
 set shortened [dict create]
-foreach pair [clashes $kept] {
+foreach pair [clashes $kept $fixed] {
   foreach index $pair {
     dict set shortened $index 1
   }
 }
+# A landing cut back is placed along its old metal where its new ends keep clear of held nets'
+# M2 and of the other landings: on its track by the end-to-end rule, on neighbouring tracks by
+# the corner and end-of-line rules where the two do not run side by side.
+proc clear_window {net x0 y0 x1 y1 others} {
+  set half [expr {$::m2_width / 2}]
+  set track [expr {($y0 + $y1) / 2 / (2 * $::m2_width)}]
+  set near {}
+  for {set bin [expr {$x0 / 1000 - 1}]} {$bin <= $x1 / 1000 + 1} {incr bin} {
+    foreach offset {-1 0 1} {
+      set key "$bin,[expr {$track + $offset}]"
+      if {[dict exists $::held_m2 $key]} {
+        lappend near {*}[dict get $::held_m2 $key]
+      }
+    }
+  }
+  lappend near {*}$others
+  foreach entry $near {
+    lassign $entry other rect
+    if {$other eq $net} {
+      continue
+    }
+    lassign $rect ox0 oy0 ox1 oy1
+    set gap_y [expr {max($oy0 - $y1, $y0 - $oy1)}]
+    set gap_x [expr {max($ox0 - $x1, $x0 - $ox1)}]
+    if {$gap_y < 0 && $gap_x < $::end_to_end + 5} {
+      return 0
+    }
+    if {$gap_y >= 0 && $gap_y < 20 && $gap_x >= 0 && $gap_x < 24} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set unclear [dict create]
 dict for {index -} $shortened {
   lassign [lindex $kept $index] iterm net pin_cuts
+  set others {}
+  set other_index 0
+  foreach entry $kept {
+    if {$other_index != $index} {
+      # Other landings as they will be: cut back where they are to be.
+      lassign $entry other_iterm other_net other_cuts
+      set slot [expr {[dict exists $shortened $other_index] ? 4 : 2}]
+      foreach cut $other_cuts {
+        lappend others [list $other_net [lindex $cut $slot]]
+      }
+    }
+    incr other_index
+  }
+  foreach entry $fixed {
+    lassign $entry other_net rect
+    lappend others [list $other_net $rect]
+  }
   set short {}
   foreach cut $pin_cuts {
     lassign $cut x y rect source short_rect
-    lappend short [list $x $y $short_rect $source $short_rect]
+    lassign $rect lo y0 hi y1
+    lassign $short_rect slo - shi -
+    set length [expr {$shi - $slo}]
+    set chosen ""
+    # From the least window round the cut outward, both ways, within the old metal and over the
+    # cut's enclosure.
+    set enclosure 14
+    set first [expr {max($lo, $x + $enclosure - $length)}]
+    set last [expr {min($hi - $length, $x - $enclosure)}]
+    set order {}
+    for {set step 0} {$slo - $step >= $first || $slo + $step <= $last} {incr step} {
+      foreach start [list [expr {$slo - $step}] [expr {$slo + $step}]] {
+        if {$start >= $first && $start <= $last} {
+          lappend order $start
+        }
+      }
+    }
+    foreach start $order {
+      if {[clear_window $net $start $y0 [expr {$start + $length}] $y1 $others]} {
+        set chosen [list $start $y0 [expr {$start + $length}] $y1]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      dict set unclear $index 1
+      set chosen $short_rect
+    }
+    lappend short [list $x $y $chosen $source $chosen]
   }
   lset kept $index [list $iterm $net $short]
 }
-# Where they still clash, the pin that changed net gives way; where both did, the second.
-set dropped [dict create]
-foreach pair [clashes $kept] {
+# Where they still clash, the pin that changed net gives way; where both did, the second. A landing
+# that found no clear place gives way too.
+set dropped $unclear
+foreach pair [clashes $kept $fixed] {
   lassign $pair ia ib
   lassign [lindex $kept $ia] iterm_a net_a
   if {[dict exists $pins_before $iterm_a] && [dict get $pins_before $iterm_a] ne $net_a} {

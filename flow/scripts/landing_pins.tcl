@@ -156,7 +156,8 @@ proc landing_restore {records} {
       if {$best ne "" && $best != $x} {
         $encoder newPath $m2 ROUTED
         $encoder addPoint $x $y
-        $encoder addPoint $best $y
+        # No extension past the router's point, which may lie on the landing's edge.
+        $encoder addPoint $best $y 0
       }
       if {$best ne ""} {
         incr joined

@@ -1,12 +1,11 @@
 # VIA-READY SPARE CELLS
 # Before detailed routing, each spare cell's unused output gets a VIA12 (the V1 cut from its M1
-# pin to M2) and a minimum-area M2 landing, as special wiring of a net of its own that holds only
-# that pin. The router keeps clear of them, so a later metal-only change can take the spare from
-# M2 up and leave V1 as it is.
+# pin to M2) and a minimum-area M2 landing, as the wire of a net of its own that holds only that
+# pin, so that a later metal-only change can take the spare from M2 up and leave V1 as it is.
 #
-# Each tied input that is reached on M1, and each tie cell's output, gets a landing too, chosen by the same rules, and the
-# landing stands in for the pin on its tie net while the router runs (landing_pins.tcl); the
-# POST_DETAIL_ROUTE hook puts the pins back with their cuts. Left to itself, the router joins two
+# Each tied input that is reached on M1, and each tie cell's output, gets a landing too, chosen by
+# the same rules. Every landing stands in for its pin while the router runs (landing_pins.tcl);
+# the POST_DETAIL_ROUTE hook puts the pins back with their cuts. Left to itself, the router joins two
 # inputs of one cell with a short M2 bar between cuts on one track, which a later change cannot
 # split between two nets without moving a cut. Inputs with M2 pin shapes of their own are reached
 # there and need no cut.
@@ -241,25 +240,24 @@ foreach inst [$block getInsts] {
       lappend ::spare_stand_ins [landing_stand_in $iterm [$iterm getNet] [list [list $x $y $rect]]]
       continue
     }
+    # An output's landing stands in for it on a net of its own while the router runs, like the
+    # tied pins', so that the router keeps M2's end-of-line rules from it; afterwards the pin holds
+    # the cut and landing as the net's wire.
     set net [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]_cut"]
     $net setSigType SIGNAL
-    # Spare gates are dont_touch; the hold is lifted only to connect the pin.
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     $iterm connect $net
     $inst setDoNotTouch $held
-    $net setSpecial
     $net setDoNotTouch 1
-    set wire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $wire $via12 $x $y NONE
-    odb::dbSBox_create $wire $::m2 [expr {$x - $::half_bar}] [expr {$y - $::m2_width / 2}] \
-      [expr {$x + $::half_bar}] [expr {$y + $::m2_width / 2}] NONE
+    set rect [list [expr {$x - $::half_bar}] [expr {$y - $::m2_width / 2}] [expr {$x + $::half_bar}] [expr {$y + $::m2_width / 2}]]
+    lappend ::spare_stand_ins [landing_stand_in $iterm $net [list [list $x $y $rect]]]
     incr made
   }
 }
 puts "spare_landings: $made spare outputs given a VIA12 and an M2 landing of [expr {2 * $::half_bar}] x $::m2_width nm"
-puts "spare_landings: [llength $::spare_stand_ins] tied spare pins stand on landings for the routing,\
-  [llength $open] left to the router: [lrange $open 0 9]"
+puts "spare_landings: [llength $::spare_stand_ins] spare pins, outputs and tied pins, stand on landings for the\
+  routing; [llength $open] tied pins left to the router: [lrange $open 0 9]"
 if {[llength $missing]} {
   utl::error FLW 932 "Spare landings: no landing for [llength $missing] outputs: [lrange $missing 0 9]"
 }
