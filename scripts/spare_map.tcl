@@ -110,7 +110,8 @@ proc chain_of {inst} {
 
 # USE
 # A cell is used once an input leaves its group's tie net (the clock tie for a flop's clock), or
-# once its output drives a net. A tie is used once its net reaches a cell outside its group.
+# once its output drives a net with another pin or a port; the via-ready landing's net holds the
+# output alone. A tie is used once its net reaches a cell outside its group.
 set rows {}
 set used_rows {}
 set used_total 0
@@ -149,7 +150,9 @@ dict for {group members} $groups {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isOutputSignal] && $net ne "NULL"} {
-          set is_used 1
+          if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+            set is_used 1
+          }
         } elseif {[$iterm isInputSignal]} {
           set tie [expr {[[$iterm getMTerm] getName] eq "CLK" ? $low_clock : $low_data}]
           if {$net ne $tie} {
