@@ -556,10 +556,11 @@ when they join a flop to a clock leaf.
 The spares are via-ready, so that a metal-only change leaves V1 as it is as
 well as M1. Before detailed routing (``flow/scripts/spare_landings.tcl``),
 each spare output gets a VIA12 on its M1 pin and a minimum-area M2 landing
-(38 x 18 nm), as special wiring of a net that holds only that pin, and each
-tied spare pin reached on M1 (the inputs, and the tie cell's own output) a
-landing of its own that stands in for it on its tie net while the router
-runs; afterwards the pin joins its tie net with that cut. Pins with M2
+(38 x 18 nm), the wire of a net that holds only that pin, and each tied
+spare pin reached on M1 (the inputs, and the tie cell's own output) a landing
+of its own on its tie net. While the router runs, every landing stands in
+for its pin as a pin of the net on M2, so that the router keeps M2's rules
+from it; afterwards the pins join their nets with those cuts. Pins with M2
 shapes of their own (the scan flops' ``D``, ``SI`` and ``SE``, XOR2 inputs)
 are reached on M2 and have no cut. Landings sit on M2 tracks inside the
 pin's vertical M1 strips, with 36 nm of M2 between landings on one track and

@@ -322,3 +322,31 @@ tree and routing. Area is standard-cell area without macros.
      - 0
      - 2,165 (A), 2,228 (grade)
      - ``r16_release_1_1.rst``
+   * - r17
+     - ``a1cbc89`` to ``c62bf66``
+     - both tops' revision B and the hole, revision A re-laid at both levels
+       and in the grade
+     - via-ready spares and revision B with every VIA12 kept: r14's 457 added
+       and 353 removed cuts sorted by cause, then three attempts down to 0
+       at 1.06 GHz (3 on the grade's top); the grade's SS flat hold path read
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r17_via_ready_spares.rst``
+   * - r18 release 1.2
+     - ``c62bf66``
+     - all levels and the grade, one clean clone, empty ``build/``
+     - ``make signoff`` status 0 (slice, revision A, revision B SIGNOFF PASS,
+       frozen 7 of 7), release bars PASS for all three; ``make
+       signoff-fast`` status 2: grade levels SIGNOFF PASS, flat FF hold
+       -2.3 ps, revision B on the grade's top SIGNOFF FAIL
+     - +21.0 ps (A), +18.3 ps (B), +25.8 ps (grade top)
+     - 0
+     - +11.2 ps (A), +11.0 ps (B), +9.3 ps (grade top)
+     - 600 (A), 590 (grade)
+     - 0 (A, B, grade A); 1 (grade B)
+     - 2,234 (A), 2,273 (grade)
+     - ``r18_release_1_2.rst``
