@@ -51,12 +51,13 @@ timing.
    * - ``rsu_top_fast``
      - SIGNOFF PASS, 29 checks passed: setup +25.8 ps, hold +9.3 ps (FF),
        port skew 28.1 ps
-     - RELEASE_FAST_TOP
+     - SIGNOFF PASS
    * - ``rsu_top_b_fast`` (revision B on the grade's top)
      - SIGNOFF FAIL, 25 checks passed; failed: frozen (3 VIA12), routing (7
        router faults), drc (1, M3.S.6), parasitics (63 nets partial),
        electrical (one slew, 0.3365 ns against 0.32)
-     - RELEASE_FAST_B
+     - SIGNOFF FAIL (26 passed; frozen, routing, drc, parasitics,
+       electrical fail)
    * - ``rsu_top_hole_fast``
      - SIGNOFF FAIL as run: frozen, 1 VIA12
      - not run
@@ -131,4 +132,28 @@ and for the hole alone; on the grade's top 3 of 46,513 and 1.
 Hand-off and fail-once checks
 -----------------------------
 
-HANDOFF_LINES
+``make handoff`` wrote the slice's GDS, LEF, netlist and Liberty at three
+corners (6 files) and revision A's and revision B's tops each with GDS, LEF,
+netlist, Liberty and SPEF at three corners and SDC for ``func`` and
+``shift`` (11 files each), then stopped with status 2 in 2 min 3 s at the
+spare map: it counted every spare output on its via-ready landing's net as
+used. With the map's fix (``scripts/spare_map.tcl``, the commit after
+``c62bf66``) copied into the clone, ``make spare-map spare-map-fail-once``
+passed: slice 296 cells and top 392, none used; revision B 111 used, 0
+faults; the fail-once case still rejected.
+
+``make checks-fail-once frozen-m1-fail-once spare-map-fail-once`` ended with
+status 0 in 3 min 7 s: every check rejected its bad input, among them an
+added M1 wire and a moved VIA12 (rejected by ``frozen_m1.py`` and by
+``via12_causes.py``). The grade's remaining checks (scan flush 6 and 32
+chains, four-state 2,551 samples, target checks, drop split 2.440% in all,
+and the mutant proofs) passed with status 0 in 4 min 45 s.
+
+``make release-fast`` ended with status 2 in 49 min 23 s (revision B on the
+grade's top fails its bar), and ``make handoff-fast`` with status 0 in 2 min:
+``build/fast/handoff`` holds the grade's slice (6 files) and its revision A
+and revision B tops (11 files each).
+
+After this run, the frozen items of revision B and the hole alone on the
+grade's top were put into ``signoff/pending`` with their counts and cause
+(no ``tool:`` rows); r18's run had an empty pending list.
