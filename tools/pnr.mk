@@ -175,17 +175,27 @@ pnr-top-final: $(call pnr_results,rsu_top)/3_place.odb
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) finish
 	$(call pnr_export,rsu_top,$(RSU_TOP_NETLIST))
 
+# SLICE CLOCK ARRIVAL
+# The mean latency of the slice's registers, a corner a session, for the top's hold ECO.
+SLICE_CLOCK = $(addprefix $(call pnr_results,rsu_slice)/rsu_slice_clock_,slow.txt fast.txt)
+$(SLICE_CLOCK) &: $(call pnr_final,rsu_slice)/rsu_slice.def $(PNR_ROOT)/flow/scripts/slice_clock.tcl
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/slice_clock.tcl \
+	  CORNERS=slow RUN_LOG_NAME_STEM=slice_clock_slow
+	$(call pnr_flow,rsu_slice,$(RSU_SLICE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/slice_clock.tcl \
+	  CORNERS=fast RUN_LOG_NAME_STEM=slice_clock_fast
+
 # TOP HOLD ECO
 # The routed top is mended on its database as a variant of its own, and its final report, GDS and
 # exports are made from that. The exports then replace those of the base layout.
 pnr_eco_results = $(call pnr_work,rsu_top)/results/asap7/rsu_top/eco
 .PHONY: pnr-top-eco
-pnr-top-eco: $(call pnr_results,rsu_top)/6_final.odb
+pnr-top-eco: $(call pnr_results,rsu_top)/6_final.odb $(SLICE_CLOCK)
 	rm -rf $(pnr_eco_results) $(call pnr_work,rsu_top)/logs/asap7/rsu_top/eco $(call pnr_work,rsu_top)/reports/asap7/rsu_top/eco
 	mkdir -p $(pnr_eco_results) $(call pnr_work,rsu_top)/logs/asap7/rsu_top/eco $(call pnr_work,rsu_top)/reports/asap7/rsu_top/eco
 	cp $(call pnr_results,rsu_top)/1_2_yosys.* $(pnr_eco_results)/
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=eco_hold ECO_SOURCE=$(call pnr_results,rsu_top) ECO_HOLD_ARGS='$(PNR_ECO_HOLD_ARGS)'
+	  RUN_LOG_NAME_STEM=eco_hold ECO_SOURCE=$(call pnr_results,rsu_top) ECO_HOLD_ARGS='$(PNR_ECO_HOLD_ARGS)' \
+	  ECO_SLICE_CLOCK='$(SLICE_CLOCK)'
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=eco do-6_report do-gds
 	mkdir -p $(call pnr_final,rsu_top)
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=eco run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/export.tcl \
