@@ -15,6 +15,82 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(RSU_SDC)
 set_propagated_clock [all_clocks]
+
+# The clock's arrival at a pin at one corner, midway between early and late, in ps.
+proc eco_clock_arrival {pin corner} {
+  set clock [lindex [get_clocks clk] 0]
+  set head "(clk ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    utl::error FLW 952 "Hold ECO: no clock arrival at [get_full_name $pin] at corner $corner."
+  }
+  return [expr {($early + $late) / 2 - [sta::time_sta_ui [lindex [$clock waveform] 0]]}]
+}
+
+# FLAT REFERENCE
+# In flat timing the slices' registers count towards the mean clock arrival, so the port budgets
+# count from another register than at the top alone. Where ECO_FLAT_REFERENCE is 1, the inputs
+# timed on clk also get a minimum delay of 0 from the top register nearest the mean arrival of
+# the whole unit, so that their hold is mended against the earlier of the two. Each slice's
+# registers stand at its clock pin's arrival plus the mean latency inside the slice, by corner,
+# that ECO_SLICE_CLOCK gives.
+if {[info exists ::env(ECO_FLAT_REFERENCE)] && $::env(ECO_FLAT_REFERENCE)} {
+  # {corner {pin ps}} of the top's registers, from the helper that the constraints source.
+  set top_sinks [::clock_arrival::sinks clk]
+  set slice_clock [dict create]
+  foreach path $::env(ECO_SLICE_CLOCK) {
+    set channel [open $path]
+    lassign [split [string trim [read $channel]]] corner count mean
+    close $channel
+    dict set slice_clock $corner [list $count $mean]
+  }
+  set flat_means [dict create]
+  dict for {corner pins} $top_sinks {
+    if {![dict exists $slice_clock $corner]} {
+      utl::error FLW 951 "Hold ECO: no slice clock latency at corner $corner."
+    }
+    lassign [dict get $slice_clock $corner] count inside
+    set sum [tcl::mathop::+ {*}[dict values $pins]]
+    set total [dict size $pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $::env(RSU_PARTITION)} {
+        continue
+      }
+      set sum [expr {$sum + $count * ([eco_clock_arrival [get_pins [$inst getName]/clk] $corner] + $inside)}]
+      incr total $count
+    }
+    dict set flat_means $corner [expr {$sum / $total}]
+  }
+  # The top register nearest the unit's mean at every corner, as the constraints choose theirs.
+  set offs [dict create]
+  dict for {corner pins} $top_sinks {
+    dict for {pin time} $pins {
+      set off [expr {abs($time - [dict get $flat_means $corner])}]
+      if {![dict exists $offs $pin] || $off > [dict get $offs $pin]} {
+        dict set offs $pin $off
+      }
+    }
+  }
+  set ranked [lmap {pin off} $offs {list $off [get_full_name $pin] $pin}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off reference_name reference
+  dict for {corner pins} $top_sinks {
+    puts [format "eco_hold: %s, mean clock arrival %.1f ps at the top's registers, %.1f ps over the unit's; reference %s at %.1f ps" \
+      $corner [::clock_arrival::mean $pins] [dict get $flat_means $corner] $reference_name [dict get $pins $reference]]
+  }
+  set clocked {}
+  foreach port [all_inputs] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+      continue
+    }
+    set path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+    if {$path ne "" && [get_full_name [get_property $path startpoint_clock]] eq "clk"} {
+      lappend clocked $port
+    }
+  }
+  set_input_delay -clock clk -reference_pin $reference -min 0 -add_delay $clocked
+  puts "eco_hold: [llength $clocked] inputs on clk also timed for hold from $reference_name"
+}
 puts "eco_hold: before, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
 
 set block [ord::get_db_block]
@@ -90,6 +166,73 @@ puts "eco_hold: [llength $trimmed] hold buffers trimmed, setup [sta::time_sta_ui
 # one that keeps it to the ends under the margin rather than padding those that meet it.
 set extra_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose {*}$extra_args
+
+# BRANCH HOLD BUFFERS
+# The repair puts its buffers at the ends. An end whose own setup slack cannot take one may still
+# be mended on one branch of its worst hold path: from the end backward, the first cell input
+# through which the worst setup slack stays at least 5 ps with a buffer before it keeps one, and
+# a buffer that leaves less, or mends nothing, is taken out again; a faster one is then tried.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set branch_buffers 0
+for {set round 0} {$round < 40} {incr round} {
+  set worst [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+  if {$worst eq "" || [get_property $worst slack] >= $hold_margin} {
+    break
+  }
+  set slack_before [get_property $worst slack]
+  set end [get_full_name [get_property $worst endpoint]]
+  set pins {}
+  foreach point [get_property $worst points] {
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "input" &&
+        ![get_property [get_cells -of_objects $pin] is_memory]} {
+      set pins [linsert $pins 0 $pin]
+    }
+  }
+  set kept ""
+  foreach pin $pins {
+    if {[get_property $pin slack_max] < 5.0 || [string match hold* [get_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    # The slowest buffer first, for the most hold; the faster flavours cost setup less.
+    foreach master {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+      set buffer [insert_buffer -buffer_cell $master -load_pins [list [get_full_name $pin]] \
+        -buffer_name hold_branch -net_name hold_branch]
+      set buffer_name [$buffer getName]
+      set buffer [[ord::get_db_block] findInst $buffer_name]
+      set setup_after [get_property [get_pins $buffer_name/Y] slack_max]
+      set hold_after [get_property [get_pins $end] slack_min]
+      if {$setup_after >= 5.0 && $hold_after > $slack_before} {
+        set kept $buffer_name
+        puts [format "eco_hold: branch buffer %s (%s) before %s, hold at %s %.1f -> %.1f ps, setup through it %.1f ps" \
+          $buffer_name $master [get_full_name $pin] $end $slack_before $hold_after $setup_after]
+        break
+      }
+      # Taken out again: its load back on its input.
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    if {$kept ne ""} {
+      break
+    }
+  }
+  if {$kept eq ""} {
+    puts [format "eco_hold: %s stays at %.1f ps: no branch of its worst hold path takes a buffer" $end $slack_before]
+    break
+  }
+  incr branch_buffers
+}
+puts "eco_hold: $branch_buffers branch hold buffers, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
 
 # Cells that were there keep their places, so that only the new ones are legalized.
 set added {}
