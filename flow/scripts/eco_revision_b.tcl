@@ -708,8 +708,58 @@ foreach entry $held {
 
 # Pins back on their nets, with the kept cuts.
 landing_unblock $blockages
-lassign [landing_restore $stand_ins] joined apart
-puts "eco_revision_b: $joined kept cuts joined to the router's wire by a point in their landing, $apart by the landing's shape alone"
+lassign [landing_restore $stand_ins 1] joined apart
+puts "eco_revision_b: $joined kept cuts joined to the router's wire at one point of each of its branches in their landing, $apart by the landing's shape alone"
+
+# SAME-NET GAPS
+# The router keeps no end-of-line rule between two pieces of one net's M2 on a track, which
+# sign-off's check holds (a gap of 25 nm between an M2 piece of the router's and a via's enclosure,
+# r19). On each routed net, two such pieces closer than 54 nm, where no other metal fits beside
+# M2's spacing on both sides, are joined by an M2 piece across the gap.
+set bridges 0
+dict for {name net} $routed {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  lassign [wire_shapes $wire] rects
+  set tracks [dict create]
+  foreach rect $rects {
+    lassign $rect layer x0 y0 x1 y1
+    if {$layer ne $m2 || $y1 - $y0 != $m2_width} {
+      continue
+    }
+    dict lappend tracks "$y0 $y1" [list $x0 $x1]
+  }
+  set encoder ""
+  dict for {track spans} $tracks {
+    lassign $track y0 y1
+    set spans [lsort -integer -index 0 $spans]
+    lassign [lindex $spans 0] lo hi
+    foreach span [lrange $spans 1 end] {
+      lassign $span a b
+      if {$a > $hi && $a - $hi < 54} {
+        if {$encoder eq ""} {
+          set encoder [odb::dbWireEncoder]
+          $encoder append $wire
+        }
+        set y [expr {($y0 + $y1) / 2}]
+        $encoder newPath $m2 ROUTED
+        $encoder addPoint $hi $y 0
+        $encoder addPoint $a $y 0
+        incr bridges
+      }
+      if {$a > $hi} {
+        set lo $a
+      }
+      set hi [expr {max($hi, $b)}]
+    }
+  }
+  if {$encoder ne ""} {
+    $encoder end
+  }
+}
+puts "eco_revision_b: $bridges gaps between pieces of one net's M2 joined"
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

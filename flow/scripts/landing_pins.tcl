@@ -76,38 +76,110 @@ proc landing_stand_in {iterm net cuts} {
   return [list $iterm $net $cuts $terms $holds]
 }
 
-# The points on M2 of a routed wire: path points on M2 and the feet of vias up from M2.
+# The points on M2 of a routed wire, {x y foot branch}: path points on M2 (foot 0) and the feet
+# of vias up from M2 (foot 1); and its M2 segments along a track, {x0 x1 y branch}. branch names
+# the piece of the wire that the point lies on: along each path and through its junctions, and
+# between points that share a layer and a place. Patches join nothing.
+proc landing_find {parents id} {
+  upvar $parents parent
+  while {[dict exists $parent $id] && [dict get $parent $id] ne $id} {
+    set id [dict get $parent $id]
+  }
+  return $id
+}
+
 proc landing_m2_points {wire} {
   set m2 [[[ord::get_db] getTech] findLayer M2]
   set points {}
+  set segments {}
+  set at [dict create]
+  set parent [dict create]
+  set places [dict create]
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set layer ""
+  set previous ""
   while {1} {
     set op [$decoder next]
     if {$op == $odb::dbWireDecoder_END_DECODE} {
       break
     }
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+    if {$op == $odb::dbWireDecoder_PATH} {
       set layer [$decoder getLayer]
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      if {$layer eq $m2} {
-        lappend points [$decoder getPoint]
-      }
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-      if {$layer eq $m2} {
-        lappend points [$decoder getPoint]
-      }
+      set previous ""
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
       set layer [$decoder getLayer]
+      set previous [$decoder getJunctionValue]
+      dict set parent $previous [landing_find parent $previous]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_TECH_VIA \
+        $odb::dbWireDecoder_VIA]} {
+      set id [$decoder getJunctionId]
+      dict set parent $id $id
+      if {$previous ne ""} {
+        dict set parent [landing_find parent $id] [landing_find parent $previous]
+      }
+      lassign [$decoder getPoint] px py
+      if {$layer eq $m2 && $previous ne "" && [dict exists $at $previous] &&
+          $op != $odb::dbWireDecoder_TECH_VIA && $op != $odb::dbWireDecoder_VIA} {
+        lassign [dict get $at $previous] qx qy
+        if {$qy == $py && $qx != $px} {
+          lappend segments [list [expr {min($qx, $px)}] [expr {max($qx, $px)}] $py $id]
+        }
+      }
+      set layers [list $layer]
+      if {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+        set below $layer
+        set layer [$decoder getLayer]
+        lappend layers $layer
+        if {$below eq $m2} {
+          lappend points [list $px $py 1 $id]
+        }
+      } elseif {$layer eq $m2} {
+        lappend points [list $px $py 0 $id]
+      }
+      dict set at $id [list $px $py]
+      foreach on $layers {
+        set place "$on,$px,$py"
+        if {[dict exists $places $place]} {
+          dict set parent [landing_find parent $id] [landing_find parent [dict get $places $place]]
+        } else {
+          dict set places $place $id
+        }
+      }
+      set previous $id
     }
   }
-  return $points
+  set found {}
+  foreach point $points {
+    lassign $point px py foot id
+    lappend found [list $px $py $foot [landing_find parent $id]]
+  }
+  set spans {}
+  foreach segment $segments {
+    lassign $segment x0 x1 py id
+    lappend spans [list $x0 $x1 $py [landing_find parent $id]]
+  }
+  return [list $found $spans]
+}
+
+# Whether rank a, a list of numbers, comes before rank b.
+proc landing_rank_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y} {
+      return 1
+    }
+    if {$x > $y} {
+      return 0
+    }
+  }
+  return 0
 }
 
 # Puts each pin back on its net with its cuts, landings and joining pieces. Gives back the number
 # of cuts joined at a point of the router's wire and the number joined by the landing's shape
-# alone (where the router's wire only crosses it).
-proc landing_restore {records} {
+# alone (where the router's wire only crosses it). With branches, every branch of the router's
+# wire that reaches the landing is joined (revision B's kept landings, see below).
+proc landing_restore {records {branches 0}} {
   set tech [[ord::get_db] getTech]
   set m1 [$tech findLayer M1]
   set m2 [$tech findLayer M2]
@@ -127,13 +199,16 @@ proc landing_restore {records} {
     $net setDoNotTouch [lindex $holds 1]
     set wire [$net getWire]
     set points {}
+    set spans {}
     if {$wire eq "NULL"} {
       set wire [odb::dbWire_create $net]
     } else {
-      set points [landing_m2_points $wire]
+      lassign [landing_m2_points $wire] points spans
     }
     set encoder [odb::dbWireEncoder]
     $encoder append $wire
+    # Branches that this pin's joins have made one.
+    set joins [dict create]
     foreach cut $cuts {
       lassign $cut x y rect
       lassign $rect x0 y0 x1 y1
@@ -143,21 +218,62 @@ proc landing_restore {records} {
       $encoder newPath $m2 ROUTED
       $encoder addPoint $x $y
       $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
-      # The router's nearest point inside the landing.
-      set best ""
-      set best_distance 1e18
+      # The router's nearest point inside the landing. The foot of a via up from M2 is part of
+      # the router's tree for certain, whereas an M2 piece may hang on it by a patch alone, which
+      # the extraction does not follow. With branches, the router's wire may also pass through
+      # the landing, as through a pin, and reach it from several branches that only the landing
+      # joins: the cut is then joined to one point of each branch, a foot before a path point,
+      # and never twice to one branch, so that no loop is made.
+      set chosen [dict create]
       foreach point $points {
-        lassign $point px py
-        if {$py == $y && $px >= $x0 && $px <= $x1 && abs($px - $x) < $best_distance} {
-          set best $px
-          set best_distance [expr {abs($px - $x)}]
+        lassign $point px py foot branch
+        if {$py != $y || $px < $x0 || $px > $x1} {
+          continue
+        }
+        set key [expr {$branches ? [landing_find joins $branch] : 0}]
+        # A point of the router's that lies on the cut itself was seen to join nothing in
+        # sign-off's extraction (r19): such a point comes last.
+        set rank [list [expr {$branches && $px == $x}] [expr {$branches && !$foot}] [expr {abs($px - $x)}]]
+        if {![dict exists $chosen $key] || [landing_rank_less $rank [lindex [dict get $chosen $key] 1]]} {
+          dict set chosen $key [list $px $rank]
         }
       }
-      if {$best ne "" && $best != $x} {
-        $encoder newPath $m2 ROUTED
-        $encoder addPoint $x $y
-        # No extension past the router's point, which may lie on the landing's edge.
-        $encoder addPoint $best $y 0
+      set best ""
+      set first ""
+      dict for {key entry} $chosen {
+        set px [lindex $entry 0]
+        set best $px
+        if {$branches} {
+          if {$first eq ""} {
+            set first $key
+          } else {
+            dict set joins $key $first
+          }
+        }
+        # A branch whose M2 runs across the cut touches the cut's top already: a piece beside it
+        # closes a loop, after which sign-off's extraction was seen to leave pins apart (r19).
+        set across 0
+        if {$branches} {
+          foreach span $spans {
+            lassign $span sx0 sx1 sy sbranch
+            if {$sy == $y && $sx0 < $x && $x < $sx1 && [landing_find joins $sbranch] eq $key} {
+              set across 1
+            }
+          }
+        }
+        if {$px != $x && !$across} {
+          $encoder newPath $m2 ROUTED
+          $encoder addPoint $x $y
+          # Without branches, no extension past the router's point, which may lie on the
+          # landing's edge. With them, the piece keeps M2's default extension, within the metal of
+          # the router's own point: sign-off's extraction joined pieces so drawn where it left
+          # five of twelve without (r19).
+          if {$branches} {
+            $encoder addPoint $px $y
+          } else {
+            $encoder addPoint $px $y 0
+          }
+        }
       }
       if {$best ne ""} {
         incr joined
