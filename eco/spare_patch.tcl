@@ -576,14 +576,15 @@ proc eco_buffer_long_nets {change limit groups} {
         lassign [eco_center $stage] stage_x stage_y
         if {abs($stage_x - [lindex $point 0]) + abs($stage_y - [lindex $point 1]) <= $limit / 2.0} {
           # MIDDLE STAGES
-          # The wire from the driver's side to the far stage is held to limit um as well: where it
-          # is longer, the free spare buffer nearest its middle drives it on, if no half is then
-          # longer than two thirds of the whole; failing that, two free spare inverters nearest
-          # its thirds, on the same terms. The groups along the way may hold single inverters
-          # only.
+          # Where the level's RSU_ECO_MIDDLE_STAGES is 1, the wire from the driver's side to the
+          # far stage is held to limit um as well: where it is longer, the free spare buffer
+          # nearest its middle drives it on, if no half is then longer than two thirds of the
+          # whole; failing that, two free spare inverters nearest its thirds, on the same terms.
+          # The groups along the way may hold single inverters only.
           dict set ::eco_spares_used $stage $change
           set hop [expr {abs($stage_x - $x) + abs($stage_y - $y)}]
-          if {$hop > $limit} {
+          set middle_stages [expr {[info exists ::env(RSU_ECO_MIDDLE_STAGES)] && $::env(RSU_ECO_MIDDLE_STAGES) eq "1"}]
+          if {$middle_stages && $hop > $limit} {
             set chain {}
             set middle_point [list [expr {($stage_x + $x) / 2.0}] [expr {($stage_y + $y) / 2.0}]]
             set middle [eco_take_spare_in BUFx2_ASAP7_75t_R $middle_point {}]

@@ -14,3 +14,13 @@ export RSU_CLOCK_GATE_FLAVOUR = SL
 # draw the unit's mean arrival, and with it the port budgets' reference, 12.6 ps earlier than the
 # top alone has it. The hold ECO also mends the inputs' hold from that reference.
 export ECO_FLAT_REFERENCE = 1
+
+# REVISION B
+# On the grade's top, the router's wire reaches many kept landings from two sides, as it would a
+# pin, and a join to one point left 32 nets with partial parasitics in sign-off's extraction; a
+# join to each branch left 7 (r19). At 1.06 GHz the single join leaves none and the branch join
+# six, so it stays there. The grade's long new net also missed slew at its far stage
+# (0.336 ns against 0.32) and gets middle stages, which at 1.06 GHz would take a grid inverter
+# whose kept cut gives way.
+export RSU_LANDING_JOIN = branches
+export RSU_ECO_MIDDLE_STAGES = 1

@@ -708,8 +708,13 @@ foreach entry $held {
 
 # Pins back on their nets, with the kept cuts.
 landing_unblock $blockages
-lassign [landing_restore $stand_ins 1] joined apart
-puts "eco_revision_b: $joined kept cuts joined to the router's wire at one point of each of its branches in their landing, $apart by the landing's shape alone"
+# The joining rule: foot by default; the level's RSU_LANDING_JOIN may name branches.
+set join [expr {[info exists ::env(RSU_LANDING_JOIN)] && $::env(RSU_LANDING_JOIN) ne "" ? $::env(RSU_LANDING_JOIN) : "foot"}]
+if {$join ni {foot branches}} {
+  utl::error ECO 40 "RSU_LANDING_JOIN is $join, not foot or branches."
+}
+lassign [landing_restore $stand_ins $join] joined apart
+puts "eco_revision_b: $joined kept cuts joined to the router's wire in their landing ($join), $apart by the landing's shape alone"
 
 # SAME-NET GAPS
 # The router keeps no end-of-line rule between two pieces of one net's M2 on a track, which

@@ -177,9 +177,11 @@ proc landing_rank_less {a b} {
 
 # Puts each pin back on its net with its cuts, landings and joining pieces. Gives back the number
 # of cuts joined at a point of the router's wire and the number joined by the landing's shape
-# alone (where the router's wire only crosses it). With branches, every branch of the router's
-# wire that reaches the landing is joined (revision B's kept landings, see below).
-proc landing_restore {records {branches 0}} {
+# alone (where the router's wire only crosses it). join is nearest (revision A's spare landings),
+# foot or branches (revision B's kept landings, see below).
+proc landing_restore {records {join nearest}} {
+  set foot_first [expr {$join ne "nearest"}]
+  set branches [expr {$join eq "branches"}]
   set tech [[ord::get_db] getTech]
   set m1 [$tech findLayer M1]
   set m2 [$tech findLayer M2]
@@ -220,10 +222,10 @@ proc landing_restore {records {branches 0}} {
       $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
       # The router's nearest point inside the landing. The foot of a via up from M2 is part of
       # the router's tree for certain, whereas an M2 piece may hang on it by a patch alone, which
-      # the extraction does not follow. With branches, the router's wire may also pass through
-      # the landing, as through a pin, and reach it from several branches that only the landing
-      # joins: the cut is then joined to one point of each branch, a foot before a path point,
-      # and never twice to one branch, so that no loop is made.
+      # the extraction does not follow: with foot or branches, a foot comes first. With branches,
+      # the router's wire may also pass through the landing, as through a pin, and reach it from
+      # several branches that only the landing joins: the cut is then joined to one point of each
+      # branch, and never twice to one branch, so that no loop is made.
       set chosen [dict create]
       foreach point $points {
         lassign $point px py foot branch
@@ -233,7 +235,7 @@ proc landing_restore {records {branches 0}} {
         set key [expr {$branches ? [landing_find joins $branch] : 0}]
         # A point of the router's that lies on the cut itself was seen to join nothing in
         # sign-off's extraction (r19): such a point comes last.
-        set rank [list [expr {$branches && $px == $x}] [expr {$branches && !$foot}] [expr {abs($px - $x)}]]
+        set rank [list [expr {$branches && $px == $x}] [expr {$foot_first && !$foot}] [expr {abs($px - $x)}]]
         if {![dict exists $chosen $key] || [landing_rank_less $rank [lindex [dict get $chosen $key] 1]]} {
           dict set chosen $key [list $px $rank]
         }
