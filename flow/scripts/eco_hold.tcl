@@ -170,8 +170,14 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbos
 # BRANCH HOLD BUFFERS
 # The repair puts its buffers at the ends. An end whose own setup slack cannot take one may still
 # be mended on one branch of its worst hold path: from the end backward, the first cell input
-# through which the worst setup slack stays at least 5 ps with a buffer before it keeps one, and
-# a buffer that leaves less, or mends nothing, is taken out again; a faster one is then tried.
+# through which the worst setup slack stays at least branch_setup with a buffer before it keeps
+# one, and a buffer that leaves less, or mends nothing, is taken out again; a faster one is then
+# tried. Before a buffer, a cell of the path is first given a slower threshold flavour of its
+# own footprint, which delays it a little at both corners, on the same terms. Revision B's hole
+# adds a gate on the grant paths from sc_ready, which cost them 14.2 ps in sign-off on the
+# grade's top, where the flow's wires read them 3.6 ps worse than sign-off's (r19): 15 ps here
+# leaves revision B about 4 ps.
+set branch_setup 15.0
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set branch_buffers 0
 for {set round 0} {$round < 40} {incr round} {
@@ -190,8 +196,37 @@ for {set round 0} {$round < 40} {incr round} {
     }
   }
   set kept ""
+  # Slower flavours of the path's cells, from the end backward.
   foreach pin $pins {
-    if {[get_property $pin slack_max] < 5.0 || [string match hold* [get_name [get_cells -of_objects $pin]]]} {
+    set cell [get_cells -of_objects $pin]
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set master [[$inst getMaster] getName]
+    if {[string match hold* [$inst getName]] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+      continue
+    }
+    foreach slower [expr {$flavour eq "SL" ? {L R} : {R}}] {
+      set lib_cell [get_lib_cells */${stem}$slower]
+      if {$lib_cell eq ""} {
+        continue
+      }
+      replace_cell [get_full_name $cell] $lib_cell
+      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+      set setup_after [get_property $output slack_max]
+      set hold_after [get_property [get_pins $end] slack_min]
+      if {$setup_after >= $branch_setup && $hold_after > $slack_before} {
+        set kept [get_full_name $cell]
+        puts [format "eco_hold: branch flavour %s %s -> %s, hold at %s %.1f -> %.1f ps, setup through it %.1f ps" \
+          $kept $master ${stem}$slower $end $slack_before $hold_after $setup_after]
+        break
+      }
+      replace_cell [get_full_name $cell] [get_lib_cells */$master]
+    }
+    if {$kept ne ""} {
+      break
+    }
+  }
+  foreach pin [expr {$kept eq "" ? $pins : {}}] {
+    if {[get_property $pin slack_max] < $branch_setup || [string match hold* [get_name [get_cells -of_objects $pin]]]} {
       continue
     }
     # The slowest buffer first, for the most hold; the faster flavours cost setup less.
@@ -202,7 +237,7 @@ for {set round 0} {$round < 40} {incr round} {
       set buffer [[ord::get_db_block] findInst $buffer_name]
       set setup_after [get_property [get_pins $buffer_name/Y] slack_max]
       set hold_after [get_property [get_pins $end] slack_min]
-      if {$setup_after >= 5.0 && $hold_after > $slack_before} {
+      if {$setup_after >= $branch_setup && $hold_after > $slack_before} {
         set kept $buffer_name
         puts [format "eco_hold: branch buffer %s (%s) before %s, hold at %s %.1f -> %.1f ps, setup through it %.1f ps" \
           $buffer_name $master [get_full_name $pin] $end $slack_before $hold_after $setup_after]
@@ -232,7 +267,7 @@ for {set round 0} {$round < 40} {incr round} {
   }
   incr branch_buffers
 }
-puts "eco_hold: $branch_buffers branch hold buffers, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
+puts "eco_hold: $branch_buffers branch flavours and hold buffers, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
 
 # Cells that were there keep their places, so that only the new ones are legalized.
 set added {}
