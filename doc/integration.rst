@@ -296,7 +296,13 @@ there again. Landings of one old net that would clash as two nets are first
 cut back to the least length, placed along the old metal where their new
 ends keep clear of other metal; a pin whose landing still clashes, or finds no
 clear place, gives up its cut and is reached as any pin (the run records
-count them). Other nets near the rewired ones are
+count them). Afterwards each kept cut is joined by an M2 piece to the
+router's wire in its landing: to the nearest foot of a via up from M2, else
+the nearest path point; on the grade's top, where the router reaches many
+landings from two sides as it would a pin, to one point of each branch of its
+wire that reaches the landing (``RSU_LANDING_JOIN``). Two pieces of one net's
+M2 on a track less than 54 nm apart are joined, since the router keeps no
+end-of-line rule between them. Other nets near the rewired ones are
 held in place while the router runs, and nets within 0.1 um of a taken spare
 (clock nets aside) are routed again on their own landings. ``make via12-causes`` sorts any cut that
 differs from revision A by cause. A new flop is clocked from the nearest

@@ -508,7 +508,23 @@ paths share with short ones. On the routed top, a hold buffer through which
 the worst setup slack is under 25 ps is taken out wherever the worst hold
 slack through it, less its own fast-corner delay, is still 15 ps on the
 extracted wires, and the remaining hold misses are then mended at a margin of
-12 ps.
+12 ps. An end whose own setup slack cannot take a buffer is mended on its
+worst hold path: from the end backward, a cell first takes a slower
+threshold flavour of its own footprint, or else a cell input gets a buffer,
+wherever the worst setup slack through it stays at least 15 ps, which leaves
+revision B's hole gate on the grant paths about 4 ps (it cost them 14.2 ps on
+the grade's top, r19).
+
+In flat timing the slices' registers count towards the mean clock arrival
+from which the port budgets count. On the grade's top they are clocked 18 ps
+before the top's own registers on average, so the unit's mean comes 12.6 ps
+earlier than the top's, and with it the reference of the input budgets: the
+grade's flat hold at FF missed by 2.3 ps on ``sc_ready`` into a port register
+that the top alone passed (r18). The grade's hold ECO therefore also times the
+inputs on ``clk`` from the top register nearest the unit's mean arrival,
+which it finds from each slice's clock pin and the slice's own mean register
+latency (``flow/scripts/slice_clock.tcl``), and mends their hold against the
+earlier of the two references.
 
 The 1.12 GHz grade
 ------------------
@@ -610,7 +626,13 @@ The digit part of the signed-key patch is the XOR gates and the gates that
 feed only them. The buffers drive the long wires between the control and digit
 parts and delay the hole's copy of ``beat_accepted`` for hold. A new wire
 longer than 60 um gets a buffer beside its driver, and loads beyond 60 um get
-a second buffer near them where a free one lies within 30 um. The hole's and
+a second buffer near them where a free one lies within 30 um. On the grade's
+top (``RSU_ECO_MIDDLE_STAGES``), a wire from the driver's side to that second
+buffer longer than 60 um is split by a free spare buffer near its middle, or
+by two free spare inverters near its thirds, where no part is then longer than
+two thirds of the whole: the grade's 151 um wire missed the slew limit at the
+far buffer (0.336 ns against 0.32, r18). At 1.06 GHz the same wire meets it,
+and the inverter there would give up its kept cut. The hole's and
 the digit's groups are SLVT because their cells join the grant path and the
 digit registers' inputs, which are SLVT there too.
 
