@@ -346,7 +346,23 @@ tree and routing. Area is standard-cell area without macros.
      - +21.0 ps (A), +18.3 ps (B), +25.8 ps (grade top)
      - 0
      - +11.2 ps (A), +11.0 ps (B), +9.3 ps (grade top)
-     - 600 (A), 590 (grade)
+     - 600 (A, misread: 1,180, see r19), 590 (grade)
      - 0 (A, B, grade A); 1 (grade B)
      - 2,234 (A), 2,273 (grade)
      - ``r18_release_1_2.rst``
+   * - r19 release 1.3
+     - ``ee32aa0`` to ``f915f0e``
+     - all levels and the grade; the work in a copy of a rebuild, then one
+       clean clone, empty ``build/``
+     - the grade's flat FF hold mended (-2.3 to +0.8 ps) and revision B on the
+       grade's top down to SIGNOFF OPEN; ``make signoff`` status 0 (slice,
+       revision A, revision B SIGNOFF PASS), release bars PASS for all
+       three; ``make signoff-fast`` status 2 (``make frozen-m1`` on the two
+       moved cuts)
+     - +21.0 ps (A), +16.8 ps (B), +19.7 ps (grade top), +12.0 ps (grade B)
+     - 0
+     - +11.2 ps (A), +10.7 ps (B), +11.5 ps (grade top)
+     - 1,180 (A), 590 (grade)
+     - 0 (A, B, grade A); 1 (grade B, open)
+     - 2,234 (A), 2,273 (grade)
+     - ``r19_release_1_3.rst``

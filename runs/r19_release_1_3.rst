@@ -89,8 +89,8 @@ The setup floor was read in three steps, each laid out and signed off:
 
 Revision B's hole gate costs the grant paths 14.2 ps (the second row), and
 the flow's wires read them 3.6 ps worse than sign-off's, so the floor of
-15 ps leaves revision B about 4 ps. The window on ``prefetch_count[0]`` is
-narrow: the capture register is clocked 37 ps after the top's mean at FF,
+15 ps leaves revision B about 4 ps at the least (it kept 12.0 ps). The window on ``prefetch_count[0]`` is
+narrow: the capture register is clocked about 25 ps after the top's mean at FF,
 and the unit's reference another 12.6 ps earlier; +0.8 ps of flat hold is
 thin, and the open items say so. Balancing the slices' clock pins later in
 the grade's tree, which would remove the 12.6 ps at its cause, was not tried
@@ -164,3 +164,111 @@ leaves its tie, whose cut moved from (19.089, 47.871) to (19.089, 48.015) um;
 its landing shares tie metal with a pin that stays tied, and the two would
 clash as two nets. The hole alone on the grade's top keeps every cut (r18: 1
 moved).
+
+Release 1.3: the release run
+----------------------------
+
+Release 1.3 is ``f915f0e``. Its release run is one clean clone of that
+commit with an empty ``build/``, 8 threads for the layout and 4 sign-off jobs
+on a 15-core machine, with two chains side by side (the grade's started
+7 minutes later, so that the two did not apply revision B's RTL patches at
+once):
+
+* ``make signoff SIGNOFF_FLAGS=--record``, ``make -k -j 3 release``, ``make
+  handoff`` and ``make checks-fail-once frozen-m1-fail-once
+  spare-map-fail-once``;
+* ``make signoff-fast SIGNOFF_FLAGS=--record``, ``make release-fast`` and
+  ``make handoff-fast``.
+
+``make signoff`` ended with status 0 in 41 min 44 s. ``make signoff-fast``
+ended with status 2 in 44 min 50 s: revision B on the grade's top gives
+SIGNOFF OPEN, which exits 0, but ``make frozen-m1`` counts its two moved cuts
+and fails; every other step passed, the grade's flat timing among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Release bars
+   * - ``rsu_slice``
+     - SIGNOFF PASS, 28 checks passed: setup +26.0 ps, hold +12.4 ps (FF)
+     - SIGNOFF PASS
+   * - ``rsu_top`` (revision A)
+     - SIGNOFF PASS, 29 checks passed: setup +21.0 ps (``sc_ready`` to a
+       lane's output clock gate), hold +11.2 ps (FF), port skew 28.0 ps
+     - SIGNOFF PASS
+   * - ``rsu_top_b`` (revision B)
+     - SIGNOFF PASS, 30 checks passed: frozen 7 of 7 (``layer/M1`` 0
+       changes), setup +16.8 ps, hold +10.7 ps (FF), port skew 33.5 ps
+     - SIGNOFF PASS
+   * - ``rsu_top_hole``
+     - SIGNOFF PARTIAL as run (lock, equivalence and frozen, all 3 PASS)
+     - not run
+   * - ``rsu_slice_fast``
+     - SIGNOFF PASS, 28 checks passed: setup +16.3 ps, hold +9.4 ps (FF)
+     - SIGNOFF PASS
+   * - ``rsu_top_fast``
+     - SIGNOFF PASS, 29 checks passed: setup +19.7 ps (``sc_ready`` to
+       ``prefetch_count[1]``), hold +11.5 ps (FF), port skew 28.1 ps
+     - SIGNOFF PASS
+   * - ``rsu_top_b_fast`` (revision B on the grade's top)
+     - SIGNOFF OPEN, 26 checks passed; open: frozen (2 VIA12 moved),
+       routing (3 router faults), drc (1, M3.S.6), parasitics (7 nets);
+       setup +12.0 ps, hold +11.4 ps (FF)
+     - SIGNOFF FAIL (27 passed; frozen, routing, drc and parasitics
+       fail, since the release bars allow no open item)
+   * - ``rsu_top_hole_fast``
+     - SIGNOFF PARTIAL as run: lock and equivalence PASS, frozen open
+       (1 VIA12)
+     - not run
+
+The slices and revision A at 1.06 GHz give the same figures as in r18, item
+for item in the excerpts; revision B at 1.06 GHz moved by its new joins and
+gaps (setup +18.3 to +16.8 ps, hold +11.0 to +10.7 ps). Excerpts:
+``signoff/r19_*.txt``. Pictures: ``pictures/``.
+
+Project checks. At 1.06 GHz (``make signoff``): scan flush 6 and 32 chains,
+four-state 2,551 samples, target checks (slice utilization 56.8%, SLVT
+11.5% / 9.3% / 11.0%, spares 2.01% and 17.0 um, 2.20% and 20.9 um, revision
+B 103 spares in use and 2.07% still spare), drop split 2.242% (revision B
+2.241%), mutant proofs, ``make frozen-m1`` 0 of 45,415 V1 cuts changed for
+revision B and for the hole alone, flat timing of revision A setup +24.2 ps
+and hold +29.0 ps (SS), hold +6.9 ps (FF), of revision B +20.7, +17.5 and
++6.6 ps: all PASS. On the grade (``make signoff-fast``): scan flush,
+four-state, target checks (utilization 59.2%, SLVT 16.0% / 11.2% / 14.9%,
+spares 1.95% and 16.7 um, 2.17% and 21.2 um), drop split 2.440%, mutant
+proofs and flat timing (setup +17.9 ps, hold +28.3 ps at SS, hold +0.8 ps at
+FF) all PASS; ``make frozen-m1`` FAIL on revision B: 2 of 46,515 V1 cuts
+added and 2 removed, the two moves above (the recipe stops there, so the
+hole alone was not compared by it; sign-off's frozen comparison counts its
+one).
+
+Global routing of the top ends at 1,180 tracks over the derated capacity on
+1,105 gcell edges at 1.06 GHz and 590 on 561 in the grade; r18 gave 600 for
+1.06 GHz, which is a figure of the grade's log.
+
+Hand-off and fail-once checks
+-----------------------------
+
+``make handoff`` ended with status 0 in 2 min 7 s: ``build/handoff`` holds
+the slice's GDS, LEF, netlist and Liberty at three corners (6 files) and
+revision A's and revision B's tops each with GDS, LEF, netlist, Liberty and
+SPEF at three corners and SDC for ``func`` and ``shift`` (11 files each), and
+the spare map (slice 296 cells and top 392, none used; revision B 111 used,
+0 faults).
+
+``make checks-fail-once frozen-m1-fail-once spare-map-fail-once`` ended with
+status 0 in 2 min 51 s: every check rejected its bad input, among them an
+added M1 wire and a moved VIA12 (rejected by ``frozen_m1.py`` and by
+``via12_causes.py``) and a spare input moved off its tie.
+
+``make -k -j 3 release`` ended with status 0 in 21 min 47 s. ``make
+release-fast`` ended with status 2 in 47 min 2 s: the grade's slice and
+revision A pass, revision B on the grade's top fails on its open items. ``make
+handoff-fast`` ended with status 0 in 1 min 45 s: ``build/fast/handoff``
+holds the grade's slice (6 files) and its revision A and revision B tops (11
+files each).
+
+A CI dry run (``.ci/run`` with an empty HOME on a clean clone of
+``f915f0e``) passed in 356 s.

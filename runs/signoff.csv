@@ -56,47 +56,47 @@ rsu_top_b,core_area_um2,32702.1
 rsu_top_b,die_area_um2,33510.2
 rsu_top_b,excepted_endpoints,648
 rsu_top_b,exceptions,7
-rsu_top_b,hold_slack_ns,0.011046
+rsu_top_b,hold_slack_ns,0.010657
 rsu_top_b,max_delays_ns,10.943
 rsu_top_b,period_ns,0.943
-rsu_top_b,power_mw,49.6266
-rsu_top_b,setup_slack_ns,0.018317
+rsu_top_b,power_mw,49.6281
+rsu_top_b,setup_slack_ns,0.016804
 rsu_top_b,sort_cycles_over_bound,-152
 rsu_top_b,synth_cells,7953
 rsu_top_b,timed_endpoints,13442
-rsu_top_b,wire_length_um,177653
+rsu_top_b,wire_length_um,177864
 rsu_top_b_fast,bench_hole_cycles,255
 rsu_top_b_fast,bench_record_latency_max,11
 rsu_top_b_fast,bench_sort_cycles,5468
 rsu_top_b_fast,bench_sort_cycles_raw,5723
 rsu_top_b_fast,bench_sort_records,4096
-rsu_top_b_fast,cell_area_um2,2272.6
+rsu_top_b_fast,cell_area_um2,2272.67
 rsu_top_b_fast,core_area_um2,32702.1
 rsu_top_b_fast,die_area_um2,33510.2
 rsu_top_b_fast,excepted_endpoints,648
 rsu_top_b_fast,exceptions,7
-rsu_top_b_fast,hold_slack_ns,0.010566
+rsu_top_b_fast,hold_slack_ns,0.011398
 rsu_top_b_fast,max_delays_ns,10.893
 rsu_top_b_fast,period_ns,0.893
-rsu_top_b_fast,power_mw,52.5513
-rsu_top_b_fast,setup_slack_ns,0.014609
+rsu_top_b_fast,power_mw,52.5571
+rsu_top_b_fast,setup_slack_ns,0.011981
 rsu_top_b_fast,sort_cycles_over_bound,-152
 rsu_top_b_fast,synth_cells,7848
 rsu_top_b_fast,timed_endpoints,13442
-rsu_top_b_fast,wire_length_um,182421
+rsu_top_b_fast,wire_length_um,182500
 rsu_top_fast,bench_record_latency_max,10
 rsu_top_fast,bench_sort_cycles,5537
 rsu_top_fast,bench_sort_records,4096
-rsu_top_fast,cell_area_um2,2272.6
+rsu_top_fast,cell_area_um2,2272.67
 rsu_top_fast,core_area_um2,32702.1
 rsu_top_fast,die_area_um2,33510.2
 rsu_top_fast,excepted_endpoints,644
 rsu_top_fast,exceptions,7
-rsu_top_fast,hold_slack_ns,0.009311
+rsu_top_fast,hold_slack_ns,0.011461
 rsu_top_fast,max_delays_ns,10.893
 rsu_top_fast,period_ns,0.893
 rsu_top_fast,power_mw,52.6709
-rsu_top_fast,setup_slack_ns,0.025784
+rsu_top_fast,setup_slack_ns,0.019686
 rsu_top_fast,sort_cycles_over_bound,-83
 rsu_top_fast,synth_cells,7954
 rsu_top_fast,timed_endpoints,13410
