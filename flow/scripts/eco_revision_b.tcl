@@ -7,6 +7,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] landing_pins.tcl]
+source [file join [file dirname [info script]] mend_markers.tcl]
+source [file join [file dirname [info script]] wire_runs.tcl]
 
 # TIMING
 # For the choices that the scripts judge by timing. Revision A's extracted wires are read ahead
@@ -765,6 +767,43 @@ dict for {name net} $routed {
   }
 }
 puts "eco_revision_b: $bridges gaps between pieces of one net's M2 joined"
+
+# LAST MARKERS
+# The router's check on the whole top, now that every net is plain wiring again; markers from M3
+# up are mended by lengthening a wire of their nets (mend_markers.tcl), and what is left stays in
+# the report for sign-off's routing check to judge.
+drt::check_drc -output_file $::env(REPORTS_DIR)/6_eco_markers.rpt
+lassign [mend_markers $::env(REPORTS_DIR)/6_eco_markers.rpt $routed $::env(REPORTS_DIR)] total mended left routed
+puts "eco_revision_b: the router's check found $total markers, $mended mended, [llength $left] left"
+foreach marker $left {
+  puts "eco_revision_b: left: $marker"
+}
+
+# STRAIGHT RUNS
+# Each routed net's wire is written anew as straight runs with a point at every joint
+# (wire_runs.tcl): the same metal, so that the extraction finds every kept cut joined.
+set rewritten 0
+set merged 0
+set unwired 0
+set kept_as_is {}
+dict for {name net} $routed {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unwired
+    continue
+  }
+  set count [wire_runs_rewrite $net]
+  if {$count < 0} {
+    lappend kept_as_is $name
+  } else {
+    incr rewritten
+    incr merged $count
+  }
+}
+puts "eco_revision_b: $rewritten routed nets written as straight runs ($merged overlapping pieces merged),\
+  $unwired without a wire, [llength $kept_as_is] kept as they were: [lrange $kept_as_is 0 9]"
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
