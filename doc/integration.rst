@@ -302,7 +302,15 @@ the nearest path point; on the grade's top, where the router reaches many
 landings from two sides as it would a pin, to one point of each branch of its
 wire that reaches the landing (``RSU_LANDING_JOIN``). Two pieces of one net's
 M2 on a track less than 54 nm apart are joined, since the router keeps no
-end-of-line rule between them. Other nets near the rewired ones are
+end-of-line rule between them. The router's own check then runs on the whole
+top; a marker from M3 up is mended by lengthening a wire of one of its nets
+along its layer, half a pitch first, kept only where the check then finds no
+marker round the place and fewer in the whole top
+(``flow/scripts/mend_markers.tcl``); M1, V1 and M2 are never drawn on there.
+Last, each routed net's wire is written anew as straight runs, the same metal
+with no two pieces of a track overlapping and a path point at every via and
+joint (``flow/scripts/wire_runs.tcl``), so that an extraction that builds its
+network from the wire's points finds every kept cut joined. Other nets near the rewired ones are
 held in place while the router runs, and nets within 0.1 um of a taken spare
 (clock nets aside) are routed again on their own landings. ``make via12-causes`` sorts any cut that
 differs from revision A by cause. A new flop is clocked from the nearest

@@ -1,0 +1,68 @@
+r20: revision B's last markers and joints on the grade's top; release 1.4
+========================================================================
+
+This record has two parts: the work on what release 1.3 left open on
+revision B of the 1.12 GHz grade's top (r19), done in the release run's own
+clone of ``f915f0e`` with its build, and the release run of release 1.4, one
+clean clone of one commit with an empty ``build/``.
+
+Partial parasitics
+------------------
+
+r19 left 7 nets of revision B on the grade's top with partial parasitics in
+sign-off's extraction (``_0667_``, ``net3408``, ``net3662``, ``net3665``,
+``net4791``, ``spare_output_low_data`` and ``u_desc_queue._0701_``), although
+the routing check and LVS find their pins joined. The layout's own extraction
+(``6_final.spef``) finds every one of them whole; sign-off's reads the DEF
+and builds each net's network from the points of its paths anew.
+
+Read on ``_0667_``: four of its pins have their kept cuts on one M2 bar of
+revision A (x 122.107 to 122.837 um on the track at y 62.829 um), which
+stood in for the four pins as four pins of the net for the router, with
+the same shape. The router reached them by two vias down from M3 and by four
+copies of one M2 piece along the bar, and the joins of ``landing_restore``
+add pieces along the bar from each cut to the router's points. The DEF thus
+holds several overlapping pieces on one track. Dumping the wire of
+``_0667_`` as the extraction's reader orders it (OpenDB's ``orderWires``,
+run by hand in OpenROAD on a copy of the DEF) shows the main tree running
+along the bar to the right and back, and the branch to the scan input
+``u_sequencer.digit_next[0]/SI`` as a path of its own that ends on the
+bar's point at x 122.517 um without being joined to it: the pin is the island
+that sign-off's report names.
+
+The cure (``flow/scripts/wire_runs.tcl``): after the joins, each routed net's
+wire is written anew as straight runs: on each layer and track the pieces of
+one width are merged where they overlap or touch, and each run becomes a
+path with a point at every via, every end or crossing of another piece and
+every point of the old paths on it; vias and patches stay as they were. On a
+copy of r19's routed database (653 nets that differ from revision A), the
+rewritten wires draw the same metal (a KLayout XOR of the shapes of each net
+and layer before and after, 4,464 net-layer pairs: 0 differences), and
+OpenROAD's extraction of a DEF written from it leaves 0 partial nets, where
+the unchanged DEF leaves the same 7 as sign-off.
+
+Router faults
+-------------
+
+The router ends its rounds with no violation, but its closing check counts
+M3 corner spacing (2) and M3 minimum area (1) among its markers, and after
+the held nets return to plain wiring ``drt::check_drc`` on the whole top
+finds exactly sign-off's three: ``net3288``'s via stack onto its kept
+landing (minimum area, and corner to corner with the line end of
+``net4769``, a net routed again beside it) and ``u_digit._0312_``'s M3 line
+end corner to corner with the held ``net10431``. The router's
+``finish_route``, tried on a copy, removed 297 VIA12 and added 171 (it
+routes the nets anew, the via-ready landings of unused spares among them),
+so it does not serve a metal-only change.
+
+The cure (``flow/scripts/mend_markers.tcl``): the router's check runs on the
+whole top after the joins; each marker on M3 or above is mended, where it
+can be, by lengthening a wire piece of one of its nets at the marker along
+its layer's direction, the nets that the change routed first, by half a
+pitch, a pitch, a quarter, three quarters, one and a half and two pitches at
+either end. A lengthening is kept only if the check then finds no marker in a
+window of 0.5 um round the place and fewer in the whole top than before
+(``begin_trial`` and ``end_trial -undo`` take the others back). On r19's
+database a quarter pitch at ``net3288``'s lower end cleared both of its
+markers but left its M3 1 nm past the neighbour's corner; half a pitch is
+therefore tried first.
