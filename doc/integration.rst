@@ -294,7 +294,9 @@ above only. A spare output takes its via-ready landing; a pin that revision A
 reached on its own M2 shape gets a V1 blockage, so that the router reaches it
 there again. Landings of one old net that would clash as two nets are first
 cut back to the least length, placed along the old metal where their new
-ends keep clear of other metal; a pin whose landing still clashes, or finds no
+ends keep clear of other metal; a landing left at its full length that then
+clashes with one cut back is cut back too, and all are placed again, until
+no clash names a landing at its full length; a pin whose landing still clashes, or finds no
 clear place, gives up its cut and is reached as any pin (the run records
 count them). Afterwards each kept cut is joined by an M2 piece to the
 router's wire in its landing: to the nearest foot of a via up from M2, else

@@ -66,3 +66,40 @@ window of 0.5 um round the place and fewer in the whole top than before
 database a quarter pitch at ``net3288``'s lower end cleared both of its
 markers but left its M3 1 nm past the neighbour's corner; half a pitch is
 therefore tried first.
+
+Frozen cuts: a fourth attempt
+-----------------------------
+
+r19 left two VIA12 moved on the grade's top. The landing clashes that made
+them were printed from a copy of ``eco_revision_b.tcl`` run in the same
+clone (``make RSU_GRADE=fast pnr-revb``, the printing not committed):
+
+* ``spare_control_ao22x1_1/A1`` leaves the tie net for ``_1248_``; its cut is
+  at (19.089, 47.871) um, and its landing, at full length, is revision A's
+  tie bar from 18.859 to 19.103 um on that track. It clashed in the second
+  pass with the landing of ``spare_control_ao22x1_0/B1`` (which stays tied)
+  on the next track, cut back to 18.805 to 18.842 um: 17 nm apart in x at
+  the corner, under M2's spacing. The first pass had cut back only the
+  landings that clashed at full length, so ``A1``'s whole bar stayed and
+  gave way.
+* ``u_stage_fifo._3895_/A3`` keeps ``net9657`` and ``A2`` moves to the
+  hole's net; their cuts lie 54 nm apart on one M2 track (x 226.503 and
+  226.557 um at y 88.137 um on the grade's top). Cut back to the least
+  length round each cut, the two M2 enclosures stand 26 nm apart, under
+  the end-to-end spacing of 31 nm of the technology LEF, so no placement of
+  the two landings is clear, and both gave way; the router then reached
+  ``A2`` on its old cut and ``A3`` on a new one.
+
+The change (``flow/scripts/eco_revision_b.tcl``): a landing left at its
+full length that clashes with one cut back is cut back too, and every
+landing cut back is placed again, until no clash names a landing at its
+full length. On the grade's top this took two rounds, 143 landings were cut
+back (r19: 142) and 2 given up (r19: 4); ``spare_control_ao22x1_1/A1`` and
+``spare_control_ao22x1_0/B1`` keep their cuts, and sign-off's frozen item
+counts 1 change (``net9657``'s new VIA12 at (226.503, 88.101)). At 1.06 GHz
+213 landings were cut back in two rounds, 5 given up (r19: 6;
+``spare_control_ao22x1_3/B1`` now keeps its cut), frozen 7 of 7 passes and
+setup rose from +16.8 to +19.0 ps in the quick check (``--only
+routing,frozen,parasitics,electrical,slack``). The second case is a
+geometric limit of the pin pair, not of the script: whichever of the two
+pins carries the hole's net, the other keeps ``net9657`` on the same bar.

@@ -558,59 +558,81 @@ proc clear_window {net x0 y0 x1 y1 others} {
   return 1
 }
 
-set unclear [dict create]
-dict for {index -} $shortened {
-  lassign [lindex $kept $index] iterm net pin_cuts
-  set others {}
-  set other_index 0
-  foreach entry $kept {
-    if {$other_index != $index} {
-      # Other landings as they will be: cut back where they are to be.
-      lassign $entry other_iterm other_net other_cuts
-      set slot [expr {[dict exists $shortened $other_index] ? 4 : 2}]
-      foreach cut $other_cuts {
-        lappend others [list $other_net [lindex $cut $slot]]
-      }
-    }
-    incr other_index
-  }
-  foreach entry $fixed {
-    lassign $entry other_net rect
-    lappend others [list $other_net $rect]
-  }
-  set short {}
-  foreach cut $pin_cuts {
-    lassign $cut x y rect source short_rect
-    lassign $rect lo y0 hi y1
-    lassign $short_rect slo - shi -
-    set length [expr {$shi - $slo}]
-    set chosen ""
-    # From the least window round the cut outward, both ways, within the old metal and over the
-    # cut's enclosure.
-    set enclosure 14
-    set first [expr {max($lo, $x + $enclosure - $length)}]
-    set last [expr {min($hi - $length, $x - $enclosure)}]
-    set order {}
-    for {set step 0} {$slo - $step >= $first || $slo + $step <= $last} {incr step} {
-      foreach start [list [expr {$slo - $step}] [expr {$slo + $step}]] {
-        if {$start >= $first && $start <= $last} {
-          lappend order $start
+# A landing left at its full length can clash with one cut back beside it (r20: a pin's whole old
+# bar ran to 17 nm from the corner of a neighbour's landing cut back on the next track, and gave
+# way). Such a landing is cut back too, and every landing cut back is placed again, until no clash
+# names a landing at its full length.
+set kept_full $kept
+set rounds 0
+while {1} {
+  incr rounds
+  set kept $kept_full
+  set unclear [dict create]
+  dict for {index -} $shortened {
+    lassign [lindex $kept $index] iterm net pin_cuts
+    set others {}
+    set other_index 0
+    foreach entry $kept {
+      if {$other_index != $index} {
+        # Other landings as they will be: cut back where they are to be.
+        lassign $entry other_iterm other_net other_cuts
+        set slot [expr {[dict exists $shortened $other_index] ? 4 : 2}]
+        foreach cut $other_cuts {
+          lappend others [list $other_net [lindex $cut $slot]]
         }
       }
+      incr other_index
     }
-    foreach start $order {
-      if {[clear_window $net $start $y0 [expr {$start + $length}] $y1 $others]} {
-        set chosen [list $start $y0 [expr {$start + $length}] $y1]
-        break
+    foreach entry $fixed {
+      lassign $entry other_net rect
+      lappend others [list $other_net $rect]
+    }
+    set short {}
+    foreach cut $pin_cuts {
+      lassign $cut x y rect source short_rect
+      lassign $rect lo y0 hi y1
+      lassign $short_rect slo - shi -
+      set length [expr {$shi - $slo}]
+      set chosen ""
+      # From the least window round the cut outward, both ways, within the old metal and over the
+      # cut's enclosure.
+      set enclosure 14
+      set first [expr {max($lo, $x + $enclosure - $length)}]
+      set last [expr {min($hi - $length, $x - $enclosure)}]
+      set order {}
+      for {set step 0} {$slo - $step >= $first || $slo + $step <= $last} {incr step} {
+        foreach start [list [expr {$slo - $step}] [expr {$slo + $step}]] {
+          if {$start >= $first && $start <= $last} {
+            lappend order $start
+          }
+        }
+      }
+      foreach start $order {
+        if {[clear_window $net $start $y0 [expr {$start + $length}] $y1 $others]} {
+          set chosen [list $start $y0 [expr {$start + $length}] $y1]
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        dict set unclear $index 1
+        set chosen $short_rect
+      }
+      lappend short [list $x $y $chosen $source $chosen]
+    }
+    lset kept $index [list $iterm $net $short]
+  }
+  set grown 0
+  foreach pair [clashes $kept $fixed] {
+    foreach index $pair {
+      if {![dict exists $shortened $index]} {
+        dict set shortened $index 1
+        set grown 1
       }
     }
-    if {$chosen eq ""} {
-      dict set unclear $index 1
-      set chosen $short_rect
-    }
-    lappend short [list $x $y $chosen $source $chosen]
   }
-  lset kept $index [list $iterm $net $short]
+  if {!$grown || $rounds >= 8} {
+    break
+  }
 }
 # Where they still clash, the pin that changed net gives way; where both did, the second. A landing
 # that found no clear place gives way too.
@@ -635,7 +657,7 @@ foreach entry $kept {
   }
   incr index
 }
-puts "eco_revision_b: [dict size $shortened] landings cut back to the least length, [dict size $dropped] given up"
+puts "eco_revision_b: [dict size $shortened] landings cut back to the least length in $rounds rounds, [dict size $dropped] given up"
 
 # Old wires go; spares' landing nets whose pin has left them go too, their cut and landing now the
 # pin's own.
