@@ -366,3 +366,19 @@ tree and routing. Area is standard-cell area without macros.
      - 0 (A, B, grade A); 1 (grade B, open)
      - 2,234 (A), 2,273 (grade)
      - ``r19_release_1_3.rst``
+   * - r20 release 1.4
+     - ``e34ca70`` to ``8dfc6cc``
+     - all levels and the grade; the work in a clone of ``f915f0e`` with its
+       build, then one clean clone of ``8dfc6cc``, empty ``build/``
+     - revision B on the grade's top down to one open item (frozen, 1 VIA12
+       moved; router faults and partial parasitics mended); ``make signoff``
+       status 0 (slice, revision A, revision B SIGNOFF PASS), release bars
+       PASS for all three; ``make signoff-fast`` status 2 (``make frozen-m1``
+       on the one moved cut)
+     - +21.0 ps (A), +19.0 ps (B), +19.7 ps (grade top), +12.2 ps (grade B)
+     - 0
+     - +11.2 ps (A), +10.9 ps (B), +11.5 ps (grade top), +11.1 ps (grade B)
+     - 1,180 (A), 590 (grade)
+     - 0 (A, B, grade A, grade B)
+     - 2,234 (A), 2,273 (grade)
+     - ``r20_release_1_4.rst``

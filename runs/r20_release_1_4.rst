@@ -1,10 +1,11 @@
 r20: revision B's last markers and joints on the grade's top; release 1.4
-========================================================================
+==========================================================================
 
 This record has two parts: the work on what release 1.3 left open on
-revision B of the 1.12 GHz grade's top (r19), done in the release run's own
-clone of ``f915f0e`` with its build, and the release run of release 1.4, one
-clean clone of one commit with an empty ``build/``.
+revision B of the 1.12 GHz grade's top (r19), done in the clone of
+``f915f0e`` that r19's release run had built (its revision A unchanged, the
+revision B scripts replaced), and the release run of release 1.4, one clean
+clone of one commit with an empty ``build/``.
 
 Partial parasitics
 ------------------
@@ -103,3 +104,115 @@ setup rose from +16.8 to +19.0 ps in the quick check (``--only
 routing,frozen,parasitics,electrical,slack``). The second case is a
 geometric limit of the pin pair, not of the script: whichever of the two
 pins carries the hole's net, the other keeps ``net9657`` on the same bar.
+
+Both changes were first judged in that clone with ``make RSU_GRADE=fast
+layout-b`` (about a minute) and ``signoff run signoff/rsu_top_b_fast.toml
+--only routing,frozen,parasitics,electrical,slack``: routing and parasitics
+passed (the pending rows had nothing left to hold), setup +12.2 ps and hold
++11.4 ps; a whole sign-off of the grade's revision B then gave SIGNOFF OPEN
+on frozen alone, DRC included (30 checks passed).
+
+Release 1.4: the release run
+----------------------------
+
+Release 1.4 is ``8dfc6cc``. Its release run is one clean clone of that
+commit with an empty ``build/``, 8 threads for the layout and 4 sign-off jobs
+on a 15-core machine, with the two chains of r19 side by side (the grade's
+started 7 minutes later):
+
+* ``make signoff SIGNOFF_FLAGS=--record``, ``make -k -j 3 release``, ``make
+  handoff`` and ``make checks-fail-once frozen-m1-fail-once
+  spare-map-fail-once``;
+* ``make signoff-fast SIGNOFF_FLAGS=--record``, ``make release-fast`` and
+  ``make handoff-fast``.
+
+A first release run of ``fb889c7`` was stopped after 9 minutes, when the
+fourth attempt on the frozen cuts had been judged, and is not recorded.
+
+``make signoff`` ended with status 0 in 44 min 34 s. ``make signoff-fast``
+ended with status 2 in 46 min 44 s: revision B on the grade's top gives
+SIGNOFF OPEN, which exits 0, but ``make frozen-m1`` counts its moved cut
+(46,515 V1 cuts, 1 added and 1 removed, both inside ``_3895_``'s M1 pin)
+and fails; every other step passed, the grade's flat timing among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Release bars
+   * - ``rsu_slice``
+     - SIGNOFF PASS, 28 checks passed: setup +26.0 ps, hold +12.4 ps (FF)
+     - SIGNOFF PASS
+   * - ``rsu_top`` (revision A)
+     - SIGNOFF PASS, 29 checks passed: setup +21.0 ps (``sc_ready`` to a
+       lane's output clock gate), hold +11.2 ps (FF), port skew 28.0 ps
+     - SIGNOFF PASS
+   * - ``rsu_top_b`` (revision B)
+     - SIGNOFF PASS, 30 checks passed: frozen 7 of 7 (``layer/M1`` 0
+       changes), setup +19.0 ps (r19: +16.8 ps), hold +10.9 ps (FF), port
+       skew 32.9 ps
+     - SIGNOFF PASS
+   * - ``rsu_top_hole``
+     - SIGNOFF PARTIAL as run (lock, equivalence and frozen, all 3 PASS)
+     - not run
+   * - ``rsu_slice_fast``
+     - SIGNOFF PASS, 28 checks passed: setup +16.3 ps, hold +9.4 ps (FF)
+     - SIGNOFF PASS
+   * - ``rsu_top_fast``
+     - SIGNOFF PASS, 29 checks passed: setup +19.7 ps (``sc_ready`` to
+       ``prefetch_count[1]``), hold +11.5 ps (FF), port skew 28.1 ps
+     - SIGNOFF PASS
+   * - ``rsu_top_b_fast`` (revision B on the grade's top)
+     - SIGNOFF OPEN, 29 checks passed; open: frozen alone (1 VIA12 moved,
+       ``net9657`` at (226.503, 88.101)); routing, parasitics and DRC pass;
+       setup +12.2 ps, hold +11.1 ps (FF), port skew 30.5 ps
+     - SIGNOFF FAIL (30 passed; frozen fails, since the release bars allow
+       no open item)
+   * - ``rsu_top_hole_fast``
+     - SIGNOFF PARTIAL as run: lock and equivalence PASS, frozen open
+       (1 VIA12)
+     - not run
+
+The slices and both tops of revision A give the same figures as in r19,
+item for item in the excerpts, since their scripts did not change. Excerpts:
+``signoff/r20_*.txt``. The pictures in ``pictures/`` are revision A's and
+did not change.
+
+Project checks. At 1.06 GHz (``make signoff``): scan flush 6 and 32 chains,
+four-state 2,551 samples, target checks (slice utilization 56.8%, SLVT
+11.5% / 9.3% / 11.0%, spares 2.01% and 17.0 um, 2.20% and 20.9 um, revision
+B 103 spares in use and 2.07% still spare), drop split 2.242% (revision B
+2.241%), mutant proofs, ``make frozen-m1`` 0 of 45,415 V1 cuts changed for
+revision B and for the hole alone, flat timing of revision A setup +24.2 ps
+and hold +29.0 ps (SS), hold +6.9 ps (FF), of revision B +22.3, +19.9 and
++6.4 ps (r19: +20.7, +17.5 and +6.6 ps): all PASS. On the grade (``make
+signoff-fast``): the same checks of revision A as in r19, flat timing setup
++17.9 ps, hold +28.3 ps at SS and +0.8 ps at FF, all PASS; ``make
+frozen-m1`` FAIL on revision B (the moved cut above; the recipe stops there,
+so the hole alone was not compared by it, and sign-off's frozen comparison
+counts its one).
+
+Global routing of the top ends at 1,180 tracks over the derated capacity on
+1,105 gcell edges at 1.06 GHz and 590 on 561 in the grade, as in r19.
+
+Hand-off and fail-once checks
+-----------------------------
+
+``make handoff`` ended with status 0 in 2 min 25 s: ``build/handoff`` holds
+the slice (6 files) and revision A's and revision B's tops (11 files each),
+and the spare map (slice 296 cells and top 392, none used; revision B 111
+used, 0 faults). ``make handoff-fast`` ended with status 0 in 2 min 11 s:
+``build/fast/handoff`` holds the grade's slice (6 files) and its revision A
+and revision B tops (11 files each).
+
+``make checks-fail-once frozen-m1-fail-once spare-map-fail-once`` ended with
+status 0 in 3 min 24 s: every check rejected its bad input.
+
+``make -k -j 3 release`` ended with status 0 in 20 min 47 s. ``make
+release-fast`` ended with status 2 in 53 min 28 s: the grade's slice and
+revision A pass, revision B on the grade's top fails on its frozen item.
+
+A CI dry run (``.ci/run`` with an empty HOME on a clean clone of
+``fb889c7``, which differs from ``8dfc6cc`` only in the ECO script, the
+pending rows and the documents) passed in 355 s.

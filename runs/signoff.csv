@@ -56,15 +56,15 @@ rsu_top_b,core_area_um2,32702.1
 rsu_top_b,die_area_um2,33510.2
 rsu_top_b,excepted_endpoints,648
 rsu_top_b,exceptions,7
-rsu_top_b,hold_slack_ns,0.010657
+rsu_top_b,hold_slack_ns,0.01094
 rsu_top_b,max_delays_ns,10.943
 rsu_top_b,period_ns,0.943
-rsu_top_b,power_mw,49.6281
-rsu_top_b,setup_slack_ns,0.016804
+rsu_top_b,power_mw,49.6282
+rsu_top_b,setup_slack_ns,0.018993
 rsu_top_b,sort_cycles_over_bound,-152
 rsu_top_b,synth_cells,7953
 rsu_top_b,timed_endpoints,13442
-rsu_top_b,wire_length_um,177864
+rsu_top_b,wire_length_um,177699
 rsu_top_b_fast,bench_hole_cycles,255
 rsu_top_b_fast,bench_record_latency_max,11
 rsu_top_b_fast,bench_sort_cycles,5468
@@ -75,15 +75,15 @@ rsu_top_b_fast,core_area_um2,32702.1
 rsu_top_b_fast,die_area_um2,33510.2
 rsu_top_b_fast,excepted_endpoints,648
 rsu_top_b_fast,exceptions,7
-rsu_top_b_fast,hold_slack_ns,0.011398
+rsu_top_b_fast,hold_slack_ns,0.011096
 rsu_top_b_fast,max_delays_ns,10.893
 rsu_top_b_fast,period_ns,0.893
-rsu_top_b_fast,power_mw,52.5571
-rsu_top_b_fast,setup_slack_ns,0.011981
+rsu_top_b_fast,power_mw,52.5589
+rsu_top_b_fast,setup_slack_ns,0.012202
 rsu_top_b_fast,sort_cycles_over_bound,-152
 rsu_top_b_fast,synth_cells,7848
 rsu_top_b_fast,timed_endpoints,13442
-rsu_top_b_fast,wire_length_um,182500
+rsu_top_b_fast,wire_length_um,182511
 rsu_top_fast,bench_record_latency_max,10
 rsu_top_fast,bench_sort_cycles,5537
 rsu_top_fast,bench_sort_records,4096
