@@ -213,6 +213,6 @@ status 0 in 3 min 24 s: every check rejected its bad input.
 release-fast`` ended with status 2 in 53 min 28 s: the grade's slice and
 revision A pass, revision B on the grade's top fails on its frozen item.
 
-A CI dry run (``.ci/run`` with an empty HOME on a clean clone of
-``fb889c7``, which differs from ``8dfc6cc`` only in the ECO script, the
-pending rows and the documents) passed in 355 s.
+CI dry runs (``.ci/run`` with an empty HOME on a clean clone) passed on
+``fb889c7`` in 355 s and on ``9c76541``, the commit of this record, in
+399 s.
