@@ -10,8 +10,14 @@ HANDOFF_A_NETLIST ?= $(call pnr_work,rsu_top)/results/asap7/rsu_top/eco/6_final.
 HANDOFF_B_DEF ?= $(RSU_BUILD)/rsu_top_b/final/rsu_top_b.def
 HANDOFF_B_GDS ?= $(RSU_BUILD)/rsu_top_b/final/rsu_top_b.gds
 HANDOFF_B_NETLIST ?= $(call pnr_work,rsu_top)/results/asap7/rsu_top/revb/6_final.v
+HANDOFF_HOLE_DEF ?= $(RSU_BUILD)/rsu_top_hole/final/rsu_top_hole.def
+HANDOFF_HOLE_GDS ?= $(RSU_BUILD)/rsu_top_hole/final/rsu_top_hole.gds
+HANDOFF_HOLE_NETLIST ?= $(call pnr_work,rsu_top)/results/asap7/rsu_top/hole/6_final.v
+HANDOFF_KEYS_DEF ?= $(RSU_BUILD)/rsu_top_keys/final/rsu_top_keys.def
+HANDOFF_KEYS_GDS ?= $(RSU_BUILD)/rsu_top_keys/final/rsu_top_keys.gds
+HANDOFF_KEYS_NETLIST ?= $(call pnr_work,rsu_top)/results/asap7/rsu_top/keys/6_final.v
 
-.PHONY: handoff-a handoff-b handoff-slice handoff-top-a
+.PHONY: handoff-a handoff-b handoff-hole handoff-keys handoff-slice handoff-top-a
 
 # Every input is looked for first, so that a level that is not built stops with its name.
 # $(1) target, $(2) files.
@@ -80,3 +86,9 @@ handoff-a: handoff-slice handoff-top-a
 
 handoff-b:
 	$(call handoff_top,rsu_top_b,$(HANDOFF_B_DEF),$(HANDOFF_B_GDS),$(HANDOFF_B_NETLIST))
+
+handoff-hole:
+	$(call handoff_top,rsu_top_hole,$(HANDOFF_HOLE_DEF),$(HANDOFF_HOLE_GDS),$(HANDOFF_HOLE_NETLIST))
+
+handoff-keys:
+	$(call handoff_top,rsu_top_keys,$(HANDOFF_KEYS_DEF),$(HANDOFF_KEYS_GDS),$(HANDOFF_KEYS_NETLIST))

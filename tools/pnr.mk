@@ -227,6 +227,7 @@ endef
 
 $(eval $(call pnr_revision,revb,signed_keys scatter_hole,rsu_top_b))
 $(eval $(call pnr_revision,hole,scatter_hole,rsu_top_hole))
+$(eval $(call pnr_revision,keys,signed_keys,rsu_top_keys))
 
 # PICTURES
 # laypnr draws nothing, so openroad draws the placed DEF.

@@ -50,6 +50,7 @@ $(eval $(call synth_level,rsu_slice,designs/rsu_slice.json,,))
 $(eval $(call synth_level,rsu_top,design.json,rsu_slice,$(SYNTH_TOP_VIEWS)))
 $(eval $(call synth_level,rsu_top_b,designs/rsu_top_b.json,rsu_slice,$(SYNTH_TOP_VIEWS),rsu_top,constraints/rsu_top.sdc))
 $(eval $(call synth_level,rsu_top_hole,designs/rsu_top_hole.json,rsu_slice,$(SYNTH_TOP_VIEWS),rsu_top,constraints/rsu_top.sdc))
+$(eval $(call synth_level,rsu_top_keys,designs/rsu_top_keys.json,rsu_slice,$(SYNTH_TOP_VIEWS),rsu_top,constraints/rsu_top.sdc))
 
 .PHONY: synth-always synth-slice synth-top synth-b equiv-slice equiv-slice-placed equiv-mutant
 
@@ -61,9 +62,10 @@ synth-slice: $(rsu_slice_SYNTH_DIR)/rsu_slice.v
 synth-top: $(rsu_top_SYNTH_DIR)/rsu_top.v
 	@cat $(rsu_top_SYNTH_DIR)/counts.txt
 
-# Revision B and the hole alone, from the patched copies of the RTL.
+# Revision B and each change alone, from the patched copies of the RTL.
 synth-b: rtl-b
-	$(MAKE) --no-print-directory $(rsu_top_b_SYNTH_DIR)/rsu_top_b.v $(rsu_top_hole_SYNTH_DIR)/rsu_top_hole.v
+	$(MAKE) --no-print-directory $(rsu_top_b_SYNTH_DIR)/rsu_top_b.v $(rsu_top_hole_SYNTH_DIR)/rsu_top_hole.v \
+	  $(rsu_top_keys_SYNTH_DIR)/rsu_top_keys.v
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
