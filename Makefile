@@ -28,7 +28,8 @@ include tools/handoff.mk
 include scripts/checks.mk
 
 .PHONY: all views rtl-b lock bench bench-slice early early-slice early-top equiv-ci place-ci ci clean
-.PHONY: layout signoff signoff-slice signoff-top release layout-b signoff-b signoff-hole checks-b frozen-m1 frozen-m1-fail-once
+.PHONY: layout signoff signoff-slice signoff-top release layout-b signoff-b signoff-hole signoff-keys
+.PHONY: checks-b checks-hole checks-keys frozen-m1 frozen-m1-fail-once
 
 all: pnr-top
 
@@ -43,11 +44,13 @@ $(SRAM_VIEW): scripts/sram_view.tcl
 	tclsh scripts/sram_view.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@
 
 # REVISION B
-# rtl/ stays revision A. Each change is a patch in eco/ applied to a copy, in order; the hole
-# alone is the variant shipped if the signed-key change is not approved. Files are replaced
-# only when their content changes, so a new checkout rebuilds nothing downstream.
+# rtl/ stays revision A. Each change is a patch in eco/ applied to a copy, in order. Each change
+# alone is a variant that may ship: the hole alone if the signed-key change is not approved, the
+# signed-key change alone if the hole is not. Files are replaced only when their content changes,
+# so a new checkout rebuilds nothing downstream.
 REV_B_RTL = build/rev_b/rtl
 REV_HOLE_RTL = build/rev_hole/rtl
+REV_KEYS_RTL = build/rev_keys/rtl
 
 define apply_patches
 	@rm -rf $(1).new && mkdir -p $(1).new $(1) && cp rtl/*.sv $(1).new/
@@ -59,6 +62,7 @@ endef
 rtl-b:
 	$(call apply_patches,$(REV_B_RTL),eco/signed_keys.patch eco/scatter_hole.patch)
 	$(call apply_patches,$(REV_HOLE_RTL),eco/scatter_hole.patch)
+	$(call apply_patches,$(REV_KEYS_RTL),eco/signed_keys.patch)
 
 # FUNCTION
 lock:
@@ -95,7 +99,8 @@ ci: bench bench-slice synth-slice place-ci equiv-ci early
 
 # LAYOUT AND SIGN-OFF
 # Both levels from synthesis to GDS, the top's hold ECO, the pictures, revision B's ECOs, the whole
-# sign-off of each level (the tops read the slice's verdict) and the project's own checks. Every
+# sign-off of each level and of each revision B variant (the tops read the slice's verdict) and the
+# project's own checks. Every
 # step runs even when one before it fails, and make signoff fails if any did. SIGNOFF_FLAGS takes
 # --record or --release.
 SIGNOFF_FLAGS ?=
@@ -111,40 +116,65 @@ signoff: layout
 	$(MAKE) --no-print-directory layout-b
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-slice || { echo "signoff: signoff-slice failed"; status=1; }; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-b signoff-hole || { echo "signoff: a top's sign-off failed"; status=1; }; \
-	$(MAKE) --no-print-directory -k -j 2 checks checks-b || { echo "signoff: the checks failed"; status=1; }; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-top signoff-b signoff-hole signoff-keys || { echo "signoff: a top's sign-off failed"; status=1; }; \
+	$(MAKE) --no-print-directory -k -j 4 checks checks-b checks-hole checks-keys || { echo "signoff: the checks failed"; status=1; }; \
 	exit $$status
 
 # REVISION B SIGN-OFF
-# The slices are revision A's. Revision B's top has its own sign-off and checks; the hole alone,
-# the fallback, is held to equivalence and the frozen comparison.
+# The slices are revision A's. Revision B's top and each change alone have their own sign-off and
+# checks. The grade lays out revision B and the hole alone, and holds the hole to equivalence and
+# the frozen comparison.
+REVISION_B_LAYOUTS = pnr-revb pnr-hole $(if $(RSU_SUFFIX),,pnr-keys)
 layout-b: rtl-b synth-b
-	$(MAKE) --no-print-directory pnr-revb pnr-hole
+	$(MAKE) --no-print-directory $(REVISION_B_LAYOUTS)
 
 signoff-b: $(SRAM_VIEW)
 	$(SIGNOFF) run signoff/rsu_top_b.toml --out $(RSU_BUILD)/signoff/rsu_top_b -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-hole: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/rsu_top_hole.toml --only lock,equiv,frozen --out $(RSU_BUILD)/signoff/rsu_top_hole -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rsu_top_hole.toml --out $(RSU_BUILD)/signoff/rsu_top_hole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-keys: $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/rsu_top_keys.toml --out $(RSU_BUILD)/signoff/rsu_top_keys -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 checks-b: frozen-m1
 	$(MAKE) --no-print-directory checks TOP_DEF=$(RSU_BUILD)/rsu_top_b/final/rsu_top_b.def \
 	  CHECKS_OUT=$(RSU_BUILD)/checks_b TOP_SIGNOFF=rsu_top_b TARGET_LARGE_GROUPS= \
 	  FOUR_STATE_RTL=$(CURDIR)/$(REV_B_RTL)
 
+# Each change alone takes the checks of the layout and of its RTL; the mutant proofs are of
+# revision A's RTL and run with make checks. frozen-m1 holds their M1 and V1.
+VARIANT_CHECKS = flat-timing scan-flush four-state target-checks drop-split
+checks-hole:
+	$(MAKE) --no-print-directory -k $(VARIANT_CHECKS) TOP_DEF=$(RSU_BUILD)/rsu_top_hole/final/rsu_top_hole.def \
+	  CHECKS_OUT=$(RSU_BUILD)/checks_hole TOP_SIGNOFF=rsu_top_hole TARGET_LARGE_GROUPS= \
+	  FOUR_STATE_RTL=$(CURDIR)/$(REV_HOLE_RTL)
+
+checks-keys:
+	$(MAKE) --no-print-directory -k $(VARIANT_CHECKS) TOP_DEF=$(RSU_BUILD)/rsu_top_keys/final/rsu_top_keys.def \
+	  CHECKS_OUT=$(RSU_BUILD)/checks_keys TOP_SIGNOFF=rsu_top_keys TARGET_LARGE_GROUPS= \
+	  FOUR_STATE_RTL=$(CURDIR)/$(REV_KEYS_RTL)
+
 # M1 AND V1 OF REVISION B
 # Sign-off's frozen comparison holds M1 with the VIA12 cuts on it; this check holds the two masks
 # directly: no M1 wire changed and no V1 cut came, went or moved. make via12-causes sorts any cut
 # that differs by the pin it lands on and that pin's nets before and after.
 M1_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FROZEN_M1_LEVELS = rsu_top_b rsu_top_hole $(if $(RSU_SUFFIX),,rsu_top_keys)
 .PHONY: via12-causes
 frozen-m1:
-	python3 scripts/frozen_m1.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/rsu_top_b/final/rsu_top_b.def $(M1_LEFS)
-	python3 scripts/frozen_m1.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/rsu_top_hole/final/rsu_top_hole.def $(M1_LEFS)
+	@status=0; for level in $(FROZEN_M1_LEVELS); do \
+	  echo "frozen-m1: $$level"; \
+	  python3 scripts/frozen_m1.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/$$level/final/$$level.def $(M1_LEFS) \
+	    || status=1; \
+	done; exit $$status
 
 via12-causes:
-	python3 scripts/via12_causes.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/rsu_top_b/final/rsu_top_b.def $(M1_LEFS)
-	python3 scripts/via12_causes.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/rsu_top_hole/final/rsu_top_hole.def $(M1_LEFS)
+	@status=0; for level in $(FROZEN_M1_LEVELS); do \
+	  echo "via12-causes: $$level"; \
+	  python3 scripts/via12_causes.py $(RSU_BUILD)/rsu_top/final/rsu_top.def $(RSU_BUILD)/$$level/final/$$level.def $(M1_LEFS) \
+	    || status=1; \
+	done; exit $$status
 
 frozen-m1-fail-once:
 	mkdir -p build/f4/bad
@@ -163,7 +193,7 @@ frozen-m1-fail-once:
 	@echo "frozen-m1-fail-once: via12_causes rejected the moved VIA12"
 
 # The release bars on every level, after make signoff.
-RELEASE_LEVELS = rsu_slice rsu_top rsu_top_b
+RELEASE_LEVELS = rsu_slice rsu_top rsu_top_b rsu_top_hole rsu_top_keys
 release: $(foreach level,$(RELEASE_LEVELS),release-$(level))
 
 release-%: $(SRAM_VIEW)
@@ -205,10 +235,11 @@ handoff-fast:
 	$(MAKE) --no-print-directory RSU_GRADE=fast handoff-a handoff-b
 
 # HAND-OFF
-# build/handoff holds the views of the slice, of revision A's top and of revision B's top, and the
-# spare-cell map. Revision B's part needs the layout of its ECO.
+# build/handoff holds the views of the slice, of revision A's top, of revision B's top and of the
+# top with each change alone, and the spare-cell map. Revision B's parts need the layouts of its
+# ECOs.
 .PHONY: handoff spare-map spare-map-fail-once
-handoff: handoff-a handoff-b spare-map
+handoff: handoff-a handoff-b handoff-hole handoff-keys spare-map
 
 # The constraints are written once for each sign-off mode. The top's flow has no typical corner,
 # so its libraries are named here for the typical views.
@@ -224,7 +255,11 @@ SPARE_DEF_rsu_slice ?= build/rsu_slice/final/rsu_slice.def
 SPARE_DEF_rsu_top ?= build/rsu_top/final/rsu_top.def
 SPARE_DEF_rsu_top_b ?= build/rsu_top_b/final/rsu_top_b.def
 SPARE_ECO_rsu_top_b ?= build/rsu_top_b/eco
-SPARE_LEVELS = rsu_slice rsu_top rsu_top_b
+SPARE_DEF_rsu_top_hole ?= build/rsu_top_hole/final/rsu_top_hole.def
+SPARE_ECO_rsu_top_hole ?= build/rsu_top_hole/eco
+SPARE_DEF_rsu_top_keys ?= build/rsu_top_keys/final/rsu_top_keys.def
+SPARE_ECO_rsu_top_keys ?= build/rsu_top_keys/eco
+SPARE_LEVELS = rsu_slice rsu_top rsu_top_b rsu_top_hole rsu_top_keys
 
 spare-map:
 	rm -rf $(SPARE_MAP_DIR)
@@ -235,6 +270,8 @@ spare-map:
 	    rsu_slice) def=$(SPARE_DEF_rsu_slice); eco= ;; \
 	    rsu_top) def=$(SPARE_DEF_rsu_top); eco= ;; \
 	    rsu_top_b) def=$(SPARE_DEF_rsu_top_b); eco=$(SPARE_ECO_rsu_top_b) ;; \
+	    rsu_top_hole) def=$(SPARE_DEF_rsu_top_hole); eco=$(SPARE_ECO_rsu_top_hole) ;; \
+	    rsu_top_keys) def=$(SPARE_DEF_rsu_top_keys); eco=$(SPARE_ECO_rsu_top_keys) ;; \
 	  esac; \
 	  SPARE_LEVEL=$$level SPARE_DEF=$$def SPARE_ECO_DIR=$$eco SPARE_LEFS="$(CHECKS_LEFS) $(SLICE_LEF)" \
 	    SPARE_OUT=$(SPARE_MAP_DIR)/$$level.txt $(CHECKS_OPENROAD) scripts/spare_map.tcl \

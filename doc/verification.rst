@@ -165,6 +165,30 @@ first ``CONTROL`` read. ``test=reset_restart`` passes there, because its passes
 have 16 beats, so every hole falls after a pass's last beat with nothing
 waiting. Without the hold eleven runs fail on a lost beat or a hung pass.
 
+Each change alone
+-----------------
+
+Each change of revision B alone is a variant that may ship, and each is
+signed off in full like revision B. ``designs/rsu_top_hole.json`` runs the
+copy with the hole patch alone (``build/rev_hole/rtl``) under ``+rev=hole``:
+``workload``, ``hole``, ``reset_hole`` and revision A's runs but ``latency``
+and ``backpressure`` seed 3, under the hole rule; the hole goal holds
+``hole_cycles`` to 256.
+
+``designs/rsu_top_keys.json`` runs the copy with the signed-key patch alone
+(``build/rev_keys/rtl``) with revision A's runs as they are (``+rev=a``), all
+but ``test=registers``: eleven runs. The testbench is locked and has no mode
+for a copy with ``CONTROL.SIGNED`` but without the hole. ``+rev=b`` applies
+the hole rule, which this copy does not keep (its scatter port keeps
+revision A's behaviour), and ``+rev=a`` reads ``CONTROL`` bit 0 as reserved,
+so ``test=registers``, which writes that bit, fails there, as it must for a
+copy where the bit reads back. ``test=signed``, ``test=signed_switch`` and
+``test=registers`` therefore do not run on this copy. The signed-key logic is
+the same patch hunk in both copies, and revision B's bench runs those three
+tests on it; the variant's layout is proved equivalent to its own RTL. A
+``+rev=keys`` mode in the bench (``CONTROL`` bit 0 read back, signed sorts,
+revision A's hole rule) would let the variant run them; this is an open item.
+
 The 1.12 GHz grade
 ------------------
 
@@ -184,7 +208,9 @@ unknown after reset, flat timing across the hierarchy, the target checks
 of the floorplan (utilization, channels, SLVT share, spare cells and their
 reach), and the mutant proofs. Revision B gets the same checks on its own
 layout and patched RTL (``make checks-b``), with spare coverage counted over
-the spares left after its ECOs, and a check of its M1 and V1 masks against
+the spares left after its ECOs, and each change alone gets them too but the
+mutant proofs, which are of revision A's RTL (``make checks-hole`` and ``make
+checks-keys``). Each of the three has a check of its M1 and V1 masks against
 revision A (``make frozen-m1``): no M1 wire changes, and no V1 cut (VIA12 or
 the grid's via1 arrays) comes, goes or moves, in regular and special wiring
 alike. ``make via12-causes`` sorts any VIA12 that differs by the pin it lands

@@ -2,8 +2,12 @@
 # Rewrites a routed net's wire so that every joint lies on a point of a path. The rewritten wire
 # draws the same metal: on each layer and track, the net's wire pieces of one width are merged into
 # runs with no two pieces overlapping, and each run is a path with a point at every via, every
-# end or crossing of another piece and every point of the old paths on it. Vias and patches stay
-# as they were. An extraction that builds its network from the wire's points then finds each
+# end or crossing of another piece and every point of the old paths on it. A patch that is a
+# piece of such a line (as wide as the layer's wire and centred on its track) is merged into the
+# line's runs as well: a kept landing is a patch, and where the router's wire ends short of it on
+# both sides the landing alone joins them, which an extraction that builds its network from paths
+# does not see (signed-key change alone: 4 nets with partial parasitics). Vias and other patches
+# stay as they were. An extraction that builds its network from the wire's points then finds each
 # joint where the metal has one, also where the revision's joins laid a piece along the router's
 # own M2 or a landing held several cuts (r19: such overlaps left pins apart in sign-off's
 # extraction although the metal joined them).
@@ -89,7 +93,14 @@ proc wire_runs_rewrite {net} {
         return -1
       }
       lassign $previous px py
-      lappend patches [list $layer $px $py {*}[$decoder getRect]]
+      set piece [wire_runs_patch_piece $layer $px $py [$decoder getRect]]
+      if {$piece eq ""} {
+        lappend patches [list $layer $px $py {*}[$decoder getRect]]
+      } else {
+        lassign $piece key lo hi
+        dict lappend lines $key [list $lo $hi]
+        incr pieces
+      }
     } elseif {$op in [list $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM]} {
       continue
     } else {
@@ -190,4 +201,29 @@ proc wire_runs_rewrite {net} {
 proc wire_runs_mark {name layer x y} {
   upvar $name marks
   dict lappend marks $layer [list $x $y]
+}
+
+# A patch {dx0 dy0 dx1 dy1} at (x, y) that covers exactly a piece of a line of the layer's wire
+# width gives {key lo hi} for the lines of wire_runs_rewrite, the layer's own direction first;
+# any other patch gives "".
+proc wire_runs_patch_piece {layer x y rect} {
+  lassign $rect dx0 dy0 dx1 dy1
+  set x0 [expr {$x + min($dx0, $dx1)}]
+  set x1 [expr {$x + max($dx0, $dx1)}]
+  set y0 [expr {$y + min($dy0, $dy1)}]
+  set y1 [expr {$y + max($dy0, $dy1)}]
+  set width [$layer getWidth]
+  if {$width % 2} {
+    return ""
+  }
+  set horizontal [list H [expr {$y1 - $y0}] [expr {($y0 + $y1) / 2}] $x0 $x1]
+  set vertical [list V [expr {$x1 - $x0}] [expr {($x0 + $x1) / 2}] $y0 $y1]
+  set order [expr {[$layer getDirection] eq "VERTICAL" ? [list $vertical $horizontal] : [list $horizontal $vertical]}]
+  foreach candidate $order {
+    lassign $candidate dir across coordinate lo hi
+    if {$across == $width && $hi > $lo} {
+      return [list [list $layer $dir $coordinate $width] $lo $hi]
+    }
+  }
+  return ""
 }
