@@ -162,7 +162,7 @@ Hand-off views
 ``make handoff`` writes the views below into ``build/handoff``. The top of each
 revision contains the four slices, so its GDS holds theirs and its netlist
 instantiates ``rsu_slice``, whose own views come with revision A. Revision B
-has the same ports and slices as revision A. CORNER is ``slow`` (SS, 0.63 V,
+and each change alone have the same ports and slices as revision A. CORNER is ``slow`` (SS, 0.63 V,
 100 C), ``typical`` (TT) or ``fast`` (FF), and MODE is ``func`` or ``shift``.
 
 .. list-table::
@@ -174,19 +174,19 @@ has the same ports and slices as revision A. CORNER is ``slow`` (SS, 0.63 V,
      - Contents
    * - ``rsu_slice/rsu_slice.gds``
      - slice
-     - A and B
+     - all
      - layout
    * - ``rsu_slice/rsu_slice.lef``
      - slice
-     - A and B
+     - all
      - abstract, with every used layer blocked
    * - ``rsu_slice/rsu_slice_CORNER.lib``
      - slice
-     - A and B
+     - all
      - timing view
    * - ``rsu_slice/rsu_slice.v``
      - slice
-     - A and B
+     - all
      - routed gate netlist
    * - ``rsu_top/rsu_top.gds``
      - top
@@ -216,9 +216,17 @@ has the same ports and slices as revision A. CORNER is ``slow`` (SS, 0.63 V,
      - top
      - B
      - the same set for revision B
+   * - ``rsu_top_hole/rsu_top_hole.*``
+     - top
+     - hole alone
+     - the same set for the scatter hole alone
+   * - ``rsu_top_keys/rsu_top_keys.*``
+     - top
+     - signed keys alone
+     - the same set for the signed-key change alone
    * - ``spare_map.txt``
      - all
-     - A and B
+     - all
      - spare-cell map
 
 Each timing view is written in a session with one corner loaded, from the
@@ -251,18 +259,18 @@ Rebuilding
      - both levels of revision A from synthesis to GDS, the slice's views
        and the top's hold ECO
    * - ``make layout-b``
-     - the patched RTL, its synthesis, and both ECO variants on revision A's
-       routed top: revision B (``build/rsu_top_b/final``) and the hole alone
-       (``build/rsu_top_hole/final``)
+     - the patched RTL, its synthesis, and the three ECO variants on revision
+       A's routed top: revision B (``build/rsu_top_b/final``), the hole alone
+       (``build/rsu_top_hole/final``) and the signed-key change alone
+       (``build/rsu_top_keys/final``)
    * - ``make signoff``
-     - all of the above, then the sign-off of the slice, of both tops and of
-       the hole alone (equivalence and frozen comparison), and the project's
-       own checks of revision A and of revision B
+     - all of the above, then the whole sign-off of the slice, of revision
+       A's top and of each variant, and the project's own checks of each
    * - ``make release``
-     - the release bars of the slice, revision A's top and revision B's top
+     - the release bars of the slice, revision A's top and each variant
    * - ``make handoff``
-     - the hand-off views of revision A and of revision B, and the spare-cell
-       map
+     - the hand-off views of revision A and of each variant, and the
+       spare-cell map
    * - ``make spare-map``
      - ``build/handoff/spare_map.txt`` alone
 
@@ -279,10 +287,45 @@ after its hold ECO:
 * ``eco/scatter_hole.tcl`` adds the scatter hole.
 
 Each script can run alone on revision A. Run in that order, the two give
-revision B. The scatter hole alone gives the fallback variant, which ships if
-the signed-key change is not approved. The RTL of each change is a patch in
-``eco/`` that ``make rtl-b`` applies to copies of the RTL, and each script is
-proved equivalent to its patched RTL and signed off to revision A's targets.
+revision B. The RTL of each change is a patch in ``eco/`` that ``make rtl-b``
+applies to copies of the RTL. Each variant is proved equivalent to its
+patched RTL and signed off in full to revision A's targets with its frozen
+comparison, in release 1.5's run (r21); the table below gives the revision
+to take for each outcome of the approvals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Approved
+     - Take
+     - Views
+     - Signed off
+   * - both changes
+     - revision B
+     - ``rsu_top_b/``
+     - r21: SIGNOFF PASS, release bar passed
+   * - the scatter hole alone
+     - the hole alone
+     - ``rsu_top_hole/``
+     - r21: SIGNOFF PASS, release bar passed
+   * - the signed-key change alone
+     - the signed-key change alone
+     - ``rsu_top_keys/``
+     - r21: SIGNOFF PASS, release bar passed; its bench runs revision A's
+       runs but ``registers``, since the locked testbench has no mode for a
+       copy with ``CONTROL.SIGNED`` and without the hole; the signed-key
+       tests run on revision B (the verification plan, section Each change
+       alone)
+   * - neither
+     - revision A
+     - ``rsu_top/``
+     - r21: SIGNOFF PASS, release bar passed
+
+On the 1.12 GHz grade, revision B and the hole alone are laid out as a test of
+the scripts' queries. Neither is signed off there: revision B runs the whole
+sign-off and gives SIGNOFF OPEN on one moved VIA12 (the README's open items),
+and the hole alone is held to lock, equivalence and the frozen comparison
+only.
 
 A script takes its logic from the spare cells alone and adds metal from M2 up.
 Cells, placement, clock buffers, M1 and V1 stay as in revision A
@@ -312,7 +355,9 @@ marker round the place and fewer in the whole top
 Last, each routed net's wire is written anew as straight runs, the same metal
 with no two pieces of a track overlapping and a path point at every via and
 joint (``flow/scripts/wire_runs.tcl``), so that an extraction that builds its
-network from the wire's points finds every kept cut joined. Other nets near the rewired ones are
+network from the wire's points finds every kept cut joined. A landing patch
+that is a piece of a track joins the runs, since the router may end its wire
+short of a landing on both sides and leave the landing alone to join them. Other nets near the rewired ones are
 held in place while the router runs, and nets within 0.1 um of a taken spare
 (clock nets aside) are routed again on their own landings. ``make via12-causes`` sorts any cut that
 differs from revision A by cause. A new flop is clocked from the nearest
@@ -321,7 +366,9 @@ gate, joins the nearest ``clk`` scan chain ahead of a flop on its own leaf,
 and takes the name of the register it stands for. Each script lists the spare
 cells it takes in ``build/rsu_top_b/eco/CHANGE.tsv``, one tab-separated row
 each with the instance, master, role and, for a renamed flop, its spare name,
-where CHANGE is ``signed_keys`` or ``scatter_hole``.
+where CHANGE is ``signed_keys`` or ``scatter_hole``; the hole alone and the
+signed-key change alone write theirs to ``build/rsu_top_hole/eco`` and
+``build/rsu_top_keys/eco``.
 
 The scatter hole reads timing once. Its NAND2s that stand in for revision A's
 inverter of ``advance`` read that signal as far up revision A's buffer chain
@@ -333,17 +380,18 @@ before the changes. The choice, with the slacks it saw, is in the run's log
 To apply a script by hand, load revision A's final top database in the layout
 tool with the flow's libraries, source ``flow/scripts/eco_revision_b.tcl``
 with ``ECO_CHANGES`` naming the changes in order (``signed_keys scatter_hole``
-for revision B, ``scatter_hole`` for the fallback), ``ECO_DIR`` at ``eco/``,
+for revision B, ``scatter_hole`` or ``signed_keys`` for one change alone), ``ECO_DIR`` at ``eco/``,
 ``ECO_PATCH_DIR`` at the synthesized patches (``make eco-count``),
 ``ECO_SOURCE`` at the folder of revision A's ``6_final.odb`` and
 ``6_final.spef``, ``RSU_SDC`` at ``constraints/rsu_top.sdc`` and
-``ECO_RECORD_DIR`` for the lists. ``make pnr-revb`` and ``make pnr-hole`` do
-exactly that and then write the GDS and DEF.
+``ECO_RECORD_DIR`` for the lists. ``make pnr-revb``, ``make pnr-hole`` and
+``make pnr-keys`` do exactly that and then write the GDS and DEF.
 
 Spare-cell map
 --------------
 
-The map gives, for the slice, revision A's top and revision B's top, every
+The map gives, for the slice, revision A's top, revision B's top and the top
+with each change alone, every
 spare group (``spare_GROUP``) with its centre in um, its cells by master and
 how many are in use. A cell is in use once an input leaves its group's tie
 net, the clock tie for a flop's clock, or once its output drives a net. Each

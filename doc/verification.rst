@@ -182,7 +182,9 @@ for a copy with ``CONTROL.SIGNED`` but without the hole. ``+rev=b`` applies
 the hole rule, which this copy does not keep (its scatter port keeps
 revision A's behaviour), and ``+rev=a`` reads ``CONTROL`` bit 0 as reserved,
 so ``test=registers``, which writes that bit, fails there, as it must for a
-copy where the bit reads back. ``test=signed``, ``test=signed_switch`` and
+copy where the bit reads back (in r21's work, ``test=registers`` stopped at a
+read of ``CONTROL`` after bit 0 was written to 1, which read 1 where 0 was
+expected, and ``+rev=b +test=signed`` at the first missing hole). ``test=signed``, ``test=signed_switch`` and
 ``test=registers`` therefore do not run on this copy. The signed-key logic is
 the same patch hunk in both copies, and revision B's bench runs those three
 tests on it; the variant's layout is proved equivalent to its own RTL. A

@@ -382,3 +382,108 @@ tree and routing. Area is standard-cell area without macros.
      - 0 (A, B, grade A, grade B)
      - 2,234 (A), 2,273 (grade)
      - ``r20_release_1_4.rst``
+   * - r21 release 1.5
+     - ``1f10e1d`` to ``fe500ea``
+     - all levels and the grade; the work in a copy of r20's build of
+       ``8dfc6cc``, then one clean clone of ``fe500ea``, empty ``build/``
+     - the hole alone and the signed-key change alone signed off in full
+       (SIGNOFF PASS each, release bars PASS); straight runs take in the
+       landing patches (partial parasitics of the signed-key change alone
+       4 nets to 0; the same metal for revision B and the hole); ``make
+       signoff`` status 0; ``make signoff-fast`` status 2 (``make
+       frozen-m1`` on the grade's one moved cut)
+     - +21.0 ps (A), +16.9 ps (B), +18.4 ps (hole), +21.1 ps (keys),
+       +19.7 ps (grade top), +9.4 ps (grade B)
+     - 0
+     - +11.2 ps (A), +10.9 ps (B), +11.2 ps (hole), +11.4 ps (keys),
+       +11.5 ps (grade top), +11.1 ps (grade B)
+     - 1,180 (A), 590 (grade)
+     - 0 (A, B, hole, keys, grade A, grade B)
+     - 2,234 (A), 2,273 (grade)
+     - ``r21_release_1_5.rst``
+
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Contents
+     - Commit
+     - Release run
+   * - 1.0
+     - revision A at 1.06 GHz with its slice, revision B and the hole alone
+     - ``e0bb8d1``
+     - r14: ``make signoff`` from an empty ``build/`` passed (status 0), the
+       release bars pass for the slice and revision A and fail for revision
+       B on the frozen M1 item alone
+   * - 1.1
+     - release 1.0 and the 1.12 GHz grade of revision A, both levels
+     - ``3beacf7``
+     - r16: ``make signoff`` and ``make signoff-fast`` from an empty
+       ``build/`` gave every figure of r14 and r15; the release bars pass for
+       the slice, revision A and both grade levels, and fail for revision B
+       on the frozen M1 item alone
+   * - 1.2
+     - revision A with via-ready spares at both levels and in the grade,
+       revision B with V1 unchanged, the hole alone, revision B on the
+       grade's top
+     - ``c62bf66``
+     - r18: one clean clone; ``make signoff`` passed (status 0) with
+       SIGNOFF PASS for the slice, revision A and revision B, and the release
+       bars pass for all three; ``make signoff-fast`` ended with status 2:
+       both grade levels SIGNOFF PASS and pass their release bars, the
+       grade's flat hold at FF -2.3 ps, revision B on the grade's top
+       SIGNOFF FAIL (3 VIA12 moved, router faults, 63 nets with partial
+       parasitics); ``make handoff`` wrote every view and stopped at the
+       spare map, which ``41962fb`` mends
+   * - 1.3
+     - release 1.2 with the grade's top mended for flat hold by its hold
+       ECO, and revision B's and the hole's ECO with new joins of the kept
+       landings, same-net M2 gaps closed and, on the grade's top, middle
+       stages on the long new net
+     - ``f915f0e``
+     - r19: one clean clone; ``make signoff`` passed (status 0) with
+       SIGNOFF PASS for the slice, revision A and revision B, and the release
+       bars pass for all three; ``make signoff-fast`` ended with status 2
+       (``make frozen-m1`` on revision B's two moved cuts): both grade levels
+       SIGNOFF PASS with flat timing passing, and pass their release bars;
+       revision B on the grade's top SIGNOFF OPEN (its rows in
+       ``signoff/pending``); ``make handoff`` and ``make handoff-fast`` wrote
+       every view
+   * - 1.4
+     - release 1.3 with revision B's and the hole's ECO mending the router's
+       last markers, writing each routed net as straight runs and cutting
+       back landings until none at full length clashes
+     - ``8dfc6cc``
+     - r20: one clean clone; ``make signoff`` passed (status 0) with
+       SIGNOFF PASS for the slice, revision A and revision B, and the release
+       bars pass for all three; ``make signoff-fast`` ended with status 2
+       (``make frozen-m1`` on revision B's one moved cut): both grade levels
+       SIGNOFF PASS with flat timing passing, and pass their release bars;
+       revision B on the grade's top SIGNOFF OPEN on the frozen comparison
+       alone (1 VIA12, in ``signoff/pending``), and its release bar fails on
+       that item alone (30 checks passed); ``make handoff`` and ``make
+       handoff-fast`` wrote every view
+
+   * - 1.5
+     - release 1.4 with each revision B change alone signed off in full
+       (the hole alone and the signed-key change alone), their views in the
+       hand-off, and straight runs that take in the landing patches
+     - ``fe500ea``
+     - r21: one clean clone; ``make signoff`` passed (status 0) with SIGNOFF
+       PASS for the slice, revision A, revision B, the hole alone and the
+       signed-key change alone, and the release bars pass for all five;
+       ``make signoff-fast`` ended with status 2 (``make frozen-m1`` on
+       revision B's one moved cut): both grade levels SIGNOFF PASS with flat
+       timing passing, and pass their release bars; revision B on the
+       grade's top SIGNOFF OPEN on the frozen comparison alone (1 VIA12, in
+       ``signoff/pending``), and its release bar fails on that item alone;
+       ``make handoff`` and ``make handoff-fast`` wrote every view
+
+A release run is a clean clone of the release commit with an empty
+``build/``.
+The excerpts of each release run are ``runs/signoff/rNN_*.txt``: r14 for
+release 1.0, r16 for 1.1, r18 for 1.2, r19 for 1.3, r20 for 1.4 and r21 for
+1.5.

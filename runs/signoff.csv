@@ -56,15 +56,15 @@ rsu_top_b,core_area_um2,32702.1
 rsu_top_b,die_area_um2,33510.2
 rsu_top_b,excepted_endpoints,648
 rsu_top_b,exceptions,7
-rsu_top_b,hold_slack_ns,0.01094
+rsu_top_b,hold_slack_ns,0.010898
 rsu_top_b,max_delays_ns,10.943
 rsu_top_b,period_ns,0.943
-rsu_top_b,power_mw,49.6282
-rsu_top_b,setup_slack_ns,0.018993
+rsu_top_b,power_mw,49.6284
+rsu_top_b,setup_slack_ns,0.016887
 rsu_top_b,sort_cycles_over_bound,-152
 rsu_top_b,synth_cells,7953
 rsu_top_b,timed_endpoints,13442
-rsu_top_b,wire_length_um,177699
+rsu_top_b,wire_length_um,177716
 rsu_top_b_fast,bench_hole_cycles,255
 rsu_top_b_fast,bench_record_latency_max,11
 rsu_top_b_fast,bench_sort_cycles,5468
@@ -78,12 +78,12 @@ rsu_top_b_fast,exceptions,7
 rsu_top_b_fast,hold_slack_ns,0.011096
 rsu_top_b_fast,max_delays_ns,10.893
 rsu_top_b_fast,period_ns,0.893
-rsu_top_b_fast,power_mw,52.5589
-rsu_top_b_fast,setup_slack_ns,0.012202
+rsu_top_b_fast,power_mw,52.5592
+rsu_top_b_fast,setup_slack_ns,0.009388
 rsu_top_b_fast,sort_cycles_over_bound,-152
 rsu_top_b_fast,synth_cells,7848
 rsu_top_b_fast,timed_endpoints,13442
-rsu_top_b_fast,wire_length_um,182511
+rsu_top_b_fast,wire_length_um,182534
 rsu_top_fast,bench_record_latency_max,10
 rsu_top_fast,bench_sort_cycles,5537
 rsu_top_fast,bench_sort_records,4096
@@ -101,3 +101,39 @@ rsu_top_fast,sort_cycles_over_bound,-83
 rsu_top_fast,synth_cells,7954
 rsu_top_fast,timed_endpoints,13410
 rsu_top_fast,wire_length_um,180705
+rsu_top_hole,bench_hole_cycles,255
+rsu_top_hole,bench_record_latency_max,11
+rsu_top_hole,bench_sort_cycles,5468
+rsu_top_hole,bench_sort_cycles_raw,5723
+rsu_top_hole,bench_sort_records,4096
+rsu_top_hole,cell_area_um2,2234.4
+rsu_top_hole,core_area_um2,32702.1
+rsu_top_hole,die_area_um2,33510.2
+rsu_top_hole,excepted_endpoints,644
+rsu_top_hole,exceptions,7
+rsu_top_hole,hold_slack_ns,0.011194
+rsu_top_hole,max_delays_ns,10.943
+rsu_top_hole,period_ns,0.943
+rsu_top_hole,power_mw,49.607
+rsu_top_hole,setup_slack_ns,0.018378
+rsu_top_hole,sort_cycles_over_bound,-152
+rsu_top_hole,synth_cells,7934
+rsu_top_hole,timed_endpoints,13434
+rsu_top_hole,wire_length_um,176351
+rsu_top_keys,bench_record_latency_max,10
+rsu_top_keys,bench_sort_cycles,5537
+rsu_top_keys,bench_sort_records,4096
+rsu_top_keys,cell_area_um2,2234.4
+rsu_top_keys,core_area_um2,32702.1
+rsu_top_keys,die_area_um2,33510.2
+rsu_top_keys,excepted_endpoints,648
+rsu_top_keys,exceptions,7
+rsu_top_keys,hold_slack_ns,0.011434
+rsu_top_keys,max_delays_ns,10.943
+rsu_top_keys,period_ns,0.943
+rsu_top_keys,power_mw,49.7517
+rsu_top_keys,setup_slack_ns,0.021102
+rsu_top_keys,sort_cycles_over_bound,-83
+rsu_top_keys,synth_cells,8111
+rsu_top_keys,timed_endpoints,13418
+rsu_top_keys,wire_length_um,177267
