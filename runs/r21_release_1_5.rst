@@ -179,3 +179,4 @@ reason, its hold +11.1 ps as in r20.
 
 A CI dry run (``.ci/run`` with an empty ``HOME`` on a clean clone) of
 ``fe500ea`` passed in 410 s.
+The same dry run of the record's commit, ``5d98002``, passed in 317 s.
