@@ -95,7 +95,7 @@ early-top: synth-top $(SRAM_VIEW)
 	$(SIGNOFF) run signoff/rsu_top.toml --early build/rsu_top/synth/rsu_top.v --out build/signoff/early_top -j $(SIGNOFF_JOBS)
 
 # CONTINUOUS INTEGRATION
-ci: bench bench-slice synth-slice place-ci equiv-ci early
+ci: bench bench-slice keys-mode-fail-once keys-mutants keys-mutants-fail-once synth-slice place-ci equiv-ci early
 
 # LAYOUT AND SIGN-OFF
 # Both levels from synthesis to GDS, the top's hold ECO, the pictures, revision B's ECOs, the whole
@@ -191,6 +191,99 @@ frozen-m1-fail-once:
 	@if python3 scripts/via12_causes.py --require-none build/rsu_top/final/rsu_top.def build/f4/bad/via12_moved.def $(M1_LEFS); then \
 	  echo "frozen-m1-fail-once: via12_causes passed a moved VIA12"; exit 1; fi
 	@echo "frozen-m1-fail-once: via12_causes rejected the moved VIA12"
+
+# THE BENCH'S KEYS MODE
+# +rev=keys runs test=signed and test=registers on the signed-key change's RTL, where both must
+# pass, and on revision A's RTL, where CONTROL.SIGNED is reserved and both must fail: the mode is
+# seen to fail on a bad input. A run that ends without the bench's own verdict fails the check.
+KEYS_MODE_OUT = build/checks/keys_mode
+KEYS_MODE_TESTS = signed:11 registers:8
+.PHONY: keys-mode-fail-once
+keys-mode-fail-once: rtl-b
+	@test -n '$(call bench_sim,x,y)' || { echo "keys-mode-fail-once: the simulator's make include from tools/ is not read"; exit 1; }
+	@rm -rf $(KEYS_MODE_OUT) && mkdir -p $(KEYS_MODE_OUT)
+	@for rev in keys a; do \
+	  python3 -c "import json; d = json.load(open('designs/rsu_top_keys.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
+	    | sed "$$( [ $$rev = a ] && echo 's|^$(REV_KEYS_RTL)/|rtl/|;' )s|^|$(CURDIR)/|" > $(KEYS_MODE_OUT)/$$rev.f || exit 1; \
+	  echo $(CURDIR)/sim/fakeregfile_64x64.sv >> $(KEYS_MODE_OUT)/$$rev.f; \
+	  echo $(CURDIR)/sim/ICGx1_ASAP7_75t_R.sv >> $(KEYS_MODE_OUT)/$$rev.f; \
+	done; \
+	! grep -q '$(REV_KEYS_RTL)' $(KEYS_MODE_OUT)/a.f || { echo "keys-mode-fail-once: revision A's file list names the change's RTL"; exit 1; }; \
+	grep -q '$(REV_KEYS_RTL)' $(KEYS_MODE_OUT)/keys.f || { echo "keys-mode-fail-once: the change's file list does not name its RTL"; exit 1; }; \
+	status=0; \
+	for entry in $(KEYS_MODE_TESTS); do \
+	  test=$${entry%%:*}; seed=$${entry##*:}; \
+	  for rev in keys a; do \
+	    log=$(KEYS_MODE_OUT)/$$rev.$$test.log; \
+	    ( cd $(KEYS_MODE_OUT) && $(call bench_sim,$(CURDIR)/$(KEYS_MODE_OUT)/$$rev.f,rsu_tb,+rev=keys +test=$$test +seed=$$seed +period_ns=0.943) ) > $$log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	    case $$rev:$$verdict in \
+	      "keys:BENCH PASS") echo "keys-mode-fail-once: test=$$test passes on the signed-key change's RTL" ;; \
+	      "a:BENCH FAIL") echo "keys-mode-fail-once: test=$$test fails on revision A's RTL: $$(grep -m1 'BENCH ERROR' $$log)" ;; \
+	      *) echo "keys-mode-fail-once: test=$$test on $$rev's RTL ended as '$$verdict' (log $$log)"; status=1 ;; \
+	    esac; \
+	  done; \
+	done; exit $$status
+
+# MUTANTS OF THE SIGNED-KEY LOGIC
+# Sign-off's mutant draw of the signed-key change alone has none in the lines that the change
+# adds. Each case in tests/cases/keys_*.sed changes one of those lines of a copy of the change's
+# RTL (its first line names the file); every run of the variant's bench, as
+# designs/rsu_top_keys.json lists them, runs on the copy, and at least one must fail. The runs must
+# all pass on the unchanged RTL first, and a case that changes nothing fails the check.
+KEYS_MUTANTS_OUT = build/checks/keys_mutants
+KEYS_MUTANT_CASES = $(sort $(wildcard tests/cases/keys_*.sed))
+keys_bench_run = ( cd $(KEYS_MUTANTS_OUT) && $(call bench_sim,$(1),rsu_tb,$(2) +period_ns=0.943) ) > $(3) 2>&1; \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(3) | tail -1)
+.PHONY: keys-mutants
+keys-mutants: rtl-b
+	@test -n '$(call bench_sim,x,y)' || { echo "keys-mutants: the simulator's make include from tools/ is not read"; exit 1; }
+	@test -n '$(KEYS_MUTANT_CASES)' || { echo "keys-mutants: no case in tests/cases"; exit 1; }
+	@rm -rf $(KEYS_MUTANTS_OUT) && mkdir -p $(KEYS_MUTANTS_OUT)
+	@python3 -c "import json; print('\n'.join(json.load(open('designs/rsu_top_keys.json'))['bench']['plusargs']))" \
+	  > $(KEYS_MUTANTS_OUT)/runs.txt
+	@test $$(wc -l < $(KEYS_MUTANTS_OUT)/runs.txt) -ge 12 || { echo "keys-mutants: the design file lists fewer than 12 runs"; exit 1; }
+	@status=0; \
+	for case in base $(KEYS_MUTANT_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(CURDIR)/$(KEYS_MUTANTS_OUT)/$$name; \
+	  mkdir -p $$dir/rtl && cp $(REV_KEYS_RTL)/*.sv $$dir/rtl/; \
+	  if [ $$case != base ]; then \
+	    file=$$(sed -n '1s/^# \([a-z_]*\.sv\):.*/\1/p' $$case); \
+	    [ -n "$$file" ] && [ -f $$dir/rtl/$$file ] || { echo "keys-mutants: $$name names no file of the RTL"; status=1; continue; }; \
+	    sed -f $$case $(REV_KEYS_RTL)/$$file > $$dir/rtl/$$file; \
+	    ! cmp -s $(REV_KEYS_RTL)/$$file $$dir/rtl/$$file || { echo "keys-mutants: $$name changed nothing"; status=1; continue; }; \
+	  fi; \
+	  python3 -c "import json; d = json.load(open('designs/rsu_top_keys.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
+	    | sed "s|^$(REV_KEYS_RTL)/|$$dir/rtl/|; t; s|^|$(CURDIR)/|" > $$dir/files.f; \
+	  echo $(CURDIR)/sim/fakeregfile_64x64.sv >> $$dir/files.f; \
+	  echo $(CURDIR)/sim/ICGx1_ASAP7_75t_R.sv >> $$dir/files.f; \
+	  failed=; index=0; \
+	  while read -r args; do \
+	    index=$$((index + 1)); log=$$dir/run$$index.log; \
+	    $(call keys_bench_run,$$dir/files.f,$$args,$$log); \
+	    case $$verdict in \
+	      "BENCH PASS") ;; \
+	      "BENCH FAIL") failed="$$failed [$$args]" ;; \
+	      *) echo "keys-mutants: $$name, run [$$args] ended without the bench's verdict (log $$log)"; status=1 ;; \
+	    esac; \
+	  done < $(KEYS_MUTANTS_OUT)/runs.txt; \
+	  if [ $$case = base ]; then \
+	    if [ -n "$$failed" ]; then echo "keys-mutants: the unchanged RTL failed$$failed"; status=1; \
+	    else echo "keys-mutants: the unchanged RTL passes all $$index runs"; fi; \
+	  elif [ -n "$$failed" ]; then echo "keys-mutants: $$name caught by$$failed"; \
+	  else echo "keys-mutants: $$name SURVIVED all $$index runs"; status=1; fi; \
+	done; exit $$status
+
+# keys-mutants must fail on a case that no run can see.
+.PHONY: keys-mutants-fail-once
+keys-mutants-fail-once:
+	@mkdir -p build/checks
+	@if $(MAKE) --no-print-directory keys-mutants KEYS_MUTANT_CASES=tests/cases/survivor_segment_reset.sed \
+	  KEYS_MUTANTS_OUT=build/checks/keys_mutants_bad > build/checks/keys_mutants_bad.log 2>&1; then \
+	  echo "keys-mutants-fail-once: a case that changes no output passed"; cat build/checks/keys_mutants_bad.log; exit 1; fi
+	@grep -q 'survivor_segment_reset SURVIVED' build/checks/keys_mutants_bad.log || \
+	  { echo "keys-mutants-fail-once: the check failed, but not on the survivor"; cat build/checks/keys_mutants_bad.log; exit 1; }
+	@echo "keys-mutants-fail-once: the case that changes no output was reported as a survivor"
 
 # The release bars on every level, after make signoff.
 RELEASE_LEVELS = rsu_slice rsu_top rsu_top_b rsu_top_hole rsu_top_keys

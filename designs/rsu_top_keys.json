@@ -52,17 +52,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=backpressure +seed=1",
-   "+test=backpressure +seed=2",
-   "+test=backpressure +seed=3",
-   "+test=sizes +seed=3",
-   "+test=digits +seed=4",
-   "+test=latency +seed=5",
-   "+test=reset_core +seed=6",
-   "+test=reset_reg +seed=7",
-   "+test=queue +seed=9",
-   "+test=reset_restart +seed=10 +reg_period_ns=1.6"
+   "+rev=keys +test=workload",
+   "+rev=keys +test=signed +seed=11",
+   "+rev=keys +test=signed_switch +seed=12",
+   "+rev=keys +test=backpressure +seed=1",
+   "+rev=keys +test=backpressure +seed=2",
+   "+rev=keys +test=backpressure +seed=3",
+   "+rev=keys +test=sizes +seed=3 +then=digits",
+   "+rev=keys +test=latency +seed=5",
+   "+rev=keys +test=reset_core +seed=6 +then=reset_reg",
+   "+rev=keys +test=registers +seed=8",
+   "+rev=keys +test=queue +seed=9",
+   "+rev=keys +test=reset_restart +seed=10 +reg_period_ns=1.6"
   ],
   "timescale": "1ns/1ps"
  },

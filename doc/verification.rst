@@ -176,20 +176,32 @@ and ``backpressure`` seed 3, under the hole rule; the hole goal holds
 ``hole_cycles`` to 256.
 
 ``designs/rsu_top_keys.json`` runs the copy with the signed-key patch alone
-(``build/rev_keys/rtl``) with revision A's runs as they are (``+rev=a``), all
-but ``test=registers``: eleven runs. The testbench is locked and has no mode
-for a copy with ``CONTROL.SIGNED`` but without the hole. ``+rev=b`` applies
-the hole rule, which this copy does not keep (its scatter port keeps
-revision A's behaviour), and ``+rev=a`` reads ``CONTROL`` bit 0 as reserved,
-so ``test=registers``, which writes that bit, fails there, as it must for a
-copy where the bit reads back (in r21's work, ``test=registers`` stopped at a
-read of ``CONTROL`` after bit 0 was written to 1, which read 1 where 0 was
-expected, and ``+rev=b +test=signed`` at the first missing hole). ``test=signed``, ``test=signed_switch`` and
-``test=registers`` therefore do not run on this copy. The signed-key logic is
-the same patch hunk in both copies, and revision B's bench runs those three
-tests on it; the variant's layout is proved equivalent to its own RTL. A
-``+rev=keys`` mode in the bench (``CONTROL`` bit 0 read back, signed sorts,
-revision A's hole rule) would let the variant run them; this is an open item.
+(``build/rev_keys/rtl``) under ``+rev=keys``: ``CONTROL.SIGNED`` is read back
+and applied as in revision B, and the hole rule is off, as in revision A. Its
+twelve runs are ``workload``, ``signed``, ``signed_switch``, ``registers`` and
+revision A's other runs, with ``digits`` after ``sizes`` and ``reset_reg``
+after ``reset_core`` (``+then``), since the sign-off bench takes twelve runs at
+most. The seeds are those of revision A's and revision B's runs. Release 1.5
+ran revision A's runs but ``registers`` under ``+rev=a`` on this copy, since the
+bench then had no such mode.
+
+Two checks of the project stand beside it, and both run in CI:
+
+* ``make keys-mode-fail-once`` runs ``+rev=keys`` with ``test=signed`` and
+  ``test=registers`` on the copy, where both must pass, and on revision A's
+  RTL, where ``CONTROL`` bit 0 is reserved and both must fail: the mode is seen
+  to fail on a bad input.
+* ``make keys-mutants``: sign-off's mutant draw of this variant has no mutant
+  in the lines that the patch adds. Each case in ``tests/cases/keys_*.sed``
+  changes one of them in a copy of the RTL (the sign inversion stuck at 0, stuck
+  at 1 and lost in one lane; the write of ``CONTROL.SIGNED`` stuck at 0 and taken
+  from the wrong bit; its read stuck at 0; its reset lost; the segment's sign
+  taken in every cycle instead of at the start), and all twelve runs run on
+  each; at least one must fail, after all have passed on the unchanged copy.
+  ``make keys-mutants-fail-once`` gives it a case that no run can see (the
+  segment's sign reset to 1, which every start loads again before a pass reads
+  it) and requires it to be reported as a survivor. These runs are in the
+  project's simulator, in four states; sign-off's bench runs in two.
 
 The 1.12 GHz grade
 ------------------

@@ -1,0 +1,2 @@
+# rsu_digit.sv: the sign inversion of the signed-key change stuck at 1 (unsigned keys sort as signed).
+s/^\(      keys\[32 \* l + 31\] = beat_keys\[32 \* l + 31\]\) ^ segment_signed;$/\1 ^ 1'b1;/
