@@ -117,7 +117,8 @@ Layout checks marked "at GDS" have not run yet.
      - high
      - A write to ``CONTROL.SIGNED`` applies to segments that start after it.
        A second spare flop copies the bit at segment start.
-     - revision B's bench run ``test=signed_switch``
+     - the bench run ``test=signed_switch`` of revision B and of the
+       signed-key change alone (r22)
    * - S3
      - The next pass can read a word before the crossbar makes the last
        scatter write visible.

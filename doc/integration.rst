@@ -290,7 +290,7 @@ Each script can run alone on revision A. Run in that order, the two give
 revision B. The RTL of each change is a patch in ``eco/`` that ``make rtl-b``
 applies to copies of the RTL. Each variant is proved equivalent to its
 patched RTL and signed off in full to revision A's targets with its frozen
-comparison, in release 1.5's run (r21); the table below gives the revision
+comparison, in release 1.6's run (r22); the table below gives the revision
 to take for each outcome of the approvals.
 
 .. list-table::
@@ -303,23 +303,21 @@ to take for each outcome of the approvals.
    * - both changes
      - revision B
      - ``rsu_top_b/``
-     - r21: SIGNOFF PASS, release bar passed
+     - r22: SIGNOFF PASS, release bar passed
    * - the scatter hole alone
      - the hole alone
      - ``rsu_top_hole/``
-     - r21: SIGNOFF PASS, release bar passed
+     - r22: SIGNOFF PASS, release bar passed
    * - the signed-key change alone
      - the signed-key change alone
      - ``rsu_top_keys/``
-     - r21: SIGNOFF PASS, release bar passed; its bench runs revision A's
-       runs but ``registers``, since the locked testbench has no mode for a
-       copy with ``CONTROL.SIGNED`` and without the hole; the signed-key
-       tests run on revision B (the verification plan, section Each change
-       alone)
+     - r22: SIGNOFF PASS, release bar passed; its bench runs
+       ``registers``, ``signed``, ``signed_switch`` and revision A's runs in
+       its own mode (the verification plan, section Each change alone)
    * - neither
      - revision A
      - ``rsu_top/``
-     - r21: SIGNOFF PASS, release bar passed
+     - r22: SIGNOFF PASS, release bar passed
 
 On the 1.12 GHz grade, revision B and the hole alone are laid out as a test of
 the scripts' queries. Neither is signed off there: revision B runs the whole

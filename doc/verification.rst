@@ -203,6 +203,16 @@ Two checks of the project stand beside it, and both run in CI:
   it) and requires it to be reported as a survivor. These runs are in the
   project's simulator, in four states; sign-off's bench runs in two.
 
+In release 1.6's run (r22, ``7c801a1``), sign-off of ``rsu_top_keys`` passed
+its bench (12 of 12 runs), gate simulation (24 of 24), coverage (658 of 658
+lines, 267 of 267 branches) and mutants (30 of 30, and 18 of 20 in control
+logic; the two survivors are revision A's proved 96 and 99, and none of the
+draw lies in the patch's lines); ``make keys-mode-fail-once`` showed both
+tests passing on the copy and failing on revision A's RTL (``register 04
+read 00000000, expected 00000001``), and ``make keys-mutants`` caught all eight
+cases, ``keys_segment_start_stuck1`` by ``signed_switch`` alone and the
+sign inversion's cases by ``signed`` and ``signed_switch``.
+
 The 1.12 GHz grade
 ------------------
 

@@ -401,6 +401,24 @@ tree and routing. Area is standard-cell area without macros.
      - 0 (A, B, hole, keys, grade A, grade B)
      - 2,234 (A), 2,273 (grade)
      - ``r21_release_1_5.rst``
+   * - r22 release 1.6
+     - ``e19752b`` to ``7c801a1``
+     - all levels and the grade; one clean clone of ``7c801a1``, empty
+       ``build/``
+     - the signed-key change alone runs its own bench mode (``+rev=keys``):
+       12 runs with ``registers``, ``signed`` and ``signed_switch``; every
+       level's figures equal r21's; ``make signoff`` status 0; ``make
+       signoff-fast`` status 2 (``make frozen-m1`` on the grade's one moved
+       cut)
+     - +21.0 ps (A), +16.9 ps (B), +18.4 ps (hole), +21.1 ps (keys),
+       +19.7 ps (grade top), +9.4 ps (grade B)
+     - 0
+     - +11.2 ps (A), +10.9 ps (B), +11.2 ps (hole), +11.4 ps (keys),
+       +11.5 ps (grade top), +11.1 ps (grade B)
+     - 1,180 (A), 590 (grade)
+     - 0 (A, B, hole, keys, grade A, grade B)
+     - 2,234 (A), 2,273 (grade)
+     - ``r22_release_1_6.rst``
 
 Releases
 ========
@@ -481,9 +499,20 @@ Releases
        grade's top SIGNOFF OPEN on the frozen comparison alone (1 VIA12, in
        ``signoff/pending``), and its release bar fails on that item alone;
        ``make handoff`` and ``make handoff-fast`` wrote every view
+   * - 1.6
+     - release 1.5 with the signed-key change alone tested in its own bench
+       mode (``+rev=keys``), with ``registers``, ``signed`` and
+       ``signed_switch``
+     - ``7c801a1``
+     - r22: one clean clone; every verdict and figure as r21's: ``make
+       signoff`` status 0 (slice, A, B, hole alone, signed-key change alone
+       SIGNOFF PASS), release bars PASS for all five; ``make signoff-fast``
+       status 2 on revision B's one moved cut of the grade (grade slice and
+       top SIGNOFF PASS with release bars); ``make handoff``, ``make
+       handoff-fast`` and the fail-once targets status 0
 
 A release run is a clean clone of the release commit with an empty
 ``build/``.
 The excerpts of each release run are ``runs/signoff/rNN_*.txt``: r14 for
-release 1.0, r16 for 1.1, r18 for 1.2, r19 for 1.3, r20 for 1.4 and r21 for
-1.5.
+release 1.0, r16 for 1.1, r18 for 1.2, r19 for 1.3, r20 for 1.4, r21 for
+1.5 and r22 for 1.6.
