@@ -2,6 +2,7 @@
 module rsu_desc_queue (
   input  logic        clk,
   input  logic        reset_core,
+  input  logic        scan_en,
 
   // PUSH
   input  logic        push,
@@ -50,6 +51,9 @@ module rsu_desc_queue (
   logic [15:0] entry_dst   [4];
   logic [15:0] entry_count [4];
   logic [7:0]  entry_tag   [4];
+  logic        candidate_clk;
+  logic        check_clk;
+  logic        entry_clk;
 
   // CHECK PIPELINE
   // A push is checked over three cycles from a copy of the descriptor. The
@@ -62,18 +66,31 @@ module rsu_desc_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      candidate_src   <= push_src;
-      candidate_dst   <= push_dst;
-      candidate_count <= push_count;
-      candidate_tag   <= push_flags[7:0];
-      count_bad       <= push_count > 16'h8000;
-      flags_bad       <= push_flags[31:8] != 24'b0;
-    end
+  // The descriptor registers hold between pushes, so each group is clocked only on its loads.
+  rsu_clock_gate u_candidate_gate (
+    .clk       (clk),
+    .enable    (push | reset_core),
+    .scan_en   (scan_en),
+    .clk_gated (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate_src   <= push_src;
+    candidate_dst   <= push_dst;
+    candidate_count <= push_count;
+    candidate_tag   <= push_flags[7:0];
+    count_bad       <= push_count > 16'h8000;
+    flags_bad       <= push_flags[31:8] != 24'b0;
   end
 
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_check_gate (
+    .clk       (clk),
+    .enable    (check_stage[0] | check_stage[1] | reset_core),
+    .scan_en   (scan_en),
+    .clk_gated (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
     if (check_stage[0]) begin
       source_end      <= {1'b0, candidate_src} + {1'b0, candidate_count};
       destination_end <= {1'b0, candidate_dst} + {1'b0, candidate_count};
@@ -82,7 +99,7 @@ module rsu_desc_queue (
 
   // Regions are compared as plain intervals without wrap. An empty region
   // fails both comparisons, so N = 0 never overlaps.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (check_stage[1]) begin
       check_errors[COUNT_RANGE]    <= count_bad;
       check_errors[SRC_RANGE]      <= source_end > 17'h10000;
@@ -124,7 +141,14 @@ module rsu_desc_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rsu_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (accept | take | reset_core),
+    .scan_en   (scan_en),
+    .clk_gated (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (accept && (write_index == i[1:0])) begin
         entry_src[i]   <= candidate_src;

@@ -36,7 +36,6 @@ module rsu_digit (
   logic [7:0] next_reg [4];
   logic [1:0] rank_reg [4];
   logic       stage_clk;
-  logic       stage_any;
 
   // DIGIT SELECT
   always_comb begin
@@ -85,11 +84,13 @@ module rsu_digit (
     end
   end
 
-  assign stage_any = |lane_valid;
-
   // BROADCAST REGISTERS
-  // Each slice gets its own copy to cut the fanout and the wire to the far slices.
+  // Each slice gets its own copy to cut the fanout and the wire to the far slices. A lane goes to a
+  // slice as valid only when its digit falls in the slice's buckets, and its digit registers hold
+  // otherwise, so the broadcast wires and the slice input registers toggle for the owner alone.
   for (genvar k = 0; k < 4; k++) begin : g_copy
+    logic [3:0]  owns_current;
+    logic [3:0]  owns_next;
     logic [3:0]  copy_scatter;
     logic [3:0]  copy_hist;
     logic        copy_half;
@@ -98,30 +99,39 @@ module rsu_digit (
     logic [7:0]  copy_rank;
     logic        copy_clk;
 
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      assign owns_current[l] = lane_valid[l] & pass_scatter & (digit_reg[l][7:6] == 2'(k));
+      assign owns_next[l] = lane_valid[l] & pass_hist & (next_reg[l][7:6] == 2'(k));
+    end
+
     always_ff @(posedge clk) begin
       if (reset_core) begin
         copy_scatter <= '0;
         copy_hist <= '0;
         copy_half <= 1'b0;
       end else begin
-        copy_scatter <= lane_valid & {4{pass_scatter}};
-        copy_hist <= lane_valid & {4{pass_hist}};
+        copy_scatter <= owns_current;
+        copy_hist <= owns_next;
         copy_half <= pass_half;
       end
     end
 
     rsu_clock_gate u_copy_gate (
       .clk       (clk),
-      .enable    (stage_any | reset_core),
+      .enable    ((|owns_current) | (|owns_next) | reset_core),
       .scan_en   (scan_en),
       .clk_gated (copy_clk)
     );
 
     always_ff @(posedge copy_clk) begin
       for (int l = 0; l < 4; l++) begin
-        copy_digit[8 * l +: 8] <= digit_reg[l];
-        copy_next[8 * l +: 8] <= next_reg[l];
-        copy_rank[2 * l +: 2] <= rank_reg[l];
+        if (owns_current[l]) begin
+          copy_digit[8 * l +: 8] <= digit_reg[l];
+          copy_rank[2 * l +: 2] <= rank_reg[l];
+        end
+        if (owns_next[l]) begin
+          copy_next[8 * l +: 8] <= next_reg[l];
+        end
       end
     end
 

@@ -103,6 +103,7 @@ module rsu_hist_lane (
   // SRAM
   rsu_sram_64x64 u_sram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (sram_read),
     .read_addr    (sram_read_addr),
     .read_data    (sram_read_data),

@@ -2,6 +2,7 @@
 module rsu_sequencer (
   input  logic        clk,
   input  logic        reset_core,
+  input  logic        scan_en,
 
   // DESCRIPTOR QUEUE
   input  logic        head_valid,
@@ -43,6 +44,7 @@ module rsu_sequencer (
 
   // CHAIN
   output logic        chain_go,
+  output logic        chain_window,
   output logic [15:0] chain_base,
   input  logic        base_loaded,
 
@@ -98,25 +100,54 @@ module rsu_sequencer (
   logic        visible_event;
   logic        finish_ready;
 
+  logic        segment_clk;
+  logic        status_clk;
+  logic        chain_base_clk;
+  logic        read_base_clk;
+  logic        read_restart;
+
   // SEGMENT START
   assign complete = (state == FINISH) & finish_ready;
   assign start = head_valid & ~control_hold & ((state == IDLE) | complete);
   assign pop = start;
   assign count_zero = head_count == '0;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      seg_src <= head_src;
-      seg_dst <= head_dst;
-      seg_tag <= head_tag;
-      pass_last <= 14'((head_count - 16'd1) >> 2);
-      pass_beats <= 14'((17'(head_count) + 17'd3) >> 2);
-      case (head_count[1:0])
-        2'd1:    last_lanes <= 4'b0001;
-        2'd2:    last_lanes <= 4'b0011;
-        2'd3:    last_lanes <= 4'b0111;
-        default: last_lanes <= 4'b1111;
-      endcase
+  rsu_clock_gate u_segment_gate (
+    .clk       (clk),
+    .enable    (start | reset_core),
+    .scan_en   (scan_en),
+    .clk_gated (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    seg_src <= head_src;
+    seg_dst <= head_dst;
+    seg_tag <= head_tag;
+    pass_last <= 14'((head_count - 16'd1) >> 2);
+    pass_beats <= 14'((17'(head_count) + 17'd3) >> 2);
+    case (head_count[1:0])
+      2'd1:    last_lanes <= 4'b0001;
+      2'd2:    last_lanes <= 4'b0011;
+      2'd3:    last_lanes <= 4'b0111;
+      default: last_lanes <= 4'b1111;
+    endcase
+  end
+
+  // STATUS
+  rsu_clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (complete | reset_core),
+    .scan_en   (scan_en),
+    .clk_gated (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (reset_core) begin
+      done_count <= '0;
+      last_tag <= '0;
+    end else begin
+      done_count <= done_count + 16'd1;
+      last_tag <= seg_tag;
     end
   end
 
@@ -125,8 +156,6 @@ module rsu_sequencer (
     if (reset_core) begin
       state <= IDLE;
       busy <= 1'b0;
-      done_count <= '0;
-      last_tag <= '0;
       ctl_clear <= 1'b0;
       ctl_scan <= 1'b0;
       ctl_half <= 1'b0;
@@ -140,11 +169,6 @@ module rsu_sequencer (
       chain_go <= 1'b0;
       accept_go <= 1'b0;
       done_seen <= done_seen | slice_done;
-
-      if (complete) begin
-        done_count <= done_count + 16'd1;
-        last_tag <= seg_tag;
-      end
 
       if (start) begin
         busy <= 1'b1;
@@ -230,11 +254,19 @@ module rsu_sequencer (
   end
 
   // Pass p + 1 writes the destination region when p is even.
-  always_ff @(posedge clk) begin
-    if ((state == SCAN) & (&done_seen)) begin
-      chain_base <= accept_pass[0] ? seg_src : seg_dst;
-    end
+  rsu_clock_gate u_chain_base_gate (
+    .clk       (clk),
+    .enable    (((state == SCAN) & (&done_seen)) | reset_core),
+    .scan_en   (scan_en),
+    .clk_gated (chain_base_clk)
+  );
+
+  always_ff @(posedge chain_base_clk) begin
+    chain_base <= accept_pass[0] ? seg_src : seg_dst;
   end
+
+  // The chain's registers are clocked from the scan until the base is loaded.
+  assign chain_window = (state == SCAN) | (state == LOAD);
 
   // READ ISSUE
   // Pass 1 reads the source region again, so its reads follow the histogram pass's at once.
@@ -284,10 +316,19 @@ module rsu_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign read_restart = (read_state == READ_ISSUE) & ~read_go & issue_idle & (read_pass == 3'd0);
+
+  rsu_clock_gate u_read_base_gate (
+    .clk       (clk),
+    .enable    (start | read_restart | visible_take | reset_core),
+    .scan_en   (scan_en),
+    .clk_gated (read_base_clk)
+  );
+
+  always_ff @(posedge read_base_clk) begin
     if (start) begin
       read_base <= head_src;
-    end else if ((read_state == READ_ISSUE) & ~read_go & issue_idle & (read_pass == 3'd0)) begin
+    end else if (read_restart) begin
       read_base <= seg_src;
     end else if (visible_take) begin
       read_base <= read_pass[0] ? seg_dst : seg_src;

@@ -172,6 +172,7 @@ module rsu_stage_fifo #(
   for (genvar lane = 0; lane < 4; lane++) begin : g_record
     rsu_sram_64x64 u_record (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (read_issue),
       .read_addr    (read_entry),
       .read_data    (record_read[lane]),
@@ -184,6 +185,7 @@ module rsu_stage_fifo #(
 
   rsu_sram_64x64 u_address (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_issue),
     .read_addr    (read_entry),
     .read_data    (address_read),

@@ -144,6 +144,7 @@ module rsu_top (
   rsu_desc_queue u_desc_queue (
     .clk         (clk),
     .reset_core  (reset_core),
+    .scan_en     (scan_en),
     .push        (desc_push),
     .push_src    (desc_src),
     .push_dst    (desc_dst),
@@ -178,6 +179,7 @@ module rsu_top (
   logic        ctl_half;
   logic [3:0]  slice_done;
   logic        chain_go;
+  logic        chain_window;
   logic [15:0] chain_base;
   logic        ctl_base_load;
   logic [63:0] ctl_base;
@@ -193,6 +195,7 @@ module rsu_top (
   rsu_sequencer u_sequencer (
     .clk           (clk),
     .reset_core    (reset_core),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_src      (head_src),
     .head_dst      (head_dst),
@@ -222,6 +225,7 @@ module rsu_top (
     .ctl_half      (ctl_half),
     .slice_done    (slice_done),
     .chain_go      (chain_go),
+    .chain_window  (chain_window),
     .chain_base    (chain_base),
     .base_loaded   (ctl_base_load),
     .beat_accepted (beat_accepted)
@@ -294,9 +298,11 @@ module rsu_top (
   rsu_chain u_chain (
     .clk           (clk),
     .reset_core    (reset_core),
+    .scan_en       (scan_en),
     .total         (slice_total),
     .dest_base     (chain_base),
     .chain_go      (chain_go),
+    .chain_window  (chain_window),
     .ctl_base      (ctl_base),
     .ctl_base_load (ctl_base_load)
   );
