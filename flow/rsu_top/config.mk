@@ -83,6 +83,10 @@ export RSU_SDC = $(RSU_ROOT)/constraints/rsu_top.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clock gates are clocked up to 250 ps ahead of the mean register arrival, from which the port
+# budgets count, so their enable setup binds: about 60 ps in RVT at SS, 40 ps in SLVT. With the
+# gates of release 1.7 the tree is deeper, and the grant path met by 10 ps with RVT gates.
+export RSU_CLOCK_GATE_FLAVOUR = SL
 export HOLD_SLACK_MARGIN = 10
 # The sign-off's extraction read the clock gate enables about 16 ps slower than the flow's.
 export SETUP_SLACK_MARGIN = 20

@@ -5,10 +5,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../rsu_top/config.mk
 # the channel's east half. With the pins at the die's north-west corner that path missed by 5 ps
 # in the flow; at the channel's height it is about 85 um shorter.
 export RSU_HANDSHAKE_SPAN = 5
-# Clock gates are clocked up to 250 ps ahead of the mean register arrival, from which the port
-# budgets count, so their enable setup binds: about 60 ps in RVT at SS, 40 ps in SLVT.
-export RSU_CLOCK_GATE_FLAVOUR = SL
-
 # The grade's flat timing missed hold at FF by 2.3 ps (r18) on sc_ready into a port register
 # clocked 40 ps after the mean: the slices' registers, clocked 18 ps before the top's on average,
 # draw the unit's mean arrival, and with it the port budgets' reference, 12.6 ps earlier than the

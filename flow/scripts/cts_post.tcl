@@ -53,19 +53,14 @@ proc rise_arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
-# SRAM CLOCK PINS
-# The clock pins of one SRAM load 50 fF, far more than a leaf of registers, so they get a buffer
-# of their own at the pins. It is driven from the nearest register leaf or a level above it,
-# whichever brings the SRAM edge closest to the mean arrival at the registers.
-set pins_by_inst [dict create]
-foreach entry $::detached_clock_pins {
-  lassign $entry iterm root_name
-  dict lappend pins_by_inst [[$iterm getInst] getName] $entry
-}
+# SRAM CLOCK GATES
+# A gate drives one SRAM clock pin of about 25 fF and stands at that pin. It is clocked from the
+# nearest register leaf or a level above it, whichever brings the SRAM edge closest to the mean
+# arrival at the registers.
 set joined {}
-set index 0
-dict for {inst_name entries} $pins_by_inst {
-  lassign [lindex $entries 0] first_iterm root_name
+foreach entry $::detached_clock_gates {
+  lassign $entry clock_iterm root_name sram_iterm
+  set gate [$clock_iterm getInst]
   set leaves {}
   set register_pins {}
   foreach net [register_leaves [$block findNet $root_name]] {
@@ -81,7 +76,7 @@ dict for {inst_name entries} $pins_by_inst {
     }
   }
   if {![llength $leaves]} {
-    utl::error FLW 922 "Clock tree: $root_name has no buffered register leaf for $inst_name."
+    utl::error FLW 922 "Clock tree: $root_name has no buffered register leaf for [$gate getName]."
   }
   set target 0.0
   foreach iterm $register_pins {
@@ -89,7 +84,7 @@ dict for {inst_name entries} $pins_by_inst {
   }
   set target [expr {$target / [llength $register_pins]}]
 
-  lassign [$first_iterm getAvgXY] found pin_x pin_y
+  lassign [$sram_iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e18
   foreach net $leaves {
@@ -101,10 +96,10 @@ dict for {inst_name entries} $pins_by_inst {
     }
   }
 
-  # Candidates: the leaf and up to three buffered levels above it.
+  # Candidates: the leaf and every buffered level above it.
   set candidates [list $best]
   set net $best
-  for {set level 0} {$level < 3} {incr level} {
+  while {1} {
     set driver [[net_driver $net] getInst]
     set net [[$driver findITerm A] getNet]
     set upper [net_driver $net]
@@ -114,35 +109,31 @@ dict for {inst_name entries} $pins_by_inst {
     lappend candidates $net
   }
 
-  regexp {_([A-Z]+)$} [[[[net_driver $best] getInst] getMaster] getName] -> flavour
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour] "clkbuf_sram_$index"]
-  set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm Y] connect $sram_net
-  foreach entry $entries {
-    [lindex $entry 0] connect $sram_net
-  }
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
+  # The gate drives the pin at the x3 size.
+  regexp {_([A-Z]+)$} [[$gate getMaster] getName] -> flavour
+  $gate swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_$flavour]
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
 
   set chosen ""
   set chosen_gap 1e18
+  set gaps {}
   foreach net $candidates {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
+    $clock_iterm connect $net
     estimate_parasitics -placement
-    set gap [expr {[rise_arrival $first_iterm] - $target}]
+    set gap [expr {[rise_arrival $sram_iterm] - $target}]
+    lappend gaps [format %+.1f $gap]
     if {abs($gap) < abs($chosen_gap)} {
       set chosen $net
       set chosen_gap $gap
     }
+    $clock_iterm disconnect
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $chosen
-  lappend joined [format "%s: from %s, %+.1f against the mean register arrival" $inst_name [$chosen getName] $chosen_gap]
-  incr index
+  $clock_iterm connect $chosen
+  lappend joined [format "%s %s: from %s, %+.1f against the mean register arrival (levels %s)" \
+    [[$sram_iterm getInst] getName] [[$sram_iterm getMTerm] getName] [$chosen getName] $chosen_gap $gaps]
 }
-utl::info FLW 923 "Clock tree: [llength $joined] SRAMs clocked from the register tree."
+utl::info FLW 923 "Clock tree: [llength $joined] SRAM clock gates clocked from the register tree."
 foreach line $joined {
   puts "  $line"
 }
