@@ -151,11 +151,19 @@ foreach iterm [buffered_loads $sc_ready_net] {
   set master [[$gate getMaster] getName]
   set pin [[$iterm getMTerm] getName]
   set output [eco_pin_net $gate Y]
-  if {[string match OR2* $master]} {
+  if {[string match OR2* $master] || [string match NOR2* $master]} {
     set other [eco_pin_net $gate [expr {$pin eq "A" ? "B" : "A"}]]
     lassign [eco_source $other] register inverted
     if {$register ne $offer || $inverted} {
       utl::error ECO 40 "[$gate getName] ORs sc_ready with something other than offer's inverted output"
+    }
+    # Timing repair may give advance as a NOR2 and an inverter, whose output then stands for the OR2's.
+    if {[string match NOR2* $master]} {
+      set inverters [buffered_loads $output]
+      if {[llength $inverters] != 1 || ![string match INV* [[[[lindex $inverters 0] getInst] getMaster] getName]]} {
+        utl::error ECO 48 "[$gate getName] NORs sc_ready into something other than one inverter"
+      }
+      set output [eco_pin_net [[lindex $inverters 0] getInst] Y]
     }
     foreach load [buffered_loads $output] {
       set next [$load getInst]
@@ -192,7 +200,10 @@ foreach iterm [buffered_loads $sc_ready_net] {
       }
       set sibling [eco_and_sibling $next_master [[$load getMTerm] getName] $allowed]
       if {$sibling eq ""} {
-        utl::error ECO 44 "advance reaches [$next getName] ($next_master) with no input outside sc_ready's cone to mask"
+        # No other input can mask advance here (an OR3, say), so this pin takes advance through a
+        # spare AO22 with hold_n.
+        dict lappend ::eco_record $change [eco_gate_pin $change $load $hold_n advance {output}]
+        continue
       }
       dict lappend ::eco_record $change [eco_gate_pin $change [$next findITerm $sibling] $hold_n advance {output}]
     }
@@ -208,8 +219,9 @@ foreach iterm [buffered_loads $sc_ready_net] {
       utl::error ECO 45 "[$gate getName] has no input outside sc_ready's cone to mask"
     }
     dict lappend ::eco_record $change [eco_gate_pin $change [$gate findITerm $sibling] $hole_n acceptance {output}]
-  } elseif {[string match OAI21* $master] && $pin in {A1 A2}} {
-    set inverted 0
+  } elseif {[regexp {^OA(I?)21x} $master -> negated] && $pin in {A1 A2}} {
+    # The term reaches the output gates' enable uninverted, through an inverter after an OAI21.
+    set inverted [expr {$negated eq "I"}]
     set net $output
     while {1} {
       set next ""
@@ -224,14 +236,14 @@ foreach iterm [buffered_loads $sc_ready_net] {
       set inverted [expr {$kind eq "INV" ? !$inverted : $inverted}]
       set net [eco_pin_net $next Y]
     }
-    if {!$inverted || ![reaches $net {^u_stage_fifo\.g_lane\[\d\]\.u_output_gate\.}]} {
-      utl::error ECO 41 "[$gate getName] does not reach an output gate's enable through an inverter"
+    if {$inverted || ![reaches $net {^u_stage_fifo\.g_lane\[\d\]\.u_output_gate\.}]} {
+      utl::error ECO 41 "[$gate getName] does not reach an output gate's enable uninverted"
     }
     dict lappend ::eco_record $change [eco_gate_pin $change [$gate findITerm B] $hold_n enable_term {output}]
-  } elseif {[string match AOI21* $master] && $pin in {A1 A2}} {
-    # Timing repair may give the same term as an AOI21 and an inverter: the enable is then
-    # (x & sc_ready) | B, and masking x and B both masks the whole term.
-    set inverted 0
+  } elseif {[regexp {^AO(I?)21x} $master -> negated] && $pin in {A1 A2}} {
+    # Timing repair may give the same term as an AO21, or an AOI21 and an inverter: the enable is
+    # then (x & sc_ready) | B, and masking x and B both masks the whole term.
+    set inverted [expr {$negated eq "I"}]
     set net $output
     while {1} {
       set next ""
@@ -246,8 +258,8 @@ foreach iterm [buffered_loads $sc_ready_net] {
       set inverted [expr {$kind eq "INV" ? !$inverted : $inverted}]
       set net [eco_pin_net $next Y]
     }
-    if {!$inverted || ![reaches $net {^u_stage_fifo\.g_lane\[\d\]\.u_output_gate\.}]} {
-      utl::error ECO 46 "[$gate getName] does not reach an output gate's enable through an inverter"
+    if {$inverted || ![reaches $net {^u_stage_fifo\.g_lane\[\d\]\.u_output_gate\.}]} {
+      utl::error ECO 46 "[$gate getName] does not reach an output gate's enable uninverted"
     }
     set other [expr {$pin eq "A1" ? "A2" : "A1"}]
     dict lappend ::eco_record $change [eco_gate_pin $change [$gate findITerm $other] $hold_n enable_term {output}]

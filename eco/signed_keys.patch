@@ -16,8 +16,8 @@
    logic [7:0] key_current [4];
    logic [7:0] key_next [4];
    logic [1:0] rank_in [4];
-@@ -39,10 +41,18 @@
-   logic       stage_any;
+@@ -38,10 +40,18 @@
+   logic       stage_clk;
  
    // DIGIT SELECT
 +  // Inverting the sign bit orders two's-complement keys as unsigned ones.
@@ -74,7 +74,7 @@
        ADDR_DESC_COUNT: read_value = {16'b0, desc_count};
 --- a/rsu_sequencer.sv
 +++ b/rsu_sequencer.sv
-@@ -11,6 +11,7 @@
+@@ -12,6 +12,7 @@
    input  logic [7:0]  head_tag,
    output logic        pop,
    input  logic        control_hold,
@@ -82,7 +82,7 @@
  
    // STATUS
    output logic        busy,
-@@ -34,6 +35,7 @@
+@@ -35,6 +36,7 @@
    output logic        pass_half,
    output logic [1:0]  digit_current,
    output logic [1:0]  digit_next,
@@ -90,7 +90,7 @@
  
    // SLICES
    output logic        ctl_clear,
-@@ -120,6 +122,15 @@
+@@ -151,6 +153,15 @@
      end
    end
  
@@ -124,7 +124,7 @@
      .desc_push      (desc_push),
      .desc_src       (desc_src),
      .desc_dst       (desc_dst),
-@@ -173,6 +175,7 @@
+@@ -174,6 +176,7 @@
    logic        pass_half;
    logic [1:0]  digit_current;
    logic [1:0]  digit_next;
@@ -132,7 +132,7 @@
    logic        ctl_clear;
    logic        ctl_scan;
    logic        ctl_half;
-@@ -200,6 +203,7 @@
+@@ -203,6 +206,7 @@
      .head_tag      (head_tag),
      .pop           (pop),
      .control_hold  (control_hold),
@@ -140,7 +140,7 @@
      .busy          (busy),
      .last_tag      (last_tag),
      .done_count    (done_count),
-@@ -217,6 +221,7 @@
+@@ -220,6 +224,7 @@
      .pass_half     (pass_half),
      .digit_current (digit_current),
      .digit_next    (digit_next),
@@ -148,7 +148,7 @@
      .ctl_clear     (ctl_clear),
      .ctl_scan      (ctl_scan),
      .ctl_half      (ctl_half),
-@@ -279,6 +284,7 @@
+@@ -283,6 +288,7 @@
      .beat_lanes    (beat_lanes),
      .digit_current (digit_current),
      .digit_next    (digit_next),
