@@ -192,7 +192,7 @@ target-checks:
 # MUTANT PROOFS
 # Sign-off's mutant survivors that no test can reach, each proved to change no output. The proofs
 # of 6 and 96 cut a part of the slice out, and slice_order and table_lanes prove that part alone.
-MUTANT_PROOFS ?= slice_91 slice_92 slice_6 slice_order top_96 table_lanes top_99
+MUTANT_PROOFS ?= slice_91 slice_92 slice_6 slice_order top_96 table_lanes top_99 top_25
 
 mutant-proofs:
 	@status=0; \

@@ -28,6 +28,8 @@ set cases {
   top_96            {mutate rsu_slice miter rsu_slice cut rsu_offset_table}
   table_lanes       {wrapper table_lanes.v top proof_table_lanes tops rsu_offset_table}
   top_99            {mutate rsu_sequencer miter rsu_sequencer plain 1}
+  top_25            {mutate rsu_sequencer wrapper chain_window.v top proof_chain_window
+                     tops {rsu_sequencer rsu_sequencer_mutant rsu_chain}}
   stage_enable_lost {mutate rsu_hist_lane miter rsu_hist_lane}
 }
 if {![dict exists $cases $name]} {
@@ -84,7 +86,7 @@ if {$module ne ""} {
 set cut [setting cut]
 set sources {}
 foreach file {rtl/rsu_slice.sv rtl/rsu_hist_lane.sv rtl/rsu_scan.sv rtl/rsu_offset_table.sv rtl/rsu_clock_gate.sv
-              rtl/rsu_sequencer.sv sim/ICGx1_ASAP7_75t_R.sv scripts/proofs/sram_cut.sv} {
+              rtl/rsu_sequencer.sv rtl/rsu_chain.sv sim/ICGx1_ASAP7_75t_R.sv scripts/proofs/sram_cut.sv} {
   if {$cut ne "" && $file eq "rtl/$cut.sv"} continue
   lappend sources $root/$file
 }
