@@ -769,8 +769,9 @@ proc eco_gate_pin {change iterm enable role groups} {
 # A spare flop takes the name of the register it stands for, the patch's name put into the
 # template of the first pattern of names that it matches, so that equivalence pairs it with the
 # RTL's register.
+# With beside 0, a cell that drives pins of revision A takes a spare of groups however far they are.
 # Returns the rows of the record: instance, master, role.
-proc eco_apply_patch {change path bindings groups names} {
+proc eco_apply_patch {change path bindings groups names {beside 1}} {
   set ::eco_change $change
   set block [ord::get_db_block]
   lassign [eco_read_patch $path] ports cells
@@ -886,7 +887,7 @@ proc eco_apply_patch {change path bindings groups names} {
     lassign $cell name master pins
     set spare_master [expr {[string match DFFHQN* $master] ? "SDFHx1_ASAP7_75t_R" : $master}]
     set site [dict get $sites $name]
-    set near [expr {$name in $near_cells}]
+    set near [expr {$beside && $name in $near_cells}]
     # A flop takes the group of the logic at its D input, where its long wire, if any, is driven
     # by a buffer rather than by the D logic.
     set group_site $site
