@@ -203,21 +203,30 @@ pnr-top-eco: $(call pnr_results,rsu_top)/6_final.odb $(SLICE_CLOCK)
 	cp $(pnr_eco_results)/6_final.gds $(call pnr_final,rsu_top)/rsu_top.gds
 
 # REVISION B
-# Each variant starts from revision A's final top after its hold ECO and runs the change scripts
-# of eco/ in order, with the patches synthesized from the spare masters. $(1) variant, $(2) changes,
-# $(3) level name of the result.
+# One pass of a variant's change scripts from revision A's final top after its hold ECO.
+# $(1) variant, $(2) changes, $(3) level name, $(4) the file of spares to avoid.
+pnr_revision_pass = rm -rf $(call pnr_work,rsu_top)/results/asap7/rsu_top/$(1) $(call pnr_work,rsu_top)/logs/asap7/rsu_top/$(1) \
+    $(call pnr_work,rsu_top)/reports/asap7/rsu_top/$(1) && \
+  mkdir -p $(call pnr_work,rsu_top)/results/asap7/rsu_top/$(1) $(call pnr_work,rsu_top)/logs/asap7/rsu_top/$(1) \
+    $(call pnr_work,rsu_top)/reports/asap7/rsu_top/$(1) && \
+  cp $(call pnr_results,rsu_top)/1_2_yosys.* $(call pnr_work,rsu_top)/results/asap7/rsu_top/$(1)/ && \
+  $(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/eco_revision_b.tcl \
+    RUN_LOG_NAME_STEM=eco_revision_b ECO_SOURCE=$(pnr_eco_results) ECO_CHANGES='$(2)' ECO_DIR=$(PNR_ROOT)/eco \
+    ECO_PATCH_DIR=$(PNR_ROOT)/build/eco ECO_RECORD_DIR=$(RSU_BUILD)/$(3)/eco ECO_AVOID='$(4)'
+
+# Each variant runs the change scripts of eco/ in order, with the patches synthesized from the
+# spare masters. A second pass avoids the spares whose landings the first found clashing.
+# $(1) variant, $(2) changes, $(3) level name of the result.
 define pnr_revision
 .PHONY: pnr-$(1)
 pnr-$(1): $(foreach change,$(2),$(PNR_ROOT)/build/eco/$(change)/$(change)_patch.v)
 	test -f $(pnr_eco_results)/6_final.odb
-	rm -rf $(call pnr_work,rsu_top)/results/asap7/rsu_top/$(1) $(call pnr_work,rsu_top)/logs/asap7/rsu_top/$(1) \
-	  $(call pnr_work,rsu_top)/reports/asap7/rsu_top/$(1)
-	mkdir -p $(call pnr_work,rsu_top)/results/asap7/rsu_top/$(1) $(call pnr_work,rsu_top)/logs/asap7/rsu_top/$(1) \
-	  $(call pnr_work,rsu_top)/reports/asap7/rsu_top/$(1)
-	cp $(call pnr_results,rsu_top)/1_2_yosys.* $(call pnr_work,rsu_top)/results/asap7/rsu_top/$(1)/
-	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/eco_revision_b.tcl \
-	  RUN_LOG_NAME_STEM=eco_revision_b ECO_SOURCE=$(pnr_eco_results) ECO_CHANGES='$(2)' ECO_DIR=$(PNR_ROOT)/eco \
-	  ECO_PATCH_DIR=$(PNR_ROOT)/build/eco ECO_RECORD_DIR=$(RSU_BUILD)/$(3)/eco
+	rm -f $(RSU_BUILD)/$(3)/eco/clashing_spares.txt $(RSU_BUILD)/$(3)/eco_avoid.txt
+	$(call pnr_revision_pass,$(1),$(2),$(3),)
+	if test -s $(RSU_BUILD)/$(3)/eco/clashing_spares.txt; then \
+	  cp $(RSU_BUILD)/$(3)/eco/clashing_spares.txt $(RSU_BUILD)/$(3)/eco_avoid.txt && \
+	  $(call pnr_revision_pass,$(1),$(2),$(3),$(RSU_BUILD)/$(3)/eco_avoid.txt); \
+	fi
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=$(1) do-6_report do-gds
 	mkdir -p $(call pnr_final,$(3))
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/export.tcl \
