@@ -1,6 +1,7 @@
 // SRAM wrapper for the mutant proofs, with the macro cut out at its enabled pins.
 module rsu_sram_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [5:0]  read_addr,
   output logic [63:0] read_data,
