@@ -47,10 +47,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
   bind_next "next_top_next\[$lane\]" "next_top_next_b\[$lane\]" "^u_digit\\.next_reg\\\[$lane\\\]\\\[7\\\]\\\$"
 }
 
-# The patch takes its cells from its own groups alone. A grid group's XOR beside a far digit
-# register changes both tied inputs, whose landings then clash and give up their cuts.
 dict lappend ::eco_record $change {*}[eco_apply_patch $change $::env(ECO_PATCH_DIR)/$change/${change}_patch.v $bindings \
-  {digit control} {^control_signed u_regport.%s ^segment_signed u_sequencer.%s} 0]
+  {digit control} {^control_signed u_regport.%s ^segment_signed u_sequencer.%s}]
 
 # LONG NETS
 dict lappend ::eco_record $change {*}[eco_buffer_long_nets $change 60 {digit control}]

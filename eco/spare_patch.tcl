@@ -226,13 +226,26 @@ proc eco_take_spare_pick {master site groups near} {
   return $inst
 }
 
+# Spares that an earlier pass of the same change found with a landing that would clash with a
+# neighbour's (ECO_AVOID, one name a line) are not taken.
+set ::eco_avoid [dict create]
+if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
+  set channel [open $::env(ECO_AVOID)]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} {
+      dict set ::eco_avoid $name 1
+    }
+  }
+  close $channel
+}
+
 proc eco_take_spare_in {master site groups} {
   set best ""
   set best_distance 1e12
   regsub {_ASAP7_75t_.*$} $master {} function
   foreach inst [[ord::get_db_block] getInsts] {
     regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {} spare_function
-    if {$spare_function ne $function || ![eco_is_free $inst]} {
+    if {$spare_function ne $function || ![eco_is_free $inst] || [dict exists $::eco_avoid [$inst getName]]} {
       continue
     }
     if {[llength $groups] && ![regexp "^spare_([join $groups |])_" [$inst getName]]} {
@@ -338,7 +351,9 @@ proc eco_scan_enable_net {site} {
 
 # The nearest flop of a clk chain (clocked from clk, gated or not, and not a spare) takes the new
 # flop just ahead of it, so the chain's length grows by one and its order is otherwise kept. A flop
-# on the new flop's own leaf is taken first, so that the new shift path has no skew.
+# on the new flop's own leaf is taken first, so that the new shift path has no skew, then one on
+# another leaf of the ungated tree, since a gated flop is clocked a gate and a subtree later and
+# missed hold on the shift path by 7 ps (release 1.7's first layout).
 proc eco_chain_successor {site leaf} {
   set best ""
   set best_distance 1e12
@@ -358,6 +373,9 @@ proc eco_chain_successor {site leaf} {
     set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
     if {$clock ne $leaf} {
       set distance [expr {$distance + 1000.0}]
+    }
+    if {![regexp {^(clk|clknet_(leaf_)?[0-9_]+f?_clk)$} [$clock getName]]} {
+      set distance [expr {$distance + 500.0}]
     }
     if {$distance < $best_distance} {
       set best $inst
@@ -769,9 +787,8 @@ proc eco_gate_pin {change iterm enable role groups} {
 # A spare flop takes the name of the register it stands for, the patch's name put into the
 # template of the first pattern of names that it matches, so that equivalence pairs it with the
 # RTL's register.
-# With beside 0, a cell that drives pins of revision A takes a spare of groups however far they are.
 # Returns the rows of the record: instance, master, role.
-proc eco_apply_patch {change path bindings groups names {beside 1}} {
+proc eco_apply_patch {change path bindings groups names} {
   set ::eco_change $change
   set block [ord::get_db_block]
   lassign [eco_read_patch $path] ports cells
@@ -887,7 +904,7 @@ proc eco_apply_patch {change path bindings groups names {beside 1}} {
     lassign $cell name master pins
     set spare_master [expr {[string match DFFHQN* $master] ? "SDFHx1_ASAP7_75t_R" : $master}]
     set site [dict get $sites $name]
-    set near [expr {$beside && $name in $near_cells}]
+    set near [expr {$name in $near_cells}]
     # A flop takes the group of the logic at its D input, where its long wire, if any, is driven
     # by a buffer rather than by the D logic.
     set group_site $site

@@ -104,3 +104,13 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl
 # HOLD ECO
 # Flat timing read the scan input's hold path into u_reader 6 ps worse than the top alone did.
 export ECO_HOLD_MARGIN = 12
+# Flat timing missed hold at FF by 2.3 ps on sc_ready into a port register, the slices' registers
+# drawing the unit's mean arrival, and with it the port budgets' reference, earlier than the top
+# alone has it (release 1.7's first layout; the grade's since r18). The hold ECO also mends the
+# inputs' hold from that reference.
+export ECO_FLAT_REFERENCE = 1
+
+# REVISION B
+# The signed-key change's long new net to the digit group missed slew at its far stage by 18 ps
+# (release 1.7's first layout) and gets middle stages.
+export RSU_ECO_MIDDLE_STAGES = 1

@@ -720,6 +720,22 @@ foreach entry $unkept {
 }
 close $channel
 
+# Spare cells whose landings clash lose a cut, which a metal-only change must not; a second pass of
+# the change avoids them.
+set clashing [dict create]
+foreach entry $unkept {
+  lassign $entry iterm net reason
+  set name [[$iterm getInst] getName]
+  if {[string match spare_* $name] && [string match "*would clash*" $reason]} {
+    dict set clashing $name 1
+  }
+}
+set channel [open $::env(ECO_RECORD_DIR)/clashing_spares.txt w]
+foreach name [dict keys $clashing] {
+  puts $channel $name
+}
+close $channel
+
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1

@@ -1,11 +1,13 @@
 # MENDING THE ROUTER'S LAST MARKERS
 # After a metal-only change is routed and the held nets are plain wiring again, the router's own
 # check can find markers that its rounds did not see (r19: M3 corner spacing and minimum area
-# beside kept landings). Each marker on a layer from M3 up is mended, where it can be, by
+# beside kept landings; release 1.7's first layout: M2 corner spacing at the end of a router's
+# stub beside a new flop). Each marker on a layer from M2 up is mended, where it can be, by
 # lengthening a wire of one of its nets along its layer's direction: the nets that the change
 # routed are tried first, then the others. A lengthening is kept only if the router's check then
-# finds no marker in a window round the place and none more in the whole of it than before; M1,
-# V1 and M2 are never drawn on, so that no cut and no landing moves.
+# finds no marker in a window round the place and none more in the whole of it than before. M1
+# and V1 are never drawn on, and a lengthening adds metal without moving any, so no cut and no
+# landing moves.
 #
 # mend_markers report routed gives back {markers mended left}; routed is a dict of net names.
 
@@ -98,7 +100,7 @@ proc mend_markers {report routed work} {
     set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     lassign $box bx0 by0 bx1 by1
     set window [list [expr {$bx0 - $reach}] [expr {$by0 - $reach}] [expr {$bx1 + $reach}] [expr {$by1 + $reach}]]
-    if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 3} {
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} {
       lappend left $marker
       continue
     }
