@@ -3,7 +3,8 @@ Design review
 
 The plan was read against the requirements by readers who had no part in it,
 each working concrete cases through it. Every finding below was checked and the
-plan changed. A second reading of the plan added S1 to S5. The last column
+plan changed. A second reading of the plan added S1 to S5, and the reading of
+the power changes of release 1.7 added P1 to P3. The last column
 names the testbench run, assertion or sign-off check that covers each one.
 Layout checks marked "at GDS" have not run yet.
 
@@ -183,3 +184,30 @@ Layout checks marked "at GDS" have not run yet.
        the registers that its patch reads and drives (r10).
      - ``make eco-count``, the placement check's group figures and the
        spare-cell map
+   * - P1
+     - With the broadcast's lanes marked valid only for the owning slice, a
+       slice whose copy holds a lane's old digit would count it again if the
+       lane's valid bit stayed set.
+     - high
+     - ``bc_scatter`` and ``bc_hist`` of each slice's copy are the owning
+       terms themselves, loaded every cycle beside the held digits, so a held
+       digit never comes with a set valid bit.
+     - every bench run's scatter check and ``sort_cycles`` of 5,537 on the
+       workload
+   * - P2
+     - A clock gate in front of each SRAM port clocks the SRAM a gate delay
+       after the registers, so every SRAM input needs hold buffers and every
+       SRAM read loses the same time.
+     - high
+     - The gates leave the clock net before the tree is built and are hung on
+       the level of the register tree that brings the SRAM pin nearest the
+       mean register arrival.
+     - the clock-tree step's report of each gate's offset; setup and hold at
+       sign-off
+   * - P3
+     - Clocking the chain only from ``chain_go`` loads the slice totals one
+       cycle late and adds a cycle to every hand-over.
+     - medium
+     - The chain is clocked from the sequencer's scan state, which opens before
+       the totals are reported, to the end of the base load.
+     - ``sort_cycles`` of 5,537 on the workload; every run's scatter check

@@ -175,8 +175,9 @@ reset in exactly the cycles of ``reset_core``. The handshake
 flops of the ports (``rd_valid``, ``rec_ready``, ``sc_valid``) are reset by
 ``reset_port = reset_early | reset_core | reset_late``, so they enter reset one
 edge before the logic and leave it one edge after. The register domain does
-the same with ``rst_reg_n`` for ``reg_ack``. Every clock gate's enable is
-forced on while its domain's ``reset_core`` is asserted.
+the same with ``rst_reg_n`` for ``reg_ack``. Every clock gate of registers has
+its enable forced on while its domain's ``reset_core`` is asserted. The SRAM
+port gates follow the port enables alone, because an SRAM has no reset.
 
 ``rsu_slice``
 ~~~~~~~~~~~~~
@@ -334,12 +335,20 @@ pass remain to be taken. The input register carries ``beat_valid``,
 gives, one register later, each lane's current and next digit, rank and lane
 valid, then the broadcast register (``bc_*``). In the histogram pass
 ``bc_scatter`` is 0 and ``bc_next`` is digit 0. In scatter pass p, ``bc_digit``
-is digit p - 1 and ``bc_next`` is digit p. Revision B's signed-key change acts
-here alone: it inverts key bit 31 where digit 3 is extracted.
+is digit p - 1 and ``bc_next`` is digit p. Each slice's copy marks a lane in
+``bc_scatter`` only when the lane's current digit falls in the slice's buckets,
+and in ``bc_hist`` only when its next digit does. The copy's digit, next digit
+and rank of a lane load only when the slice owns them, and hold otherwise, so
+three of every four copies stay still. A slice still compares bits 7:6 itself,
+so it sees the same vectors as before for the lanes it owns. Revision B's
+signed-key change acts here alone: it inverts key bit 31 where digit 3 is
+extracted.
 
 ``rsu_chain`` registers the four slice totals and gives base k = destination
 base + the sum of totals 0 to k - 1, with ``ctl_base_load`` two cycles after
-the sequencer's request.
+the sequencer's request. Its registers are clocked only while the sequencer is
+in its scan or base-load state, which opens before the slices report their
+totals, so the sums are those of a free-running chain.
 
 ``rsu_stage_fifo`` allocates an entry at the end of cycle 1 for every
 scattering beat and writes its four records into the lane SRAMs. The merged
@@ -397,9 +406,13 @@ returns unknown data in our model and is never relied on.
 Clocks, resets and scan
 -----------------------
 
-``clk`` has one tree in each level. The SRAM clock pins are disconnected before
-tree building and joined to the register tree after it, so that SRAMs are not
-clocked early. ``clk_reg`` clocks only the register side of ``rsu_regport``.
+``clk`` has one tree in each level. Each SRAM port is clocked through a clock
+gate of its own in ``rsu_sram_64x64``, enabled by the port's read or write
+enable. The tree builder would clock such a gate with the registers and the SRAM
+a gate delay later, so the gates are taken off the clock net before tree
+building and each is joined after it to the tree level that brings its SRAM
+pin nearest the mean register arrival. ``clk_reg`` clocks only the register side
+of ``rsu_regport``.
 
 A register request crosses into ``clk`` as a four-phase level handshake
 through ``rsu_sync``, with the address, data and direction held in ``clk_reg``
@@ -551,8 +564,8 @@ enables. ``rec_valid`` reached the reader's input gate 5.3 ps late and
 ``sc_ready`` the output gates 0.1 ps late in the flow's timing. The gates are
 clocked 165 to 250 ps ahead of the registers' mean arrival, from which the
 port budgets count, and an RVT gate needs about 60 ps of enable setup at SS.
-The grade therefore uses SLVT for the top's 22 clock gates (about 40 ps of
-setup) and puts ``rec_valid`` and ``rec_ready`` on the west edge within 5 um
+The grade therefore uses SLVT for the top's clock gates (about 40 ps of
+setup), as the 1.06 GHz top does from release 1.7 on, and puts ``rec_valid`` and ``rec_ready`` on the west edge within 5 um
 of the channel's height, about 85 um closer to the input gate than the north
 corner, where the pin placer had put them.
 
