@@ -3,8 +3,10 @@ Design review
 
 The plan was read against the requirements by readers who had no part in it,
 each working concrete cases through it. Every finding below was checked and the
-plan changed. A second reading of the plan added S1 to S5, and the reading of
-the power changes of release 1.7 added P1 to P3. The last column
+plan changed. A second reading of the plan added S1 to S5. The power changes of
+release 1.7 were read the same way, against the RTL and the clock-tree logs:
+P1 to P3 are hazards of the change that the reading worked through and found
+handled, and P4 to P7 are what it found. The last column
 names the testbench run, assertion or sign-off check that covers each one.
 Layout checks marked "at GDS" have not run yet.
 
@@ -211,3 +213,32 @@ Layout checks marked "at GDS" have not run yet.
      - The chain is clocked from the sequencer's scan state, which opens before
        the totals are reported, to the end of the base load.
      - ``sort_cycles`` of 5,537 on the workload; every run's scatter check
+   * - P4
+     - An SRAM port gate can only join an existing level of the tree, 40 to
+       70 ps apart, so the SRAM pins at the top arrive 19 to 29 ps after the
+       mean register arrival, and hold repair at the SRAM inputs grew (about
+       250 more hold buffers over the unit).
+     - medium
+     - None in release 1.7: the level nearest the mean is taken. A delay cell
+       to bridge the step is not tried.
+     - hold at every corner at sign-off; the clock-tree step's gap report
+   * - P5
+     - The gates' target is the mean arrival of the ungated registers, while
+       most registers that meet the SRAM pins are gated and a gate delay later.
+     - low
+     - Stated in the specification; the gaps are judged by sign-off timing.
+     - setup and hold at sign-off
+   * - P6
+     - The new gate enables (the digit copies' ownership decode, the chain
+       window, the queue's and sequencer's loads) get about 200 ps less time,
+       since gates are clocked ahead of their registers.
+     - low
+     - The top's gates are SLVT at 1.06 GHz as in the grade; the grade is laid
+       out again.
+     - setup at SS at both grades
+   * - P7
+     - The grade's section still counted 22 clock gates at the top, and the
+       signed-key patch applied to the new ``rsu_digit`` only with fuzz.
+     - low
+     - Text corrected; the patch regenerated, giving the same RTL.
+     - revision B's and each change's bench runs on the patched RTL

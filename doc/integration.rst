@@ -7,6 +7,13 @@ behaviour are in the interface description. What follows is what the
 neighbours must do for the unit to work and to meet its timing, and what we
 hand over for each revision.
 
+Release 1.7 changes neither ports nor function: every port, budget, register
+and cycle count is release 1.6's. It gates the clocks of registers that hold
+and of every SRAM port, so the netlists, layouts and every view differ, the
+Liberty views of both levels included, and the unit draws 46.59 mW in place
+of 49.73 mW. Revision B and the signed-key change alone are open on setup in
+this release; take release 1.6's views for them until they close.
+
 Neighbours
 ----------
 
@@ -134,16 +141,18 @@ budgets keep their share of the period: ``sc_`` 581 ps, ``rec_`` and ``rd_``
 channel's height on the west edge (about 69 um above the south edge) rather
 than anywhere along it. ``make handoff-fast`` writes the grade's views, as
 listed below for revision A, to ``build/fast/handoff``. The grade draws
-52.55 mW at TT with each SRAM counted at 1.6 mW (r15, an estimate for the
+48.83 mW at TT with each SRAM counted at 1.5 mW (r24, an estimate for the
 reasons below).
 
 Power and estimates
 -------------------
 
-The unit draws 49.40 mW at TT in revision A (49.30 mW in revision B),
-41.16 mW of it in the four slices and the five staging SRAMs, each SRAM
-counted at 1.5 mW. Its static drop is 1.448% at the top and 2.240% with a
-slice's own, within 3% a rail (r13). The kit's SRAM view is an abstract with
+The unit draws 46.59 mW at TT in revision A (46.48 mW in revision B, 46.46 mW
+with the hole alone, 46.60 mW with the signed-key change alone), 39.45 mW of it
+in the four slices and the five staging SRAMs, each SRAM counted at 1.5 mW.
+Without the SRAMs' 31.5 mW the logic draws 15.09 mW, 7.86 mW at the top and
+1.81 mW in each slice. Its static drop is 1.380% at the top and 1.795% with a
+slice's own, within 3% a rail (r24). The kit's SRAM view is an abstract with
 a typical timing view only, so these power and drop figures are estimates, as
 is the timing of every path through an SRAM pin, which is taken from the
 typical view with 10% of derate at every corner. The worst setup and hold
@@ -243,9 +252,10 @@ propagated, and every port budget names the register clock pin that was
 nearest the mean clock arrival at the slow and fast corners. A file reads on
 its own with the netlist and the views. Note that OpenSTA passes no clock edge
 through a clock gate whose test enable is held at 1, so in shift mode it leaves
-the registers behind the clock gates untimed. It reports 2,828 unconstrained
-endpoints of revision A in that mode, most of them there, with this file as
-with the project's constraints.
+the registers behind the clock gates untimed. It reported 2,828 unconstrained
+endpoints of revision A in that mode before release 1.7, most of them there,
+with this file as with the project's constraints; release 1.7 gates more
+registers, so more are untimed there, and the count was not taken again.
 
 Rebuilding
 ----------
@@ -290,7 +300,7 @@ Each script can run alone on revision A. Run in that order, the two give
 revision B. The RTL of each change is a patch in ``eco/`` that ``make rtl-b``
 applies to copies of the RTL. Each variant is proved equivalent to its
 patched RTL and signed off in full to revision A's targets with its frozen
-comparison, in release 1.6's run (r22); the table below gives the revision
+comparison, in release 1.7's run (r24); the table below gives the revision
 to take for each outcome of the approvals.
 
 .. list-table::
@@ -303,26 +313,29 @@ to take for each outcome of the approvals.
    * - both changes
      - revision B
      - ``rsu_top_b/``
-     - r22: SIGNOFF PASS, release bar passed
+     - r24: SIGNOFF OPEN on setup at SS (-25 ps on two next-digit
+       registers), release bar failed; r22 (release 1.6): SIGNOFF PASS
    * - the scatter hole alone
      - the hole alone
      - ``rsu_top_hole/``
-     - r22: SIGNOFF PASS, release bar passed
+     - r24: SIGNOFF PASS, release bar passed; flat FF hold -1.2 ps (the
+       README's open items)
    * - the signed-key change alone
      - the signed-key change alone
      - ``rsu_top_keys/``
-     - r22: SIGNOFF PASS, release bar passed; its bench runs
+     - r24: SIGNOFF OPEN on setup at SS, as revision B; r22 (release 1.6):
+       SIGNOFF PASS; its bench runs
        ``registers``, ``signed``, ``signed_switch`` and revision A's runs in
        its own mode (the verification plan, section Each change alone)
    * - neither
      - revision A
      - ``rsu_top/``
-     - r22: SIGNOFF PASS, release bar passed
+     - r24: SIGNOFF PASS, release bar passed
 
 On the 1.12 GHz grade, revision B and the hole alone are laid out as a test of
 the scripts' queries. Neither is signed off there: revision B runs the whole
-sign-off and gives SIGNOFF OPEN on one moved VIA12 (the README's open items),
-and the hole alone is held to lock, equivalence and the frozen comparison
+sign-off and gives SIGNOFF FAIL in r24 (the README's open items), and the hole
+alone is held to lock, equivalence and the frozen comparison
 only.
 
 A script takes its logic from the spare cells alone and adds metal from M2 up.

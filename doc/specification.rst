@@ -486,6 +486,58 @@ of both clock pins, which would count about 7.2 mW, so the flow gives sign-off a
 run-time copy of the view without its internal power tables, with its timing
 unchanged. Power and drop figures are estimates.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that hold between loads, and every SRAM port, are clocked through an
+``rsu_clock_gate``. Release 1.7 added the gates below, from a breakdown of
+release 1.6's power (run r23) that found the unit's logic power (sign-off's
+power less 1.5 mW for each SRAM) at 18.23 mW. The saving of each is the
+change of its unit's own cells between that breakdown and release 1.7's (run
+r24), which gives 15.09 mW. The units' savings overlap a little, since a unit
+owns the buffers and clock-tree cells that its registers drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Enable
+     - Registers behind them
+     - Unit, r23 to r24
+   * - ``u_desc_queue`` candidate, check and entry gates
+     - push; check stage 0 or 1; accept or pop
+     - candidate, ends, checks and the four entries (333 flops)
+     - queue and sequencer 0.676 to 0.108 mW
+   * - ``u_sequencer`` segment, status, chain-base and read-base gates
+     - start; completion; scan with every slice done; start, restart or
+       visible take
+     - segment registers, ``done_count`` and ``last_tag``, ``chain_base``,
+       ``read_base``
+     - (in the row above)
+   * - ``u_chain`` add gate
+     - sequencer in the scan or base-load state
+     - totals, sums and ``ctl_base`` (192 flops)
+     - chain 0.233 to 0.019 mW
+   * - ``u_digit`` copy gate of each slice, with a hold per lane
+     - a lane's current or next digit owned by the slice
+     - the slice's copy of each lane's digit, next digit and rank
+     - digit extraction 1.783 to 1.296 mW; each slice's input registers
+       0.252 to 0.116 mW and offset table 0.563 to 0.376 mW
+   * - ``rsu_sram_64x64`` read and write gates of each SRAM
+     - the port's read or write enable
+     - the SRAM's ``rclk`` and ``wclk`` (histogram SRAMs enabled on 22% of
+       cycles, staging SRAMs on 70%)
+     - each slice's clock tree 0.658 to 0.581 mW, the SRAM clock buffers
+       gone and 8 gates of 0.031 mW in their place
+
+The top's clock tree fell from 1.822 to 1.326 mW with the gated registers. At
+TT the cells leak 0.127 mW over the unit, so threshold flavours move the power
+little. The 21 SRAMs' 31.5 mW, their views' 2.7 mW of leakage and the wires
+that carry records across the die stay. The repair buffers on the record path
+(3.1 mW at the top) stayed as they were: keeping none of the placer's early
+buffers, or estimating long wires on M4, left as many after repair (trials on
+the development layout, recorded in r24).
+
 Timing budgets
 --------------
 

@@ -94,6 +94,20 @@ shared. Where a proof needs the slice around the mutated unit, the part it
 takes is proved on its own. The run record on the mutant survivors gives the
 cases and their results.
 
+Release 1.7's gates moved sign-off's draw: revision A's proved survivors 96
+and 99 are now drawn as 97 and 100 (the proofs ``top_96`` and ``top_99`` keep
+their names), and two survivors lie in the new logic. Mutant 25 enables the
+chain base's clock gate outside the scan state; ``top_25`` proves, on the
+sequencer and the chain against a model of how a slice takes the base, that it
+changes no base a slice adds (PDR, 10 s), and a variant that loads the base
+in the load state instead fails in step 33. Mutant 110 holds slice 1's
+histogram enable on in the last pass, so that slice counts the last pass's
+digits into a histogram that no scan reads and the next segment's clear
+erases; it changes no output, but no proof was built, since the proof would
+need the histogram SRAMs' contents across the clear. In r24 the top's draw
+caught 29 of 30 and 17 of 20 in control logic, the slice's 29 of 30 and 18 of
+20, and ``make mutant-proofs`` proved all eight cases.
+
 Revision B
 ----------
 

@@ -2,138 +2,138 @@ name,figure,value
 rsu_slice,bench_record_latency_max,10
 rsu_slice,bench_sort_cycles,5537
 rsu_slice,bench_sort_records,4096
-rsu_slice,cell_area_um2,1869.9
-rsu_slice,core_area_um2,4546.16
-rsu_slice,die_area_um2,4698.03
+rsu_slice,cell_area_um2,1881.67
+rsu_slice,core_area_um2,4498.8
+rsu_slice,die_area_um2,4650.09
 rsu_slice,excepted_endpoints,0
 rsu_slice,exceptions,1
-rsu_slice,hold_slack_ns,0.012392
+rsu_slice,hold_slack_ns,0.006994
 rsu_slice,period_ns,0.943
-rsu_slice,power_mw,8.23613
-rsu_slice,setup_slack_ns,0.025956
-rsu_slice,synth_cells,11493
-rsu_slice,timed_endpoints,7580
-rsu_slice,wire_length_um,87927.9
+rsu_slice,power_mw,7.80777
+rsu_slice,setup_slack_ns,0.022668
+rsu_slice,synth_cells,11387
+rsu_slice,timed_endpoints,7596
+rsu_slice,wire_length_um,86364
 rsu_slice_fast,bench_record_latency_max,10
 rsu_slice_fast,bench_sort_cycles,5537
 rsu_slice_fast,bench_sort_records,4096
-rsu_slice_fast,cell_area_um2,1945.95
-rsu_slice_fast,core_area_um2,4546.16
-rsu_slice_fast,die_area_um2,4698.03
+rsu_slice_fast,cell_area_um2,1968.39
+rsu_slice_fast,core_area_um2,4498.8
+rsu_slice_fast,die_area_um2,4650.09
 rsu_slice_fast,excepted_endpoints,0
 rsu_slice_fast,exceptions,1
-rsu_slice_fast,hold_slack_ns,0.009438
+rsu_slice_fast,hold_slack_ns,0.011685
 rsu_slice_fast,period_ns,0.893
-rsu_slice_fast,power_mw,8.71713
-rsu_slice_fast,setup_slack_ns,0.01634
-rsu_slice_fast,synth_cells,11493
-rsu_slice_fast,timed_endpoints,7580
-rsu_slice_fast,wire_length_um,89051.5
+rsu_slice_fast,power_mw,8.22073
+rsu_slice_fast,setup_slack_ns,0.022073
+rsu_slice_fast,synth_cells,11387
+rsu_slice_fast,timed_endpoints,7596
+rsu_slice_fast,wire_length_um,87435
 rsu_top,bench_record_latency_max,10
 rsu_top,bench_sort_cycles,5537
 rsu_top,bench_sort_records,4096
-rsu_top,cell_area_um2,2234.4
+rsu_top,cell_area_um2,2291.6
 rsu_top,core_area_um2,32702.1
 rsu_top,die_area_um2,33510.2
 rsu_top,excepted_endpoints,644
 rsu_top,exceptions,7
-rsu_top,hold_slack_ns,0.011219
+rsu_top,hold_slack_ns,0.010382
 rsu_top,max_delays_ns,10.943
 rsu_top,period_ns,0.943
-rsu_top,power_mw,49.7281
-rsu_top,setup_slack_ns,0.021048
+rsu_top,power_mw,46.5867
+rsu_top,setup_slack_ns,0.027507
 rsu_top,sort_cycles_over_bound,-83
-rsu_top,synth_cells,7847
-rsu_top,timed_endpoints,13410
-rsu_top,wire_length_um,175891
+rsu_top,synth_cells,8142
+rsu_top,timed_endpoints,13444
+rsu_top,wire_length_um,178135
 rsu_top_b,bench_hole_cycles,255
 rsu_top_b,bench_record_latency_max,11
 rsu_top_b,bench_sort_cycles,5468
 rsu_top_b,bench_sort_cycles_raw,5723
 rsu_top_b,bench_sort_records,4096
-rsu_top_b,cell_area_um2,2234.4
+rsu_top_b,cell_area_um2,2291.6
 rsu_top_b,core_area_um2,32702.1
 rsu_top_b,die_area_um2,33510.2
 rsu_top_b,excepted_endpoints,648
 rsu_top_b,exceptions,7
-rsu_top_b,hold_slack_ns,0.010898
+rsu_top_b,hold_slack_ns,0.002036
 rsu_top_b,max_delays_ns,10.943
 rsu_top_b,period_ns,0.943
-rsu_top_b,power_mw,49.6284
-rsu_top_b,setup_slack_ns,0.016887
+rsu_top_b,power_mw,46.4834
+rsu_top_b,setup_slack_ns,-0.025107
 rsu_top_b,sort_cycles_over_bound,-152
-rsu_top_b,synth_cells,7953
-rsu_top_b,timed_endpoints,13442
-rsu_top_b,wire_length_um,177716
+rsu_top_b,synth_cells,8175
+rsu_top_b,timed_endpoints,13476
+rsu_top_b,wire_length_um,180105
 rsu_top_b_fast,bench_hole_cycles,255
 rsu_top_b_fast,bench_record_latency_max,11
 rsu_top_b_fast,bench_sort_cycles,5468
 rsu_top_b_fast,bench_sort_cycles_raw,5723
 rsu_top_b_fast,bench_sort_records,4096
-rsu_top_b_fast,cell_area_um2,2272.67
+rsu_top_b_fast,cell_area_um2,2258.25
 rsu_top_b_fast,core_area_um2,32702.1
 rsu_top_b_fast,die_area_um2,33510.2
 rsu_top_b_fast,excepted_endpoints,648
 rsu_top_b_fast,exceptions,7
-rsu_top_b_fast,hold_slack_ns,0.011096
+rsu_top_b_fast,hold_slack_ns,-0.016906
 rsu_top_b_fast,max_delays_ns,10.893
 rsu_top_b_fast,period_ns,0.893
-rsu_top_b_fast,power_mw,52.5592
-rsu_top_b_fast,setup_slack_ns,0.009388
+rsu_top_b_fast,power_mw,48.7314
+rsu_top_b_fast,setup_slack_ns,-0.068135
 rsu_top_b_fast,sort_cycles_over_bound,-152
-rsu_top_b_fast,synth_cells,7848
-rsu_top_b_fast,timed_endpoints,13442
-rsu_top_b_fast,wire_length_um,182534
+rsu_top_b_fast,synth_cells,8140
+rsu_top_b_fast,timed_endpoints,13476
+rsu_top_b_fast,wire_length_um,180436
 rsu_top_fast,bench_record_latency_max,10
 rsu_top_fast,bench_sort_cycles,5537
 rsu_top_fast,bench_sort_records,4096
-rsu_top_fast,cell_area_um2,2272.67
+rsu_top_fast,cell_area_um2,2258.25
 rsu_top_fast,core_area_um2,32702.1
 rsu_top_fast,die_area_um2,33510.2
 rsu_top_fast,excepted_endpoints,644
 rsu_top_fast,exceptions,7
-rsu_top_fast,hold_slack_ns,0.011461
+rsu_top_fast,hold_slack_ns,0.010901
 rsu_top_fast,max_delays_ns,10.893
 rsu_top_fast,period_ns,0.893
-rsu_top_fast,power_mw,52.6709
-rsu_top_fast,setup_slack_ns,0.019686
+rsu_top_fast,power_mw,48.8344
+rsu_top_fast,setup_slack_ns,0.005175
 rsu_top_fast,sort_cycles_over_bound,-83
-rsu_top_fast,synth_cells,7954
-rsu_top_fast,timed_endpoints,13410
-rsu_top_fast,wire_length_um,180705
+rsu_top_fast,synth_cells,8159
+rsu_top_fast,timed_endpoints,13444
+rsu_top_fast,wire_length_um,178308
 rsu_top_hole,bench_hole_cycles,255
 rsu_top_hole,bench_record_latency_max,11
 rsu_top_hole,bench_sort_cycles,5468
 rsu_top_hole,bench_sort_cycles_raw,5723
 rsu_top_hole,bench_sort_records,4096
-rsu_top_hole,cell_area_um2,2234.4
+rsu_top_hole,cell_area_um2,2291.6
 rsu_top_hole,core_area_um2,32702.1
 rsu_top_hole,die_area_um2,33510.2
 rsu_top_hole,excepted_endpoints,644
 rsu_top_hole,exceptions,7
-rsu_top_hole,hold_slack_ns,0.011194
+rsu_top_hole,hold_slack_ns,0.00787
 rsu_top_hole,max_delays_ns,10.943
 rsu_top_hole,period_ns,0.943
-rsu_top_hole,power_mw,49.607
-rsu_top_hole,setup_slack_ns,0.018378
+rsu_top_hole,power_mw,46.4638
+rsu_top_hole,setup_slack_ns,0.02584
 rsu_top_hole,sort_cycles_over_bound,-152
-rsu_top_hole,synth_cells,7934
-rsu_top_hole,timed_endpoints,13434
-rsu_top_hole,wire_length_um,176351
+rsu_top_hole,synth_cells,8163
+rsu_top_hole,timed_endpoints,13468
+rsu_top_hole,wire_length_um,178428
 rsu_top_keys,bench_record_latency_max,10
 rsu_top_keys,bench_sort_cycles,5537
 rsu_top_keys,bench_sort_records,4096
-rsu_top_keys,cell_area_um2,2234.4
+rsu_top_keys,cell_area_um2,2291.6
 rsu_top_keys,core_area_um2,32702.1
 rsu_top_keys,die_area_um2,33510.2
 rsu_top_keys,excepted_endpoints,648
 rsu_top_keys,exceptions,7
-rsu_top_keys,hold_slack_ns,0.011434
+rsu_top_keys,hold_slack_ns,0.003859
 rsu_top_keys,max_delays_ns,10.943
 rsu_top_keys,period_ns,0.943
-rsu_top_keys,power_mw,49.7517
-rsu_top_keys,setup_slack_ns,0.021102
+rsu_top_keys,power_mw,46.6037
+rsu_top_keys,setup_slack_ns,-0.025399
 rsu_top_keys,sort_cycles_over_bound,-83
-rsu_top_keys,synth_cells,8111
-rsu_top_keys,timed_endpoints,13418
-rsu_top_keys,wire_length_um,177267
+rsu_top_keys,synth_cells,8155
+rsu_top_keys,timed_endpoints,13452
+rsu_top_keys,wire_length_um,179822
