@@ -419,6 +419,36 @@ tree and routing. Area is standard-cell area without macros.
      - 0 (A, B, hole, keys, grade A, grade B)
      - 2,234 (A), 2,273 (grade)
      - ``r22_release_1_6.rst``
+   * - r23 power breakdown
+     - ``cdb8c6c``
+     - r22's sign-off outputs of the slice and the top, layouts unchanged
+     - logic power 18.23 mW; causes: registers clocked while they hold
+       (1.08 mW at the top), SRAM clocks, the digit broadcast to the slices
+       that do not own a digit, repair buffers on the record path
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r23_power_breakdown.rst``
+   * - r24 release 1.7
+     - ``a6b3692`` to ``d531c92``
+     - all levels and the grade; one clean clone of ``d531c92``, empty
+       ``build/``
+     - clock gating at r23's causes: logic power 15.09 mW (46.59 mW in all);
+       slice, A and the hole alone SIGNOFF PASS; B and the signed-key change
+       alone OPEN on setup; ``make signoff`` and ``make signoff-fast`` status
+       2 (flat timing of B and the hole; the grade's B)
+     - +27.5 ps (A), -25.1 ps (B), +25.8 ps (hole), -25.4 ps (keys),
+       +5.2 ps (grade top), -68.1 ps (grade B)
+     - \-
+     - +10.4 ps (A), +2.0 ps (B), +7.9 ps (hole), +3.9 ps (keys),
+       +10.9 ps (grade top), -16.9 ps (grade B)
+     - 603 (A), 469 (grade)
+     - 0 (A, B, hole, keys, grade A, grade B)
+     - 2,292 (A), 2,258 (grade)
+     - ``r24_release_1_7.rst``
 
 Releases
 ========
@@ -510,9 +540,23 @@ Releases
        status 2 on revision B's one moved cut of the grade (grade slice and
        top SIGNOFF PASS with release bars); ``make handoff``, ``make
        handoff-fast`` and the fail-once targets status 0
+   * - 1.7
+     - release 1.6 with clock gates on the registers that hold, each slice's
+       broadcast copy loaded only for the digits it owns, and a gate on each
+       SRAM port; revision B's scripts for the new layout
+     - ``d531c92``
+     - r24: one clean clone; logic power 15.09 mW (r22 18.23 mW); slice,
+       revision A and the hole alone SIGNOFF PASS; revision B and the
+       signed-key change alone SIGNOFF OPEN on setup at SS (-25 ps); ``make
+       signoff`` status 2 on the flat timing of revision B and the hole
+       alone; grade slice and top SIGNOFF PASS, the grade's revision B FAIL;
+       release bars PASS for the slice, A, the hole alone and both grade
+       levels, FAIL for B and the signed-key change alone on slack; ``make
+       handoff`` and the fail-once targets status 0; ``make release-fast``
+       and ``make handoff-fast`` not finished when recorded
 
 A release run is a clean clone of the release commit with an empty
 ``build/``.
 The excerpts of each release run are ``runs/signoff/rNN_*.txt``: r14 for
 release 1.0, r16 for 1.1, r18 for 1.2, r19 for 1.3, r20 for 1.4, r21 for
-1.5 and r22 for 1.6.
+1.5, r22 for 1.6 and r24 for 1.7.
