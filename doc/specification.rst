@@ -656,7 +656,16 @@ patch module from the spare masters alone gives its cell count (``make
 eco-count``). The hole also needs one AO22 for each of ``sc_ready``'s gates
 that it masks, which only the layout shows (eleven in revision A's layout).
 The top has three more groups of at least twice those counts, each at the
-centre of the registers that its patch reads and drives. The groups are sized
+centre of the registers that its patch reads and drives. Where those
+registers lie apart, as the digit registers do from release 1.7 on (the next
+digits of lanes 0 and 1 in the north record band, lane 3 in the south, 60 um
+from the rest), the digit group is split: its registers are joined into
+clusters of registers within 20 um of another, each cluster gets two XOR2 for
+each register it holds, and those away from the largest one also a buffer and
+an inverter. The largest cluster keeps the rest of the group and its ties, so
+the group stays one group with one pair of tie nets. From the group's centre
+the signed-key change missed setup by 5 ps with the group's own XOR and by
+25 ps with the nearest grid XOR (r24). The groups are sized
 from the patches as revision B lays them out, since the hole's copy of
 ``beat_accepted``, its masks and the buffers of long wires come only with the
 layout: the hole takes 6 flops, 14 AO22, 17 INV, 16 NAND2 and NOR2 and 3 BUF,

@@ -110,6 +110,7 @@ set revision_b_groups {
     flavour SL
     cells {XOR2x1 16 NOR2x1 8 INVx1 4 SDFHx1 2 BUFx2 4}
     registers {^u_digit\.(digit|next)_reg\[\d\]\[7\]}
+    split {link 20 each {XOR2x1 2} apart {BUFx2 1 INVx1 1}}
   }
   control {
     cells {SDFHx1 4 NAND2x1 24 NOR2x1 22 INVx1 18 AO22x1 4 XOR2x1 2 BUFx2 2}
@@ -117,12 +118,57 @@ set revision_b_groups {
   }
 }
 
+# A group with a split entry whose registers lie apart (release 1.7's placement spreads the next
+# digit registers to the record bands north and south, 60 um from the others) has its cells at more
+# than one site: the registers are joined into clusters where one lies within link um of another,
+# each cluster gets the cells of each for every register it holds and, beside the first, those of
+# apart, and the cluster with the most registers takes the rest and the ties. An XOR of the group
+# then stands beside the register it feeds (from the group's centre, 60 um away, the signed-key
+# change missed setup by 5 to 25 ps).
+proc register_clusters {points link} {
+  set clusters {}
+  foreach point $points {
+    set joined {}
+    set kept {}
+    foreach cluster $clusters {
+      set near 0
+      foreach member $cluster {
+        if {hypot([lindex $member 0] - [lindex $point 0], [lindex $member 1] - [lindex $point 1]) <= $link} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$cluster
+      } else {
+        lappend kept $cluster
+      }
+    }
+    lappend kept [list {*}$joined $point]
+    set clusters $kept
+  }
+  # The largest cluster first.
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $clusters]
+}
+
+proc cluster_centre {cluster} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $cluster {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+}
+
 set large_sites {}
+set split_sites [dict create]
 if {[info exists ::env(RSU_PARTITION)]} {
   dict for {name group} $revision_b_groups {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
+    set points {}
     foreach inst [$block getInsts] {
       # Names keep the escapes of the netlist.
       set name_plain [string map {\\ {}} [$inst getName]]
@@ -130,12 +176,30 @@ if {[info exists ::env(RSU_PARTITION)]} {
         continue
       }
       set box [$inst getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set point_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set point_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      lappend points [list $point_x $point_y]
+      set sum_x [expr {$sum_x + $point_x}]
+      set sum_y [expr {$sum_y + $point_y}]
       incr count
     }
     if {$count == 0} {
       utl::error FLW 916 "Spares: no registers found for the $name group."
+    }
+    if {[dict exists $group split]} {
+      set clusters [register_clusters $points [dict get $group split link]]
+      dict set split_sites $name $clusters
+      if {[llength $clusters] > 1} {
+        # The group's site is the largest cluster's centre; the cells of the others move after.
+        lassign [cluster_centre [lindex $clusters 0]] sum_x sum_y
+        set sum_x [expr {$sum_x * $count}]
+        set sum_y [expr {$sum_y * $count}]
+        foreach cluster $clusters {
+          lassign [cluster_centre $cluster] centre_x centre_y
+          utl::info FLW 920 [format "Spares: group %s has %d of its registers at (%.1f, %.1f)." $name \
+            [llength $cluster] $centre_x $centre_y]
+        }
+      }
     }
     # RSU_SPARE_B_OFFSET moves the group that far from the registers toward the core's centre,
     # so that it does not take the rows of the logic that it serves.
@@ -197,7 +261,46 @@ foreach site $sites {
 }
 dict for {name site} $large_sites {
   set group [dict get $revision_b_groups $name]
-  make_group "spare_$name" [dict get $group cells] {*}$site [group_flavour $group]
+  set made [make_group "spare_$name" [dict get $group cells] {*}$site [group_flavour $group]]
+  if {![dict exists $split_sites $name] || [llength [dict get $split_sites $name]] < 2} {
+    continue
+  }
+  # Cells of a split group go to the other clusters by master, the last made of each first, so
+  # that the first cluster keeps the ties and the rest.
+  set free [dict create]
+  foreach inst $made {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} short
+    dict lappend free $short $inst
+  }
+  set clusters [dict get $split_sites $name]
+  foreach cluster [lrange $clusters 1 end] {
+    lassign [cluster_centre $cluster] x y
+    set moved [dict create]
+    # Cells of each are needed for every register; those of apart only while the first cluster
+    # keeps one of the master.
+    foreach {kind entries} [list each [dict get $group split each] apart [dict get $group split apart]] {
+      dict for {master count} $entries {
+        if {$kind eq "each"} {
+          set count [expr {$count * [llength $cluster]}]
+        }
+        for {set index 0} {$index < $count} {incr index} {
+          set pool [expr {[dict exists $free $master] ? [dict get $free $master] : {}}]
+          if {[llength $pool] <= 1} {
+            if {$kind eq "each"} {
+              utl::error FLW 921 "Spares: group $name has too few $master for its clusters."
+            }
+            break
+          }
+          set inst [lindex $pool end]
+          dict set free $master [lrange $pool 0 end-1]
+          $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+          dict incr moved $master
+        }
+      }
+    }
+    utl::info FLW 922 [format "Spares: group %s puts %s beside %d of its registers at (%.1f, %.1f)." $name $moved \
+      [llength $cluster] $x $y]
+  }
 }
 global_connect
 
