@@ -292,6 +292,12 @@ proc eco_nearest_group {site groups} {
 # CLOCK AND SCAN
 # Leaves of the ungated tree are the tree builder's nets of the root net clk; each is checked to
 # reach the clk port through buffers alone.
+# Each flop that a leaf has already taken in this run beyond the first counts as 5 um more, so
+# that the new flops spread over the leaves near their group: release 1.7's hole put its six flops
+# on one BUFx3 leaf beside the port registers, which then clocked them 3.7 ps later and missed flat
+# hold at FF on sc_ready by 2.4 ps. Two may share a leaf, so that the signed keys' two flops, which
+# follow each other in a scan chain, have no skew between them.
+set ::eco_leaf_flops [dict create]
 proc eco_ungated_leaf {site} {
   set block [ord::get_db_block]
   set best ""
@@ -306,6 +312,9 @@ proc eco_ungated_leaf {site} {
     }
     lassign [eco_center [$driver getInst]] x y
     set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+    if {[dict exists $::eco_leaf_flops [$net getName]]} {
+      set distance [expr {$distance + 5.0 * max(0, [dict get $::eco_leaf_flops [$net getName]] - 1)}]
+    }
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -1024,6 +1033,7 @@ proc eco_apply_patch {change path bindings groups names} {
   foreach inst $flops {
     set site [eco_center $inst]
     set leaf [eco_ungated_leaf $site]
+    dict incr ::eco_leaf_flops [$leaf getName]
     eco_connect [$inst findITerm CLK] $leaf
     eco_connect [$inst findITerm SE] [eco_scan_enable_net $site]
     set successor [eco_chain_successor $site $leaf]
