@@ -585,11 +585,14 @@ from which the port budgets count. On the grade's top they are clocked 18 ps
 before the top's own registers on average, so the unit's mean comes 12.6 ps
 earlier than the top's, and with it the reference of the input budgets: the
 grade's flat hold at FF missed by 2.3 ps on ``sc_ready`` into a port register
-that the top alone passed (r18). The grade's hold ECO therefore also times the
-inputs on ``clk`` from the top register nearest the unit's mean arrival,
-which it finds from each slice's clock pin and the slice's own mean register
-latency (``flow/scripts/slice_clock.tcl``), and mends their hold against the
-earlier of the two references.
+that the top alone passed (r18). The hold ECO of both grades therefore also
+times the inputs on ``clk`` from the unit's mean arrival, which it finds from
+each slice's clock pin and the slice's own mean register latency
+(``flow/scripts/slice_clock.tcl``): from the top register nearest that mean,
+less the register's own distance from it, and mends their hold against the
+earlier of the two references. It keeps 15 ps of setup slack while it does
+so, since the grant paths from ``sc_ready`` into the prefetch registers have
+both the top's worst setup and its worst hold, on cells that the two share.
 
 The 1.12 GHz grade
 ------------------

@@ -88,8 +88,17 @@ if {[info exists ::env(ECO_FLAT_REFERENCE)] && $::env(ECO_FLAT_REFERENCE)} {
       lappend clocked $port
     }
   }
-  set_input_delay -clock clk -reference_pin $reference -min 0 -add_delay $clocked
-  puts "eco_hold: [llength $clocked] inputs on clk also timed for hold from $reference_name"
+  # The reference register stands a few ps off the unit's mean: in release 1.7's first layout
+  # 7.6 ps after it at FF, so the ECO read sc_ready's hold 7.6 ps better than from the mean. The
+  # inputs' minimum delay is the mean less the reference's arrival, at the corner where that is
+  # least.
+  set offset 0.0
+  dict for {corner pins} $top_sinks {
+    set offset [expr {min($offset, [dict get $flat_means $corner] - [dict get $pins $reference])}]
+  }
+  set_input_delay -clock clk -reference_pin $reference -min $offset -add_delay $clocked
+  puts [format "eco_hold: %d inputs on clk also timed for hold from %s with a minimum delay of %.1f ps" \
+    [llength $clocked] $reference_name $offset]
 }
 puts "eco_hold: before, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
 
@@ -165,7 +174,9 @@ puts "eco_hold: [llength $trimmed] hold buffers trimmed, setup [sta::time_sta_ui
 # ECO_HOLD_ARGS holds the layout tool's own options for this repair (see tools/), such as the
 # one that keeps it to the ends under the margin rather than padding those that meet it.
 set extra_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose {*}$extra_args
+# The repair keeps the setup slack that the branch buffers below keep: with none kept, the flat
+# reference's inputs took sc_ready's grant paths to 1 ps.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 15 -verbose {*}$extra_args
 
 # BRANCH HOLD BUFFERS
 # The repair puts its buffers at the ends. An end whose own setup slack cannot take one may still
