@@ -532,7 +532,15 @@ owns the buffers and clock-tree cells that its registers drive.
 
 The top's clock tree fell from 1.822 to 1.326 mW with the gated registers. At
 TT the cells leak 0.127 mW over the unit, so threshold flavours move the power
-little. The 21 SRAMs' 31.5 mW, their views' 2.7 mW of leakage and the wires
+little. They still count against the SLVT share, and repair took SLVT for
+many cells that keep slack once the layout is routed: in release 1.7's first
+layout 1,276 of the top's 2,154 SLVT cells and 472 of the slice's 1,753 had
+60 ps of setup slack or more on the extracted wires. Before the final
+database is written, each level therefore gives every such cell outside the
+clock network the LVT cell of its footprint, which changes no wire, and puts
+SLVT back on any path where a swapped cell then keeps less than 40 ps, and
+on the nets of the worst path if that lost more than 1 ps
+(``flow/scripts/vt_recover.tcl``). The 21 SRAMs' 31.5 mW, their views' 2.7 mW of leakage and the wires
 that carry records across the die stay. The repair buffers on the record path
 (3.1 mW at the top) stayed as they were: keeping none of the placer's early
 buffers, or estimating long wires on M4, left as many after repair (trials on
