@@ -100,13 +100,25 @@ their names), and two survivors lie in the new logic. Mutant 25 enables the
 chain base's clock gate outside the scan state; ``top_25`` proves, on the
 sequencer and the chain against a model of how a slice takes the base, that it
 changes no base a slice adds (PDR, 10 s), and a variant that loads the base
-in the load state instead fails in step 33. Mutant 110 holds slice 1's
-histogram enable on in the last pass, so that slice counts the last pass's
-digits into a histogram that no scan reads and the next segment's clear
-erases; it changes no output, but no proof was built, since the proof would
-need the histogram SRAMs' contents across the clear. In r24 the top's draw
-caught 29 of 30 and 17 of 20 in control logic, the slice's 29 of 30 and 18 of
-20, and ``make mutant-proofs`` proved all eight cases.
+in the load state instead fails in step 33. In r24 the top's draw caught 29
+of 30 and 17 of 20 in control logic, the slice's 29 of 30 and 18 of 20.
+
+Mutant 110 holds lane 3 of slice 1's histogram valid on while ``pass_hist``
+is low, which is only in the last pass and in reset, so that slice counts the
+last pass's digits into half 0 of its lane-3 histogram SRAM. No scan follows
+the last pass, and every segment starts with a clear of all 64 words before
+any count or scan. The proof is cut at slice 1's inputs with a monitor of
+that order (``scripts/proofs/hist_order.v``, phases tail, clearing, ready and
+scanning). ``top_110`` proves, on the sequencer, the reader and the original
+and mutated digit units, that slices 0, 2 and 3 see the same broadcast and
+slice 1 sees extra counts only in the tail, with the order kept (PDR, 2 s).
+``last_pass_slice`` proves, on two copies of the slice under that order with
+the offset table cut out, that ``done``, ``total`` and the table's pins are
+equal and that every lane-3 read sees a word that both copies last wrote
+alike, one word chosen freely and tracked (PDR, 250 s). A clear that covers
+the low half of each word only fails ``last_pass_slice`` in step 137, and the
+mutation moved to lane 2, whose broadcast the proof holds equal, fails ``top_110``
+in step 121. The ten cases of ``make mutant-proofs`` all pass (544 s).
 
 Revision B
 ----------

@@ -192,7 +192,8 @@ target-checks:
 # MUTANT PROOFS
 # Sign-off's mutant survivors that no test can reach, each proved to change no output. The proofs
 # of 6 and 96 cut a part of the slice out, and slice_order and table_lanes prove that part alone.
-MUTANT_PROOFS ?= slice_91 slice_92 slice_6 slice_order top_96 table_lanes top_99 top_25
+# The proof of 110 stops at slice 1's inputs, and last_pass_slice proves the slice under that order.
+MUTANT_PROOFS ?= slice_91 slice_92 slice_6 slice_order top_96 table_lanes top_99 top_25 top_110 last_pass_slice
 
 mutant-proofs:
 	@status=0; \

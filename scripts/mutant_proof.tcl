@@ -16,7 +16,8 @@ if {[info exists ::env(PROOF_SECONDS)]} { set seconds $::env(PROOF_SECONDS) }
 # A mutant is proved on the smallest module that holds it, against the original (miter), or by a
 # wrapper that states what the module must do. Where a proof needs the rest of the slice, that part
 # is cut out and proved on its own: the offset table by table_lanes, and the order of the top's
-# controls by slice_order. Levels with clock gates run on the clock's own edges.
+# controls by slice_order. Mutant 110 is judged at slice 1's inputs, against an order that
+# last_pass_slice proves enough for the slice. Levels with clock gates run on the clock's own edges.
 set cases {
   slice_91          {mutate rsu_offset_table miter rsu_offset_table}
   slice_92          {mutate rsu_hist_lane miter rsu_hist_lane}
@@ -30,6 +31,9 @@ set cases {
   top_99            {mutate rsu_sequencer miter rsu_sequencer plain 1}
   top_25            {mutate rsu_sequencer wrapper chain_window.v top proof_chain_window
                      tops {rsu_sequencer rsu_sequencer_mutant rsu_chain}}
+  top_110           {mutate rsu_digit wrapper last_pass.v top proof_last_pass
+                     tops {rsu_sequencer rsu_reader rsu_digit rsu_digit_mutant}}
+  last_pass_slice   {wrapper last_pass_slice.v top proof_last_pass_slice tops rsu_slice cut rsu_offset_table}
   stage_enable_lost {mutate rsu_hist_lane miter rsu_hist_lane}
 }
 if {![dict exists $cases $name]} {
@@ -86,7 +90,8 @@ if {$module ne ""} {
 set cut [setting cut]
 set sources {}
 foreach file {rtl/rsu_slice.sv rtl/rsu_hist_lane.sv rtl/rsu_scan.sv rtl/rsu_offset_table.sv rtl/rsu_clock_gate.sv
-              rtl/rsu_sequencer.sv rtl/rsu_chain.sv sim/ICGx1_ASAP7_75t_R.sv scripts/proofs/sram_cut.sv} {
+              rtl/rsu_sequencer.sv rtl/rsu_chain.sv rtl/rsu_reader.sv rtl/rsu_digit.sv sim/ICGx1_ASAP7_75t_R.sv
+              scripts/proofs/sram_cut.sv} {
   if {$cut ne "" && $file eq "rtl/$cut.sv"} continue
   lappend sources $root/$file
 }
@@ -120,7 +125,8 @@ if {$miter ne ""} {
   lappend script "miter -equiv -flatten -make_assert $miter ${miter}_mutant miter"
 } else {
   lappend script \
-    "read_verilog -sv $root/scripts/proofs/stray_prefix.v $root/scripts/proofs/[setting wrapper]" \
+    "read_verilog -sv $root/scripts/proofs/stray_prefix.v $root/scripts/proofs/hist_order.v\
+      $root/scripts/proofs/[setting wrapper]" \
     "proc" \
     "hierarchy -top $top" \
     "flatten"
@@ -129,10 +135,12 @@ lappend script "prep -top $top" "setundef -zero -init"
 if {![setting plain 0]} {
   lappend script "clk2fflogic" "setundef -zero -init"
 }
+# The digit select's shifters leave undefined bits for indices out of range, which never occur.
 lappend script \
   "async2sync" \
   "dffunmap" \
   "techmap" \
+  "setundef -zero" \
   "aigmap" \
   "opt_clean" \
   "stat" \
