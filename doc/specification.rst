@@ -755,11 +755,15 @@ The changes are:
 The new flops are clocked from the nearest leaf of the ungated ``clk`` tree,
 never from a leaf behind a clock gate (there the hole would stop its own
 count, and a ``SIGNED`` copy on the vector copy gate would miss segment
-starts), and never from ``clk_reg``. Two may share a leaf, and each further
-flop on it counts as 5 um farther, so the hole's six flops spread over the
-leaves beside the port registers: on one BUFx3 leaf they clocked the port
-registers 3.7 ps later and flat hold at FF on ``sc_ready`` missed by 2.4 ps
-(r24). Each joins the nearest ``clk`` scan
+starts), and never from ``clk_reg``. A leaf is a net of the tree that drives
+no further clock buffer, and only leaves as deep in the tree as the nearest
+one are taken, since the tree builder's names do not tell the levels apart:
+on the grade's top a new flop on a net three levels above the leaves was
+clocked 270 ps before its scan successor. Two new flops may share a leaf,
+and each further flop on it counts as 5 um farther, so the hole's six flops
+spread over the leaves beside the port registers: on one BUFx3 leaf they
+clocked the port registers 3.7 ps later and flat hold at FF on ``sc_ready``
+missed by 2.4 ps (r24). Each joins the nearest ``clk`` scan
 chain, between two of its flops. The spare-cell map (``make spare-map``) names
 the leaf, the chain and the cells that each script uses.
 

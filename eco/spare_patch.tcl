@@ -298,41 +298,68 @@ proc eco_nearest_group {site groups} {
 # hold at FF on sc_ready by 2.4 ps. Two may share a leaf, so that the signed keys' two flops, which
 # follow each other in a scan chain, have no skew between them.
 set ::eco_leaf_flops [dict create]
+
+# The tree builder's names do not tell a leaf: on the grade's top clknet_leaf_2_clk also drove
+# three levels of the tree, and a flop on it was clocked 270 ps before its scan successor.
+proc eco_drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Buffer stages from the clk port to the net, or -1 where it is not reached through buffers alone.
+proc eco_leaf_depth {net} {
+  set depth 0
+  while {!([llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk")} {
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return -1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr depth
+  }
+  return $depth
+}
+
+# Only leaves as deep in the tree as the nearest one compete, since leaves of one name stand at
+# several depths (on the grade's top two new flops on leaves one level apart missed hold on their
+# shift path by 95 ps).
 proc eco_ungated_leaf {site} {
   set block [ord::get_db_block]
-  set best ""
-  set best_distance 1e12
+  set leaves {}
   foreach net [$block getNets] {
     if {![regexp {^clknet_leaf_\d+_clk$} [$net getName]]} {
       continue
     }
     set driver [eco_driver $net]
-    if {$driver eq ""} {
+    if {$driver eq "" || [eco_drives_buffer $net]} {
       continue
     }
     lassign [eco_center [$driver getInst]] x y
-    set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+    lappend leaves [list $net [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]]
+  }
+  if {![llength $leaves]} {
+    utl::error ECO 5 "no leaf of the clk tree"
+  }
+  set nearest [lindex [lsort -real -index 1 $leaves] 0 0]
+  set depth [eco_leaf_depth $nearest]
+  if {$depth < 0} {
+    utl::error ECO 6 "[$nearest getName] does not reach clk through buffers"
+  }
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf net distance
     if {[dict exists $::eco_leaf_flops [$net getName]]} {
       set distance [expr {$distance + 5.0 * max(0, [dict get $::eco_leaf_flops [$net getName]] - 1)}]
     }
-    if {$distance < $best_distance} {
+    if {$distance < $best_distance && [eco_leaf_depth $net] == $depth} {
       set best $net
       set best_distance $distance
     }
-  }
-  if {$best eq ""} {
-    utl::error ECO 5 "no leaf of the clk tree"
-  }
-  set net $best
-  while {1} {
-    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk"} {
-      break
-    }
-    set driver [eco_driver $net]
-    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
-      utl::error ECO 6 "[$best getName] does not reach clk through buffers"
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
   return $best
 }
