@@ -87,5 +87,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/spare_landings_join.tcl
 # FINISH
 # SLVT cells with 60 ps of setup slack or more on the routed wires take LVT, where they keep 40.
 export RSU_VT_RECOVER = 60 40
+# Revision A's layout and the top's hold ECO, never revision B's variants.
+export RSU_VT_RECOVER_VARIANTS = base eco
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/vt_recover.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report.tcl

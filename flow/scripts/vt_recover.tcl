@@ -116,6 +116,13 @@ proc vt_recover {from keep} {
   return [dict size $swapped]
 }
 
+# Revision B's variants keep every cell of revision A, flavour included, so the recovery runs only
+# in the variants that RSU_VT_RECOVER_VARIANTS names.
+if {$::env(FLOW_VARIANT) ni $::env(RSU_VT_RECOVER_VARIANTS)} {
+  utl::info FLW 961 "Threshold recovery: none in variant $::env(FLOW_VARIANT)."
+  return
+}
+
 # EXTRACTED WIRES
 # The routed wires are extracted here, before the flow writes the final database, and read at
 # every corner.
