@@ -533,15 +533,20 @@ owns the buffers and clock-tree cells that its registers drive.
 The top's clock tree fell from 1.822 to 1.326 mW with the gated registers. At
 TT the cells leak 0.127 mW over the unit, so threshold flavours move the power
 little. They still count against the SLVT share, and repair took SLVT for
-many cells that keep slack once the layout is routed: in release 1.7's first
-layout 1,276 of the top's 2,154 SLVT cells and 472 of the slice's 1,753 had
-60 ps of setup slack or more on the extracted wires. Before the final
-database is written, each level therefore gives every such cell outside the
-clock network the LVT cell of its footprint, which changes no wire, and puts
-SLVT back on any path where a swapped cell then keeps less than 40 ps, and
-on the nets of the worst path if that lost more than 1 ps
-(``flow/scripts/vt_recover.tcl``). The 21 SRAMs' 31.5 mW, their views' 2.7 mW of leakage and the wires
-that carry records across the die stay. The repair buffers on the record path
+many cells that keep slack once the layout is routed: in release 1.8's layout
+1,276 of the top's 2,154 SLVT cells and 472 of the slice's 1,753 had 60 ps of
+setup slack or more on the extracted wires. Before the final database is
+written, each level therefore gives every such cell outside the clock network
+the LVT cell of its footprint, which changes no wire, and puts SLVT back on
+any path where a swapped cell then keeps less than 40 ps, and on the nets of
+the worst path if that lost more than 1 ps (``flow/scripts/vt_recover.tcl``).
+Only revision A's variants run it, since revision B keeps every cell's
+flavour. The unit's SLVT share fell from 13.0% to 7.7% and its logic power
+from 15.09 to 14.81 mW (r24 to r25), with every level's worst setup
+unchanged.
+
+The 21 SRAMs' 31.5 mW, their views' 2.7 mW of leakage and the wires that
+carry records across the die stay. The repair buffers on the record path
 (3.1 mW at the top) stayed as they were: keeping none of the placer's early
 buffers, or estimating long wires on M4, left as many after repair (trials on
 the development layout, recorded in r24).
@@ -676,7 +681,8 @@ each register it holds, and those away from the largest one also a buffer and
 an inverter. The largest cluster keeps the rest of the group and its ties, so
 the group stays one group with one pair of tie nets. From the group's centre
 the signed-key change missed setup by 5 ps with the group's own XOR and by
-25 ps with the nearest grid XOR (r24). The groups are sized
+25 ps with the nearest grid XOR (r24); beside the register it met with
++19.2 ps in revision B (r25). The groups are sized
 from the patches as revision B lays them out, since the hole's copy of
 ``beat_accepted``, its masks and the buffers of long wires come only with the
 layout: the hole takes 6 flops, 14 AO22, 17 INV, 16 NAND2 and NOR2 and 3 BUF,
