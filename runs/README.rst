@@ -449,6 +449,24 @@ tree and routing. Area is standard-cell area without macros.
      - 0 (A, B, hole, keys, grade A, grade B)
      - 2,292 (A), 2,258 (grade)
      - ``r24_release_1_7.rst``
+   * - r25 release 1.8
+     - ``28f0ca4`` to ``fcb4ff9``
+     - all levels and the grade; one clean clone of ``fcb4ff9``, empty
+       ``build/``
+     - the digit spare group split beside its registers, threshold recovery
+       on the routed layouts, mutant 110 proved: slice, A, B, the hole alone
+       and the signed-key change alone SIGNOFF PASS; logic power 14.81 mW;
+       SLVT 7.7% of the unit; ``make signoff`` status 2 (flat FF hold of all
+       four tops); the grade's top FAIL on port skew, its B FAIL
+     - +28.3 ps (A), +19.2 ps (B), +16.5 ps (hole), +28.5 ps (keys),
+       +18.3 ps (grade top), -75.0 ps (grade B)
+     - \-
+     - +11.1 ps (A), +11.0 ps (B), +11.0 ps (hole), +9.8 ps (keys),
+       +2.8 ps (grade top), -35.8 ps (grade B)
+     - 521 (A)
+     - 0 (A, B, hole, keys)
+     - 2,226 (A), 2,226 (grade)
+     - ``r25_release_1_8.rst``
 
 Releases
 ========
@@ -554,9 +572,21 @@ Releases
        levels, FAIL for B and the signed-key change alone on slack; ``make
        handoff`` and the fail-once targets status 0; ``make release-fast``
        and ``make handoff-fast`` not finished when recorded
+   * - 1.8
+     - release 1.7 with the digit spare group split beside its registers,
+       threshold recovery on the routed layouts of revision A, revision B's
+       new flops spread over true clock leaves, and mutant 110 proved
+     - ``fcb4ff9``
+     - r25: one clean clone; logic power 14.81 mW; slice, revision A,
+       revision B, the hole alone and the signed-key change alone SIGNOFF
+       PASS; ``make signoff`` status 2 on flat FF hold; grade slice PASS, top
+       FAIL on port skew, revision B FAIL; release bars PASS for the slice, A,
+       B, the hole alone, the signed-key change alone and the grade's slice,
+       FAIL for the grade's top and B; ``make handoff``, ``make
+       handoff-fast`` and the fail-once targets status 0
 
 A release run is a clean clone of the release commit with an empty
 ``build/``.
 The excerpts of each release run are ``runs/signoff/rNN_*.txt``: r14 for
 release 1.0, r16 for 1.1, r18 for 1.2, r19 for 1.3, r20 for 1.4, r21 for
-1.5, r22 for 1.6 and r24 for 1.7.
+1.5, r22 for 1.6, r24 for 1.7 and r25 for 1.8.
