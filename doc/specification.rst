@@ -534,8 +534,8 @@ The top's clock tree fell from 1.822 to 1.326 mW with the gated registers. At
 TT the cells leak 0.127 mW over the unit, so threshold flavours move the power
 little. They still count against the SLVT share, and repair took SLVT for
 many cells that keep slack once the layout is routed: in release 1.8's layout
-1,276 of the top's 2,154 SLVT cells and 472 of the slice's 1,753 had 60 ps of
-setup slack or more on the extracted wires. Before the final database is
+1,276 of the top's SLVT cells and 472 of the slice's (r24: 2,154 and 1,753 in
+all) had 60 ps of setup slack or more on the extracted wires. Before the final database is
 written, each level therefore gives every such cell outside the clock network
 the LVT cell of its footprint, which changes no wire, and puts SLVT back on
 any path where a swapped cell then keeps less than 40 ps, and on the nets of

@@ -28,8 +28,9 @@ unit's SLVT share over release 1.6's, and mutant 110 without a proof.
 * Threshold recovery before each level's final database (``ee20af2``,
   ``5f1ff71``): an SLVT cell outside the clock network with 60 ps of setup
   slack on the extracted wires takes the LVT cell of its footprint, kept
-  where it leaves 40 ps. It swapped 472 of the slice's 1,753 SLVT cells and
-  1,276 of the top's, with every level's worst setup unchanged, and runs in
+  where it leaves 40 ps. It swapped 472 of the slice's SLVT cells and 1,276
+  of the top's (r24 had 1,753 and 2,154), with every level's worst setup on
+  the flow's wires unchanged, and runs in
   revision A's variants only (in revision B's it changed a flavour, which the
   frozen comparison counts as a base-layer change).
 * Revision B's new flops (``4016764``, ``f4aa752``): two to a leaf before the
