@@ -58,9 +58,9 @@
    "+test=backpressure +seed=3 +period_ns=0.893",
    "+test=sizes +seed=3 +period_ns=0.893",
    "+test=digits +seed=4 +period_ns=0.893",
-   "+test=latency +seed=5 +period_ns=0.893",
+   "+test=latency +seed=5 +then=fifo_fill +period_ns=0.893",
    "+test=reset_core +seed=6 +period_ns=0.893",
-   "+test=reset_reg +seed=7 +period_ns=0.893",
+   "+test=reset_reg +seed=7 +then=reset_both +period_ns=0.893",
    "+test=registers +seed=8 +period_ns=0.893",
    "+test=queue +seed=9 +period_ns=0.893",
    "+test=reset_restart +seed=10 +reg_period_ns=1.6 +period_ns=0.893"

@@ -46,6 +46,11 @@ at most 11 cycles after acceptance.
    * - ``test=latency``
      - load latency 1, so that a pass's first beats arrive before its offsets
        are loaded
+   * - ``test=fifo_fill`` (in the run of ``test=latency``)
+     - load latency 1 with a beat offered every cycle, then one cycle in four.
+       In four scatter passes the grant is withdrawn after the fourth beat for
+       800 cycles, and ``rec_ready`` must stay low only with at least 64 beats
+       inside the unit (accepted in the pass, less those scattered)
    * - ``test=reset_core``
      - ``rst_n`` alone with reads outstanding and during a long scatter stall
        with a full FIFO, with an access in the first cycle after the reset
@@ -53,6 +58,12 @@ at most 11 cycles after acceptance.
    * - ``test=reset_reg``
      - ``rst_reg_n`` alone during a register access, with a request in the
        first cycle after it ends
+   * - ``test=reset_both`` (in the run of ``test=reset_reg``)
+     - both resets asserted across a write of ``CONTROL.HOLD``, a staging
+       register or ``DESC_PUSH``, at 30 points from the edge that raises
+       ``reg_req`` to 11 ns after it, with ``rst_n`` held five edges and
+       ``rst_reg_n`` 5 to 12. ``CONTROL``, ``STATUS``, ``ERROR`` and the
+       staging registers must then read 0, and no segment may start
    * - ``test=registers``
      - every register, every descriptor error, a full queue and ``HOLD``
    * - ``test=queue``
