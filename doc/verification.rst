@@ -265,8 +265,9 @@ Own checks
 ----------
 
 Beside the sign-off command, the project runs a scan shift through every
-chain at both levels, a four-state simulation in which no control output is
-unknown after reset, flat timing across the hierarchy, the target checks
+chain at both levels, a four-state simulation from power-up with ``rst_n``
+released first, in which no control output is unknown after reset and the
+core's registers read 0, flat timing across the hierarchy, the target checks
 of the floorplan (utilization, channels, SLVT share, spare cells and their
 reach), and the mutant proofs. Revision B gets the same checks on its own
 layout and patched RTL (``make checks-b``), with spare coverage counted over

@@ -5,8 +5,10 @@ module four_state_tb;
   localparam real CorePeriod = 0.943;
   localparam real RegisterPeriod = 5.0;
   localparam int HoldEdges = 4;  // edges of its own clock before a reset has taken hold
-  localparam int ResetCycles = 12;  // register-clock cycles with both resets asserted
+  localparam int CoreResetEdges = 5;  // core-clock edges with rst_n asserted
+  localparam int ResetCycles = 12;  // register-clock cycles with rst_reg_n asserted
   localparam int Timeout = 200;  // register-clock cycles allowed for one access
+  localparam logic [5:0] ResetRegisters [6] = '{6'h02, 6'h03, 6'h04, 6'h08, 6'h09, 6'h0a};
 
   logic clk = 1'b0;
   logic clk_reg = 1'b0;
@@ -91,6 +93,8 @@ module four_state_tb;
 
   // REGISTER ACCESS
   int failed_accesses = 0;
+  int wrong_reads = 0;
+  logic [31:0] read_data;
 
   task automatic access(input logic write, input logic [5:0] address, input logic [31:0] data);
     int waited;
@@ -104,6 +108,7 @@ module four_state_tb;
       @(negedge clk_reg);
       waited++;
     end
+    read_data = reg_rdata;
     reg_req = 1'b0;
     while (reg_ack !== 1'b0 && waited < 2 * Timeout) begin
       @(negedge clk_reg);
@@ -115,18 +120,41 @@ module four_state_tb;
     end
   endtask
 
+  // An if on an unknown condition takes its else branch, so a register access that the core takes
+  // from an unknown request level can leave the control outputs known. The registers it writes
+  // are read back instead.
+  task automatic expect_reset_value(input logic [5:0] address);
+    access(1'b0, address, '0);
+    if (read_data !== 32'h0) begin
+      wrong_reads++;
+      $display("four_state: %t register 0x%02h reads %h after reset, not 0", $realtime, address, read_data);
+    end
+  endtask
+
   // SEQUENCE
-  // Both resets start asserted with every input known and every register unknown. After the
-  // release, a short descriptor is pushed so that the read port and the sequencer leave idle,
-  // while the record stream never answers.
+  // Both resets start asserted with every input known and every register unknown. rst_n is
+  // released first, after the five edges that the interface asks for, so the core leaves reset
+  // while the register side's flops are still unknown. After both releases, a short descriptor is
+  // pushed so that the read port and the sequencer leave idle, while the record stream never
+  // answers.
   initial begin
-    repeat (ResetCycles) @(posedge clk_reg);
-    @(negedge clk_reg);
-    rst_n = 1'b1;
-    rst_reg_n = 1'b1;
+    fork
+      begin
+        repeat (CoreResetEdges) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (ResetCycles) @(posedge clk_reg);
+        @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+      end
+    join
     repeat (8) @(posedge clk_reg);
     access(1'b0, 6'h00, '0);
-    access(1'b0, 6'h02, '0);
+    foreach (ResetRegisters[i]) begin
+      expect_reset_value(ResetRegisters[i]);
+    end
     access(1'b1, 6'h08, 32'h0000);
     access(1'b1, 6'h09, 32'h0100);
     access(1'b1, 6'h0a, 32'h0008);
@@ -139,13 +167,13 @@ module four_state_tb;
     foreach (unknown_by_name[name]) begin
       $display("four_state: %s unknown in %0d samples", name, unknown_by_name[name]);
     end
-    if (unknown != 0 || failed_accesses != 0 || judged == 0) begin
-      $display("four_state: FAIL %0d of %0d samples unknown, %0d accesses unfinished", unknown, judged,
-               failed_accesses);
+    if (unknown != 0 || failed_accesses != 0 || wrong_reads != 0 || judged == 0) begin
+      $display("four_state: FAIL %0d of %0d samples unknown, %0d accesses unfinished, %0d registers not at reset",
+               unknown, judged, failed_accesses, wrong_reads);
       $fatal(1);
     end
-    $display("four_state: PASS %0d samples of rd_valid, rec_ready, sc_valid, sc_strb and reg_ack known",
-             judged);
+    $display("four_state: PASS %0d samples of rd_valid, rec_ready, sc_valid, sc_strb and reg_ack known, %0d registers read 0 after reset",
+             judged, $size(ResetRegisters));
     $finish;
   end
 
