@@ -11,6 +11,7 @@ module rsu_regport (
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_rdata,
   input  logic        rst_n,          // raw core reset pin, read as CORE_IN_RESET
+  input  logic        rst_reg_n,      // raw register-port reset pin, read by the core side
 
   // CORE DOMAIN
   input  logic        clk,
@@ -53,6 +54,9 @@ module rsu_regport (
   logic        core_ack;              // level back into the register domain
   logic        ack_sync;
   logic        request_sync;
+  logic        reg_running;           // rst_reg_n through a synchronizer in clk
+  logic [1:0]  reg_running_delay;     // two more core stages, so the core sees the pin rise late
+  logic        take;
   logic        core_running;
   logic        accept;
   logic        request_local;
@@ -97,6 +101,17 @@ module rsu_regport (
     .async_in (core_request),
     .sync_out (request_sync)
   );
+
+  rsu_sync u_reg_running_sync (
+    .clk      (clk),
+    .async_in (rst_reg_n),
+    .sync_out (reg_running)
+  );
+
+  // Not reset: the flops only follow the pin.
+  always_ff @(posedge clk) begin
+    reg_running_delay <= {reg_running_delay[0], reg_running};
+  end
 
   // REGISTER SIDE CONTROL
   // A request is taken only with the acknowledge low, so that a core access
@@ -178,12 +193,22 @@ module rsu_regport (
   end
 
   // CORE SIDE HANDSHAKE
+  // The register side's flops, core_request and the request registers among
+  // them, hold any value until its reset takes hold, and that reset clears
+  // core_request while rst_reg_n is still low. So the core takes no request
+  // while it sees rst_reg_n low, and sees the pin rise four core edges late:
+  // by then the cleared level has passed the request synchronizer, even where
+  // the pin rises on the edge that clears it. With both resets low from
+  // power-up, no level left from power-up is taken, whichever is released
+  // first.
+  assign take = !reset_core && reg_running_delay[1];
+
   // core_ack follows the request level and is kept through reset_core, so an
   // access done just before a core reset is acknowledged, not repeated.
-  assign access = request_sync && !core_ack && !reset_core;
+  assign access = request_sync && !core_ack && take;
 
   always_ff @(posedge clk) begin
-    core_ack <= request_sync && (core_ack || !reset_core);
+    core_ack <= request_sync && (core_ack || take);
   end
 
   // CORE SIDE DECODE

@@ -1,6 +1,6 @@
 // Staging FIFO of scatter beats, from record allocation to the scatter port.
 module rsu_stage_fifo #(
-  parameter int ROOM_FREE = 12           // free entries for room, at least 4
+  parameter int ROOM_FREE = 4            // free entries for room, at least 4
 ) (
   input  logic         clk,
   input  logic         reset_core,
@@ -96,7 +96,7 @@ module rsu_stage_fifo #(
 
   // The reader registers room into rec_ready, so up to three beats more are
   // allocated after the cycle in which room is loaded. Four free entries are
-  // enough, and the rest of the threshold covers registers added on the wires.
+  // enough, and the FIFO fills to its last entry before rec_ready falls.
   always_ff @(posedge clk) begin
     if (reset_port) begin
       room <= 1'b0;

@@ -116,6 +116,7 @@ module rsu_top (
     .reg_wdata      (reg_wdata),
     .reg_rdata      (reg_rdata),
     .rst_n          (rst_n),
+    .rst_reg_n      (rst_reg_n),
     .clk            (clk),
     .reset_core     (reset_core),
     .scan_en        (scan_en),

@@ -42,8 +42,8 @@ reason = "the core reset pin is asynchronous and feeds a two-flop synchronizer i
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
-to = ["u_reg_reset_sync.stage1"]
-reason = "the register-port reset pin is asynchronous and feeds a two-flop synchronizer in its own domain"
+to = ["u_reg_reset_sync.stage1", "u_regport.u_reg_running_sync.stage1"]
+reason = "the register-port reset pin is asynchronous and feeds a two-flop synchronizer in its own domain and one in clk, through which the core stops taking requests while the register side is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
