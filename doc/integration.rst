@@ -22,11 +22,12 @@ Neighbours
 
 Load unit
   Returns one beat of four words for each accepted read request, in request
-  order, through a valid/ready stream. It shares ``rst_n`` with the unit and
-  drops every response that is outstanding when ``rst_n`` is asserted. The
-  unit keeps at most 48 requests outstanding, so a response buffer of 48 beats
-  never back-pressures the read-request channel. The throughput budget assumes
-  a load latency of at most 40 cycles.
+  order, through a valid/ready stream. It keeps ``rec_valid`` high, with
+  ``rec_data`` stable, until the beat is accepted. It shares ``rst_n`` with
+  the unit and drops every response that is outstanding when ``rst_n`` is
+  asserted. The unit keeps at most 48 requests outstanding, so a response
+  buffer of 48 beats never back-pressures the read-request channel. The
+  throughput budget assumes a load latency of at most 40 cycles.
 
 Scratchpad crossbar
   Takes one scatter beat of up to four 64-bit writes a cycle under
@@ -46,9 +47,10 @@ are asynchronous. The unit relies on ``clk`` being at least 1.5 times as fast
 as ``clk_reg``, and the ratio is 5.3.
 
 Each reset is asynchronous at its pin and is synchronized in its own domain by
-two flops. It takes hold within four edges of its own clock, so that clock
-must run while the reset is low, and it must be held low for at least five of
-those edges. A shorter pulse may be missed, and a register write issued right
+two flops, so its clock must run while the reset is low. The interface
+description (section Clocks and resets) gives the edges on which each reset
+takes hold, how long it must be held low, and the order of the two resets at
+power-up. A shorter pulse may be missed, and a register write issued right
 after it may be carried out twice. Either reset may be asserted alone and then
 clears only its own domain:
 
@@ -70,10 +72,10 @@ Register port
 The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable, holds them until ``reg_ack`` rises, then lowers
 ``reg_req`` and waits for ``reg_ack`` to fall. Addresses 0x00 and 0x01 are
-answered in the register domain, with ``reg_ack`` high on the third ``clk_reg``
-edge after the request is sampled. Every other address crosses into ``clk``
-through two synchronizers each way, and ``reg_ack`` rises from the sixth edge
-on. Accesses are carried out one at a time and in order.
+answered in the register domain, and every other address crosses into ``clk``
+through two synchronizers each way. The interface description (section
+Register port) gives the ``clk_reg`` edges on which ``reg_ack`` rises for
+each. Accesses are carried out one at a time and in order.
 
 Inside the unit the request level crosses into ``clk`` through a synchronizer
 while address, direction and write data stay in their ``clk_reg`` flops, and
@@ -86,7 +88,9 @@ Port timing
 -----------
 
 The port budgets count from the mean arrival of the clock at the unit's
-registers, and every output leaves a flop through a buffer only.
+registers. Every output leaves a flop through a buffer only, except that in
+revision B and with the hole alone ``sc_valid`` leaves its flop through the
+hole's gate, which two more flops drive.
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +123,8 @@ In revision A a beat is accepted on an edge with ``sc_valid`` and ``sc_ready``
 both high. Once ``sc_valid`` is high the beat stays unchanged until it is
 accepted, except through ``rst_n``. Every beat has ``sc_strb`` = 1111 except
 the last beat of a pass when N is not a multiple of four. The four addresses of
-a beat are distinct. A record is first offered at most 11 cycles after it is
-accepted on the record stream, when no entry waits ahead of it (revision A
-takes 10).
+a beat are distinct. The interface description (section Scatter port) bounds
+the first offer of a record after its acceptance on the record stream.
 
 Revision B adds the scatter hole. After the 16th beat accepted since the last
 hole, ``sc_valid`` is low for one cycle, whatever the unit holds to offer, and

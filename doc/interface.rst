@@ -41,11 +41,15 @@ Clocks and resets
        chain j of slice k (k = 0 to 3, j = 0 to 5).
 
 Each reset is synchronized in its own domain with two flops and then drives a
-synchronous reset tree, so a reset takes hold within four edges of its own
-clock and needs that clock to run. Each reset must be held low for at least
-five edges of its own clock. A shorter pulse may be missed, and a register
-write issued right after it may be carried out twice. A reset of one domain
-alone clears only that domain.
+synchronous reset tree, so the port handshakes are low from the fourth edge of
+its own clock after the pin falls, and the logic behind them is in reset from
+the fifth. The clock must run while the reset is low. Each reset must be held
+low for at least five edges of its own clock. A shorter pulse may be missed,
+and a register write issued right after it may be carried out twice. A reset
+of one domain alone clears only that domain.
+
+From power-up, both resets must be asserted before either is released. Either
+may then be released first.
 
 Core reset (``rst_n``) alone:
 
@@ -71,6 +75,9 @@ Register reset (``rst_reg_n``) alone:
   stays low until one edge after it leaves reset. A request that is in progress
   is abandoned, and the master must wait for ``reg_ack`` low and start again.
   A write that had already reached the core may have taken effect.
+* The core carries out no register access while it sees ``rst_reg_n`` low,
+  from the fifth ``clk`` edge after the pin falls through the fourth after it
+  rises.
 * The core keeps running. Queued and running descriptors are not affected.
 
 Read-request port
@@ -132,8 +139,9 @@ Record stream
      - Word ``rd_addr + l`` of the request in bits 64l+63:64l.
 
 Beats return in request order, one for each request. A beat is transferred on
-an edge with ``rec_valid`` and ``rec_ready`` both high. ``rec_ready`` comes
-from a flop and does not depend on ``rec_valid``.
+an edge with ``rec_valid`` and ``rec_ready`` both high. The load unit keeps
+``rec_valid`` high, with ``rec_data`` stable, until the beat is accepted.
+``rec_ready`` comes from a flop and does not depend on ``rec_valid``.
 
 The unit lowers ``rec_ready`` while a pass's offsets are not yet loaded, while
 the histogram memories are being cleared at segment start, and while the
@@ -175,11 +183,12 @@ Scatter port
      - 4
      - Lane write enables. Bit l set writes lane l.
 
-All scatter outputs come from flops. Once ``sc_valid`` is high the beat stays
-unchanged until it is accepted, except through ``rst_n``. Every beat has
-``sc_strb`` = 1111 except the last beat of a pass when N is not a multiple of
-four, which has the low N mod 4 bits set. A lane with its strobe clear carries
-no defined address or data.
+All scatter outputs come from flops. In revision B, ``sc_valid`` leaves its
+flop through the hole's gate, which two more flops drive. Once ``sc_valid`` is
+high the beat stays unchanged until it is accepted, except through ``rst_n``.
+Every beat has ``sc_strb`` = 1111 except the last beat of a pass when N is not
+a multiple of four, which has the low N mod 4 bits set. A lane with its strobe
+clear carries no defined address or data.
 
 Records leave in the order they arrived within a pass, so records with equal
 digits keep their order and the sort is stable. Within one beat the four
@@ -193,8 +202,9 @@ acceptance of the previous pass's last scatter beat, and reports a segment
 complete no earlier than 8 cycles after its last scatter beat.
 
 The first offer of a record is at most 11 cycles after its acceptance on the
-record stream (cycle 0), when no entry waits ahead of it in the staging FIFO.
-Revision A uses 10.
+record stream (cycle 0) when every beat of a scatter pass accepted before it
+on the record stream has been accepted on the scatter port by its cycle 9. The
+unit offers every such record in cycle 10, hole cycles left out.
 
 Register port
 -------------
@@ -238,13 +248,13 @@ inputs are sampled on ``clk_reg``. ``reg_ack`` and ``reg_rdata`` come from
 flops.
 
 Addresses 0x00 and 0x01 are answered in the register domain, with
-``reg_ack`` high on the third ``clk_reg`` edge after ``reg_req`` is sampled
-high. Every other address is carried out in the core domain through two
-synchronizers each way, with ``reg_ack`` high from the sixth edge on. A new
-request is taken only after the previous acknowledge has fallen on both sides,
-so register accesses are carried out one at a time, in order. This relies on
-``clk`` being at least 1.5 times as fast as ``clk_reg``, which holds with a
-ratio of 5.3.
+``reg_ack`` high on the first ``clk_reg`` edge after the edge that samples
+``reg_req`` high. Every other address is carried out in the core domain
+through two synchronizers each way, with ``reg_ack`` high from the fourth edge
+after that edge on, and by the sixth. A new request is taken only after the
+previous acknowledge has fallen on both sides, so register accesses are
+carried out one at a time, in order. This relies on ``clk`` being at least 1.5
+times as fast as ``clk_reg``, which holds with a ratio of 5.3.
 
 Registers
 ---------
@@ -319,7 +329,9 @@ Descriptor checks
 
 A write to ``DESC_PUSH`` checks the descriptor before it enters the queue. A
 descriptor that fails any check is dropped, and every failed check sets its
-bit in ``ERROR``. The staging registers keep their values.
+bit in ``ERROR``. A push enters the queue, or sets its ``ERROR`` bits, on the
+fourth ``clk`` edge after the core carries it out. The staging registers keep
+their values.
 
 .. list-table::
    :header-rows: 1
@@ -340,16 +352,16 @@ bit in ``ERROR``. The staging registers keep their values.
      - bits 31:8 of the written data are not all 0
 
 The largest legal segment has N = 32768, for example SRC = 0x8000 and DST = 0.
-A descriptor with N = 0 is legal. It reads and writes nothing and completes as
-soon as it starts.
+A descriptor with N = 0 is legal. It reads and writes nothing, ``BUSY`` is
+high for one cycle, and ``DONE_COUNT`` increments on the edge after the start.
 
 Segments
 --------
 
 Descriptors run in the order they were pushed, one at a time. A descriptor
-starts when the unit is idle, ``CONTROL.HOLD`` is clear and the queue is not
-empty. It then leaves the queue (``QUEUED`` falls and ``BUSY`` rises in the
-same cycle).
+starts on the first ``clk`` edge at which the unit is idle, ``CONTROL.HOLD``
+is clear and the descriptor is at the head of the queue. It then leaves the
+queue (``QUEUED`` falls and ``BUSY`` rises on that edge).
 
 A segment runs one histogram pass over the source region and four scatter
 passes, by digit 0 (key bits 7:0) up to digit 3 (key bits 31:24). Pass 1
@@ -357,9 +369,9 @@ scatters from SRC to DST, pass 2 from DST to SRC, pass 3 from SRC to DST and
 pass 4 from DST to SRC. Keys are compared as unsigned numbers, and records with
 equal keys keep their input order.
 
-When the last scatter beat of pass 4 has been accepted and the visibility
-delay has passed, ``DONE_COUNT`` increments, ``LAST_TAG`` takes the segment's
-tag and ``BUSY`` falls unless another segment starts in the same cycle.
+On the ninth ``clk`` edge after the edge that accepts the last scatter beat of
+pass 4, ``DONE_COUNT`` increments, ``LAST_TAG`` takes the segment's tag and
+``BUSY`` falls unless another segment starts on the same edge.
 
 Writes that meet
 ----------------
@@ -367,6 +379,9 @@ Writes that meet
 * A descriptor that is pushed while the queue has room is queued, whatever the
   state of the running segment. The staging registers can be rewritten while a
   segment runs.
+* A push checked in the cycle in which a segment leaves a full queue is
+  refused with ``QUEUE_FULL``, since the place that the start frees is not
+  counted.
 * ``ERROR`` bits set by a push and a clearing write are never on the same edge,
   because register accesses are carried out one at a time.
 * A segment completion and a ``STATUS`` read on the same edge return the
@@ -414,9 +429,8 @@ cycle after the hole. The count of accepted beats follows these rules:
 
 With ``sc_ready`` held high the port therefore carries at most 16 beats in 17
 cycles. The hole is the crossbar's flow control, like a low ``sc_ready``, so
-the throughput bound below and the bound on the first offer of a record (11
-cycles) leave out hole cycles and apply to records that find no entry waiting
-ahead of them in the staging FIFO.
+the throughput bound below and the bound on the first offer of a record
+(section Scatter port) leave out hole cycles.
 
 Throughput
 ----------

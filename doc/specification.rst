@@ -41,7 +41,7 @@ plus the hand-overs, which we budget as follows:
    * - Histogram pipeline drain, scan, chain and base load, per pass (4)
      - 6 + 64 + 2 + 6 = 78
    * - Last scatter beat to the segment's completion
-     - 11
+     - 9
    * - Total
      - about 400 of the 500 allowed
 
@@ -354,15 +354,16 @@ totals, so the sums are those of a free-running chain.
 scattering beat and writes its four records into the lane SRAMs. The merged
 addresses of the entry are written into the address SRAM at the end of cycle
 7, in the same order, and the entry becomes valid. It grants the reader room
-from a flop when at least 12 entries are free. At most 3 beats can be
-allocated after the grant is decided (the grant flop, ``rec_ready`` and the
-input register), so 4 would do; the other 8 leave room for a register added
-later on the long wires to the east band. An entry is freed when its SRAM read
-is issued, so neither the free count nor the grant depends on ``sc_ready``. The output register and a two-entry prefetch buffer
-sit behind the SRAMs. SRAM reads are issued from registered state alone, ahead
-of need. The output register loads from the prefetch buffer, or straight from
-the SRAM read data when the prefetch buffer is empty, the source being chosen
-by registered state. ``sc_ready`` drives only the output register's enable and
+from a flop when at least 4 entries are free (``ROOM_FREE`` = 4), because at
+most 3 beats can be allocated after the grant is decided (the grant flop,
+``rec_ready`` and the input register). The FIFO therefore fills to its 64th
+entry before ``rec_ready`` falls. An entry is freed when its SRAM read is
+issued, so neither the free count nor the grant depends on ``sc_ready``. The
+output register and a two-entry prefetch buffer sit behind the SRAMs. SRAM
+reads are issued from registered state alone, ahead of need. The output
+register loads from the prefetch buffer, or straight from the SRAM read data
+when the prefetch buffer is empty, the source being chosen by registered
+state. ``sc_ready`` drives only the output register's enable and
 the prefetch buffer's read pointer and count. The strobes of a pass's one
 partial beat are held in flops with its entry index, because the address word
 has no spare bits.
@@ -420,6 +421,12 @@ flops until the acknowledge returns (a qualified crossing). The read data is
 held in ``clk`` flops while the core's acknowledge is high and is captured on
 the register side when the synchronized acknowledge rises. ``CORE_IN_RESET``
 is ``rst_n`` synchronized into ``clk_reg``.
+
+The core takes no request while it sees ``rst_reg_n`` low, through a
+synchronizer in ``clk`` and two more stages. The register side's request level
+and request registers are unknown until its reset takes hold, and that reset
+clears the level while the pin is still low, so the core sees the pin rise
+only after the cleared level has passed the request synchronizer.
 
 Full scan. Chains never mix clocks and never end on a synchronizer's first
 stage. Every chain is at most 500 flops. The slice has six chains on its own
