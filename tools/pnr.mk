@@ -12,8 +12,9 @@ RSU_TOP_NETLIST ?= $(RSU_BUILD)/rsu_top/synth/rsu_top.v
 # allowed here, because the flow swaps them in and repair may size them.
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DFFASRHQN*
 
-# The tree builder spends skew on timing unless -max_skew bounds it, and sign-off holds the port
-# registers to 30 ps of the mean arrival.
+# The tree builder spends skew on timing unless -max_skew bounds it, and sign-off's port-skew limit,
+# from the port registers' mean arrival, is 5% of the period (47.15 ps at 1.06 GHz, 44.65 ps on
+# the grade).
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
 
 # laypnr's hold repair pads ends that already meet the margin unless told otherwise. On the routed
