@@ -27,7 +27,7 @@ include tools/simulation.mk
 include tools/handoff.mk
 include scripts/checks.mk
 
-.PHONY: all views rtl-b lock bench bench-slice early early-slice early-top equiv-ci place-ci ci clean
+.PHONY: all views rtl-b lock bench bench-slice bench-b bench-hole early early-slice early-top equiv-ci place-ci ci clean
 .PHONY: layout signoff signoff-slice signoff-top release layout-b signoff-b signoff-hole signoff-keys
 .PHONY: checks-b checks-hole checks-keys frozen-m1 frozen-m1-fail-once
 
@@ -69,10 +69,17 @@ lock:
 	$(SIGNOFF) lock
 
 bench: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/rsu_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rsu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(SIGNOFF_JOBS)
 
+# The slice's own bench is an extra bench, which sign-off runs only within coverage and mutants.
 bench-slice: $(SRAM_VIEW)
-	$(SIGNOFF) run signoff/rsu_slice.toml --only lock,design --out build/signoff/ci_slice -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rsu_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice -j $(SIGNOFF_JOBS)
+
+bench-b: rtl-b $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/rsu_top_b.toml --only lock,design,bench --out build/signoff/ci_top_b -j $(SIGNOFF_JOBS)
+
+bench-hole: rtl-b $(SRAM_VIEW)
+	$(SIGNOFF) run signoff/rsu_top_hole.toml --only lock,design,bench --out build/signoff/ci_top_hole -j $(SIGNOFF_JOBS)
 
 # SLICE THROUGH GLOBAL PLACEMENT
 SLICE_RESULTS = $(call pnr_results,rsu_slice)
@@ -95,7 +102,7 @@ early-top: synth-top $(SRAM_VIEW)
 	$(SIGNOFF) run signoff/rsu_top.toml --early build/rsu_top/synth/rsu_top.v --out build/signoff/early_top -j $(SIGNOFF_JOBS)
 
 # CONTINUOUS INTEGRATION
-ci: bench bench-slice keys-mode-fail-once keys-mutants keys-mutants-fail-once synth-slice place-ci equiv-ci early
+ci: bench bench-slice bench-b bench-hole keys-mode-fail-once keys-mutants keys-mutants-fail-once synth-slice place-ci equiv-ci early
 
 # LAYOUT AND SIGN-OFF
 # Both levels from synthesis to GDS, the top's hold ECO, the pictures, revision B's ECOs, the whole
