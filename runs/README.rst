@@ -467,6 +467,20 @@ tree and routing. Area is standard-cell area without macros.
      - 0 (A, B, hole, keys)
      - 2,226 (A), 2,226 (grade)
      - ``r25_release_1_8.rst``
+   * - r26 CI
+     - ``a206f6e``
+     - ``rsu_top``, ``rsu_slice``, ``rsu_top_b``, ``rsu_top_hole``; one clean
+       clone through ``.ci/run``, empty HOME
+     - ``make ci`` with coverage at both levels, the slice's bench and
+       mutants, and the benches of revision B and of the hole alone: status
+       0 in 896 s, machine shared
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r26_ci_function_checks.rst``
 
 Releases
 ========
