@@ -58,6 +58,67 @@ proc rise_arrival {iterm} {
 # nearest register leaf or a level above it, whichever brings the SRAM edge closest to the mean
 # arrival at the registers.
 set joined {}
+set loaded_nets [dict create]
+set ::gate_clock_pins {}
+foreach entry $::detached_clock_gates {
+  lappend ::gate_clock_pins [lindex $entry 0]
+}
+
+# Mean arrival at the clock pins that a net fed before the gates joined it.
+proc sink_arrival {net} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ni $::gate_clock_pins} {
+      set sum [expr {$sum + [rise_arrival $iterm]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# DRIVERS OF THE JOINED NETS
+# The SRAMs stand together, so several gates often join one net above the leaves. Their load
+# slowed a BUFx3 there by 0.1 ns at SS, and with it every register below it (the port register
+# offer came 100 ps after the mean). After each join the net's driver takes the size that brings
+# its other loads back to the arrival that the tree builder balanced. A shift under 10 ps is left
+# to the tree's skew budget.
+set ::restore_threshold 10.0
+set ::buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+proc restore_driver {net target} {
+  set driver [[net_driver $net] getInst]
+  set original [[$driver getMaster] getName]
+  if {![regexp {^BUFx[0-9a-z]+_ASAP7_75t_([A-Z]+)$} $original -> flavour]} {
+    return
+  }
+  estimate_parasitics -placement
+  set before [expr {[sink_arrival $net] - $target}]
+  if {abs($before) < $::restore_threshold} {
+    return
+  }
+  set best $original
+  set best_gap $before
+  foreach size $::buffer_sizes {
+    set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $driver swapMaster $master
+    estimate_parasitics -placement
+    set gap [expr {[sink_arrival $net] - $target}]
+    if {abs($gap) < abs($best_gap)} {
+      set best [$master getName]
+      set best_gap $gap
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  if {$best ne $original} {
+    utl::info FLW 924 [format "Clock tree: %s from %s to %s, its other loads %+.1f ps from their arrival before the gates (%+.1f)." \
+      [$driver getName] $original $best $best_gap $before]
+  }
+}
+
 foreach entry $::detached_clock_gates {
   lassign $entry clock_iterm root_name sram_iterm
   set gate [$clock_iterm getInst]
@@ -129,13 +190,24 @@ foreach entry $::detached_clock_gates {
     }
     $clock_iterm disconnect
   }
+  if {![dict exists $loaded_nets [$chosen getName]]} {
+    estimate_parasitics -placement
+    dict set loaded_nets [$chosen getName] [sink_arrival $chosen]
+  }
   $clock_iterm connect $chosen
+  restore_driver $chosen [dict get $loaded_nets [$chosen getName]]
   lappend joined [format "%s %s: from %s, %+.1f against the mean register arrival (levels %s)" \
     [[$sram_iterm getInst] getName] [[$sram_iterm getMTerm] getName] [$chosen getName] $chosen_gap $gaps]
 }
 utl::info FLW 923 "Clock tree: [llength $joined] SRAM clock gates clocked from the register tree."
 foreach line $joined {
   puts "  $line"
+}
+
+foreach entry $::detached_clock_gates {
+  lassign $entry clock_iterm root_name sram_iterm
+  utl::info FLW 925 [format "Clock tree: %s %s at %.1f ps." [[$sram_iterm getInst] getName] \
+    [[$sram_iterm getMTerm] getName] [rise_arrival $sram_iterm]]
 }
 detailed_placement
 
