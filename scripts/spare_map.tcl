@@ -64,15 +64,6 @@ proc short {master} {
   return $name
 }
 
-# A tie's net, or NULL where the tie is missing.
-proc tie_net {group kind} {
-  set tie [[ord::get_db_block] findInst "spare_${group}_tie_$kind"]
-  if {$tie eq "NULL"} {
-    return NULL
-  }
-  return [[$tie findITerm L] getNet]
-}
-
 # Walks back from a flop's scan input through buffers, inverters, flops and partitions to the
 # scan_in port that starts its chain.
 proc chain_of {inst} {
@@ -117,8 +108,6 @@ set used_rows {}
 set used_total 0
 set cell_total 0
 dict for {group members} $groups {
-  set low_data [tie_net $group data]
-  set low_clock [tie_net $group clock]
   set cells [dict create]
   set ties 0
   set used 0
@@ -154,8 +143,9 @@ dict for {group members} $groups {
             set is_used 1
           }
         } elseif {[$iterm isInputSignal]} {
-          set tie [expr {[[$iterm getMTerm] getName] eq "CLK" ? $low_clock : $low_data}]
-          if {$net ne $tie} {
+          # A split group's clusters have ties of their own, named after the group's.
+          set kind [expr {[[$iterm getMTerm] getName] eq "CLK" ? "clock" : "data"}]
+          if {$net eq "NULL" || ![string match "spare_${group}_low_${kind}*" [$net getName]]} {
             set is_used 1
           }
         }

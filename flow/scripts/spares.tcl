@@ -115,14 +115,16 @@ set revision_b_groups {
   control {
     cells {SDFHx1 4 NAND2x1 24 NOR2x1 22 INVx1 18 AO22x1 4 XOR2x1 2 BUFx2 2}
     registers {^u_regport\.(control_hold|core_rdata\[0\])|^u_sequencer\.(state|finish_ready)\M}
+    split {link 20 each {SDFHx1 1 NAND2x1 6 NOR2x1 5 INVx1 4 AO22x1 1} apart {BUFx2 1}}
   }
 }
 
 # A group with a split entry whose registers lie apart (release 1.7's placement spreads the next
-# digit registers to the record bands north and south, 60 um from the others) has its cells at more
+# digit registers to the record bands north and south, 60 um from the others, and the register
+# port's CONTROL registers stand 60 um from the sequencer's) has its cells at more
 # than one site: the registers are joined into clusters where one lies within link um of another,
 # each cluster gets the cells of each for every register it holds and, beside the first, those of
-# apart, and the cluster with the most registers takes the rest and the ties. An XOR of the group
+# apart, and the cluster with the most registers takes the rest. Each cluster has ties of its own. An XOR of the group
 # then stands beside the register it feeds (from the group's centre, 60 um away, the signed-key
 # change missed setup by 5 to 25 ps).
 proc register_clusters {points link} {
@@ -273,9 +275,12 @@ dict for {name site} $large_sites {
     dict lappend free $short $inst
   }
   set clusters [dict get $split_sites $name]
+  set cluster_index 0
   foreach cluster [lrange $clusters 1 end] {
+    incr cluster_index
     lassign [cluster_centre $cluster] x y
     set moved [dict create]
+    set moved_cells {}
     # Cells of each are needed for every register; those of apart only while the first cluster
     # keeps one of the master.
     foreach {kind entries} [list each [dict get $group split each] apart [dict get $group split apart]] {
@@ -295,8 +300,38 @@ dict for {name site} $large_sites {
           dict set free $master [lrange $pool 0 end-1]
           $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
           dict incr moved $master
+          lappend moved_cells $inst
         }
       }
+    }
+    # Ties of the cluster's own: on the first cluster's ties, 35 cells 85 um away gave 67 pins a
+    # slew of 0.38 ns at FF.
+    foreach kind {data clock} {
+      set tie [odb::dbInst_create $block [master TIELOx1] "spare_${name}_tie_${kind}_$cluster_index"]
+      set low($kind) [odb::dbNet_create $block "spare_${name}_low_${kind}_$cluster_index"]
+      [$tie findITerm L] connect $low($kind)
+      $tie setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+      $tie setPlacementStatus PLACED
+      $tie setDoNotTouch 1
+    }
+    foreach inst $moved_cells {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set kind [expr {[[$iterm getMTerm] getName] eq "CLK" ? "clock" : "data"}]
+        set net [$iterm getNet]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $net setDoNotTouch 1
+        $iterm connect $low($kind)
+      }
+      $inst setDoNotTouch $kept
+    }
+    foreach kind {data clock} {
+      $low($kind) setDoNotTouch 1
     }
     utl::info FLW 922 [format "Spares: group %s puts %s beside %d of its registers at (%.1f, %.1f)." $name $moved \
       [llength $cluster] $x $y]
