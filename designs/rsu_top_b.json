@@ -61,8 +61,8 @@
    "+rev=b +test=backpressure +seed=2",
    "+rev=b +test=sizes +seed=3 +then=digits",
    "+rev=b +test=reset_core +seed=6 +then=reset_reg",
-   "+rev=b +test=registers +seed=8",
-   "+rev=b +test=queue +seed=9",
+   "+rev=b +test=registers +seed=8 +then=reset_both",
+   "+rev=b +test=queue +seed=9 +then=fifo_fill",
    "+rev=b +test=reset_restart +seed=10 +reg_period_ns=1.6"
   ],
   "timescale": "1ns/1ps"

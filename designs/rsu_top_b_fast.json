@@ -61,8 +61,8 @@
    "+rev=b +test=backpressure +seed=2 +period_ns=0.893",
    "+rev=b +test=sizes +seed=3 +then=digits +period_ns=0.893",
    "+rev=b +test=reset_core +seed=6 +then=reset_reg +period_ns=0.893",
-   "+rev=b +test=registers +seed=8 +period_ns=0.893",
-   "+rev=b +test=queue +seed=9 +period_ns=0.893",
+   "+rev=b +test=registers +seed=8 +then=reset_both +period_ns=0.893",
+   "+rev=b +test=queue +seed=9 +then=fifo_fill +period_ns=0.893",
    "+rev=b +test=reset_restart +seed=10 +reg_period_ns=1.6 +period_ns=0.893"
   ],
   "timescale": "1ns/1ps"

@@ -58,9 +58,9 @@
    "+rev=hole +test=backpressure +seed=1",
    "+rev=hole +test=backpressure +seed=2",
    "+rev=hole +test=sizes +seed=3",
-   "+rev=hole +test=digits +seed=4",
+   "+rev=hole +test=digits +seed=4 +then=fifo_fill",
    "+rev=hole +test=reset_core +seed=6",
-   "+rev=hole +test=reset_reg +seed=7",
+   "+rev=hole +test=reset_reg +seed=7 +then=reset_both",
    "+rev=hole +test=registers +seed=8",
    "+rev=hole +test=queue +seed=9",
    "+rev=hole +test=reset_restart +seed=10 +reg_period_ns=1.6"

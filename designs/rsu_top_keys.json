@@ -59,9 +59,9 @@
    "+rev=keys +test=backpressure +seed=2",
    "+rev=keys +test=backpressure +seed=3",
    "+rev=keys +test=sizes +seed=3 +then=digits",
-   "+rev=keys +test=latency +seed=5",
+   "+rev=keys +test=latency +seed=5 +then=fifo_fill",
    "+rev=keys +test=reset_core +seed=6 +then=reset_reg",
-   "+rev=keys +test=registers +seed=8",
+   "+rev=keys +test=registers +seed=8 +then=reset_both",
    "+rev=keys +test=queue +seed=9",
    "+rev=keys +test=reset_restart +seed=10 +reg_period_ns=1.6"
   ],
