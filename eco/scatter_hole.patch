@@ -27,7 +27,7 @@
    logic        source_valid;
    logic        enable_on_ready;
    logic        enable_on_idle;
-@@ -217,11 +225,32 @@
+@@ -219,11 +227,32 @@
      end
    end
  
@@ -61,7 +61,7 @@
    assign prefetch_used = prefetch_count != 2'd0;
    assign source_valid = prefetch_used | read_pending;
  
-@@ -255,7 +284,7 @@
+@@ -257,7 +286,7 @@
    // buffer is empty, so the port gives a beat every cycle at full rate.
    assign enable_on_ready = source_valid || reset_core;
    assign enable_on_idle = (!offer && source_valid) || reset_core;
@@ -70,7 +70,7 @@
  
    // Each lane keeps data, address and strobe together (bits 63:0, 79:64, 80),
    // in the two prefetch slots and the output register, each behind a gate.
-@@ -328,7 +357,7 @@
+@@ -330,7 +359,7 @@
      assign sc_strb[lane] = output_strobe;
    end
  
@@ -79,7 +79,7 @@
    always_ff @(posedge clk) begin
      if (reset_port) begin
        sc_valid <= 1'b0;
-@@ -339,6 +368,8 @@
+@@ -341,6 +370,8 @@
      end
    end
  
@@ -88,7 +88,7 @@
    // STATUS
    // With every entry free no read can be issued or pending.
    assign idle_next = free_count == 7'd64 && !alloc_valid;
-@@ -348,7 +379,7 @@
+@@ -350,7 +381,7 @@
        beat_accepted <= 1'b0;
        empty <= 1'b1;
      end else begin
@@ -99,7 +99,7 @@
    end
 --- a/rsu_top.sv
 +++ b/rsu_top.sv
-@@ -414,7 +414,7 @@
+@@ -421,7 +421,7 @@
      .room          (room),
      .slice_own     (slice_own),
      .slice_addr    (slice_addr),

@@ -39,7 +39,7 @@
  
 --- a/rsu_regport.sv
 +++ b/rsu_regport.sv
-@@ -17,6 +17,7 @@
+@@ -18,6 +18,7 @@
    input  logic        reset_core,
    input  logic        scan_en,
    output logic        control_hold,
@@ -47,7 +47,7 @@
    output logic        desc_push,
    output logic [15:0] desc_src,
    output logic [15:0] desc_dst,
-@@ -200,6 +201,7 @@
+@@ -225,6 +226,7 @@
    always_ff @(posedge clk) begin
      if (reset_core) begin
        control_hold <= 1'b0;
@@ -55,7 +55,7 @@
        desc_push    <= 1'b0;
        error_clear  <= 6'b0;
      end else begin
-@@ -207,6 +209,7 @@
+@@ -232,6 +234,7 @@
        error_clear <= {6{write_error}} & request_wdata[5:0];
        if (write_control) begin
          control_hold <= request_wdata[1];
@@ -63,7 +63,7 @@
        end
      end
    end
-@@ -273,7 +276,7 @@
+@@ -298,7 +301,7 @@
      case (request_addr)
        ADDR_STATUS:     read_value = {done_count, last_tag, 1'b0, queued, 3'b000, busy};
        ADDR_ERROR:      read_value = {26'b0, error_bits};
@@ -116,7 +116,7 @@
    logic        desc_push;
    logic [15:0] desc_src;
    logic [15:0] desc_dst;
-@@ -120,6 +121,7 @@
+@@ -121,6 +122,7 @@
      .reset_core     (reset_core),
      .scan_en        (scan_en),
      .control_hold   (control_hold),
@@ -124,7 +124,7 @@
      .desc_push      (desc_push),
      .desc_src       (desc_src),
      .desc_dst       (desc_dst),
-@@ -174,6 +176,7 @@
+@@ -175,6 +177,7 @@
    logic        pass_half;
    logic [1:0]  digit_current;
    logic [1:0]  digit_next;
@@ -132,7 +132,7 @@
    logic        ctl_clear;
    logic        ctl_scan;
    logic        ctl_half;
-@@ -203,6 +206,7 @@
+@@ -204,6 +207,7 @@
      .head_tag      (head_tag),
      .pop           (pop),
      .control_hold  (control_hold),
@@ -140,7 +140,7 @@
      .busy          (busy),
      .last_tag      (last_tag),
      .done_count    (done_count),
-@@ -220,6 +224,7 @@
+@@ -221,6 +225,7 @@
      .pass_half     (pass_half),
      .digit_current (digit_current),
      .digit_next    (digit_next),
@@ -148,7 +148,7 @@
      .ctl_clear     (ctl_clear),
      .ctl_scan      (ctl_scan),
      .ctl_half      (ctl_half),
-@@ -283,6 +288,7 @@
+@@ -284,6 +289,7 @@
      .beat_lanes    (beat_lanes),
      .digit_current (digit_current),
      .digit_next    (digit_next),
