@@ -174,7 +174,7 @@ foreach iterm [buffered_loads $sc_ready_net] {
           set target [$inverted_load getInst]
           set allowed {}
           foreach side [$target getITerms] {
-            if {[$side isInputSignal] && ![dict exists $cone [[$side getNet] getName]]} {
+            if {[$side isInputSignal] && ![dict exists $cone [[$side getNet] getName]] && ![eco_avoided $side]} {
               lappend allowed [[$side getMTerm] getName]
             }
           }
@@ -194,7 +194,7 @@ foreach iterm [buffered_loads $sc_ready_net] {
       }
       set allowed {}
       foreach side [$next getITerms] {
-        if {[$side isInputSignal] && ![dict exists $cone [[$side getNet] getName]]} {
+        if {[$side isInputSignal] && ![dict exists $cone [[$side getNet] getName]] && ![eco_avoided $side]} {
           lappend allowed [[$side getMTerm] getName]
         }
       }
@@ -210,7 +210,7 @@ foreach iterm [buffered_loads $sc_ready_net] {
   } elseif {[regexp {^AND[234]} $master] && [reaches $output {^u_stage_fifo\.beat_accepted\$}]} {
     set allowed {}
     foreach side [$gate getITerms] {
-      if {[$side isInputSignal] && ![dict exists $cone [[$side getNet] getName]]} {
+      if {[$side isInputSignal] && ![dict exists $cone [[$side getNet] getName]] && ![eco_avoided $side]} {
         lappend allowed [[$side getMTerm] getName]
       }
     }
@@ -317,4 +317,92 @@ foreach nand $advance_nands {
     eco_connect $pin $chosen
   }
   utl::info ECO 47 "$change: [$nand getName] reads advance from [$chosen getName]"
+}
+
+# COPY TAP AND HOLD
+# The copy reads the acceptance at one of the nets from the acceptance gate to beat_accepted's D,
+# through revision A's buffers on that way. Its load slows the gates ahead of the net it reads
+# (from the first buffer, it took 29 ps off beat_accepted's setup), so each net is timed and the
+# copy takes the one that leaves the better of the two setups worst, among those where its hold
+# reaches tap_hold_margin. Where none does, it takes the last and delay stages of its own, a
+# buffer or a pair of inverters at a time, until its hold does.
+set copy [$block findInst u_stage_fifo.beat_accepted_copy]
+if {$copy eq "NULL"} {
+  utl::error ECO 49 "$change: the copy of beat_accepted was not placed"
+}
+set copy_d [$copy findITerm D]
+set copy_pin [get_pins u_stage_fifo.beat_accepted_copy/D]
+set register_pin [get_pins [get_full_name [get_cells [$beat_accepted getName]]]/D]
+set register_d [[$beat_accepted findITerm D] getNet]
+set tap_chain [list [eco_pin_net $acceptance Y]]
+while {[lindex $tap_chain end] ne $register_d} {
+  set next ""
+  foreach iterm [[lindex $tap_chain end] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set next [eco_pin_net [$iterm getInst] Y]
+    }
+  }
+  if {$next eq ""} {
+    utl::error ECO 52 "$change: no buffer chain from the acceptance gate to beat_accepted"
+  }
+  lappend tap_chain $next
+}
+set tap ""
+set tap_score -1e9
+set patch_net [$copy_d getNet]
+foreach candidate $tap_chain {
+  $copy_d disconnect
+  $copy_d connect $candidate
+  set hold [get_property $copy_pin slack_min]
+  set setup [expr {min([get_property $copy_pin slack_max], [get_property $register_pin slack_max])}]
+  utl::info ECO 53 [format "%s: copy of beat_accepted reading %s: hold %.1f ps, worse setup of the two %.1f ps" \
+    $change [$candidate getName] $hold $setup]
+  if {$hold >= $tap_hold_margin && $setup > $tap_score} {
+    set tap $candidate
+    set tap_score $setup
+  }
+}
+if {$tap eq ""} {
+  set tap $register_d
+}
+$copy_d disconnect
+$copy_d connect $patch_net
+if {$tap ne $patch_net} {
+  eco_connect $copy_d $tap
+}
+utl::info ECO 54 "$change: the copy of beat_accepted reads [$tap getName]"
+
+set copy_site [eco_center $copy]
+set stages 0
+while {1} {
+  set hold [get_property $copy_pin slack_min]
+  set setup [get_property $copy_pin slack_max]
+  utl::info ECO 50 [format "%s: copy of beat_accepted behind %d delay stages: hold %.1f ps, setup %.1f ps" \
+    $change $stages $hold $setup]
+  if {$hold >= $tap_hold_margin || $stages >= 8} {
+    break
+  }
+  set buffer [eco_take_spare_in BUFx2_ASAP7_75t_R $copy_site {output}]
+  if {$buffer ne ""} {
+    set cells [list $buffer]
+  } else {
+    set first [eco_take_spare_in INVx1_ASAP7_75t_R $copy_site {output}]
+    if {$first eq ""} {
+      utl::error ECO 51 "$change: no spare buffer or inverter left for the copy's hold"
+    }
+    dict set ::eco_spares_used $first $change
+    set second [eco_take_spare_in INVx1_ASAP7_75t_R $copy_site {output}]
+    dict unset ::eco_spares_used $first
+    if {$second eq ""} {
+      utl::error ECO 51 "$change: no spare buffer or inverter left for the copy's hold"
+    }
+    set cells [list $first $second]
+  }
+  set input [$copy_d getNet]
+  foreach cell $cells {
+    set input [eco_repeat $change $cell $input]
+    dict lappend ::eco_record $change [list [$cell getName] [[$cell getMaster] getName] copy_delay]
+    incr stages
+  }
+  eco_connect $copy_d $input
 }

@@ -15,14 +15,6 @@ module scatter_hole_patch (
   output logic port_valid
 );
 
-  logic       copy_delay0;
-  logic       copy_delay1;
-  logic       copy_delay2;
-  logic       copy_delay3;
-  logic       copy_delay4;
-  logic       copy_delay5;
-  logic       copy_delay6;
-  logic       copy_delay7;
   logic       copy_n;
   logic       count_copy_n;
   logic       at_last_n;
@@ -34,52 +26,10 @@ module scatter_hole_patch (
   // PATH TO THE PORT
   // Drawn cell by cell: a copy of beat_accepted, loaded from the same D net, keeps the register's
   // long wires off the path, and the hole takes two gates from the flops to the port's buffer.
-  // The copy loads a little after the acceptance gate, far ahead of revision A's hold buffers on
-  // the way to the register, so it has eight stages of its own, enough for hold at the fast corner
-  // in flat timing too.
-  BUFx2_ASAP7_75t_R u_copy_delay0 (
-    .A (beat_accepted_next),
-    .Y (copy_delay0)
-  );
-
-  BUFx2_ASAP7_75t_R u_copy_delay1 (
-    .A (copy_delay0),
-    .Y (copy_delay1)
-  );
-
-  INVx1_ASAP7_75t_R u_copy_delay2 (
-    .A (copy_delay1),
-    .Y (copy_delay2)
-  );
-
-  INVx1_ASAP7_75t_R u_copy_delay3 (
-    .A (copy_delay2),
-    .Y (copy_delay3)
-  );
-
-  INVx1_ASAP7_75t_R u_copy_delay4 (
-    .A (copy_delay3),
-    .Y (copy_delay4)
-  );
-
-  INVx1_ASAP7_75t_R u_copy_delay5 (
-    .A (copy_delay4),
-    .Y (copy_delay5)
-  );
-
-  INVx1_ASAP7_75t_R u_copy_delay6 (
-    .A (copy_delay5),
-    .Y (copy_delay6)
-  );
-
-  INVx1_ASAP7_75t_R u_copy_delay7 (
-    .A (copy_delay6),
-    .Y (copy_delay7)
-  );
-
+  // The ECO script puts delay stages ahead of the copy's D where its hold needs them.
   DFFHQNx1_ASAP7_75t_R beat_accepted_copy (
     .CLK (clk),
-    .D   (copy_delay7),
+    .D   (beat_accepted_next),
     .QN  (copy_n)
   );
 
