@@ -1,7 +1,7 @@
 # SIGNED KEYS
 # CONTROL.SIGNED and its copy at segment start are new flops; the copy inverts bit 7 of the
 # current and next digit registers when that digit is 3, and SIGNED reads back on bit 0 of
-# CONTROL. The write, the read and the start are decoded again from revision A's registers.
+# CONTROL. The write and the read are decoded again from revision A's registers.
 source [file join [file dirname [info script]] spare_patch.tcl]
 
 set change signed_keys
@@ -14,8 +14,6 @@ foreach {port pattern} {
   core_ack_n         {^u_regport\.core_ack\$}
   request_write_n    {^u_regport\.request_write\$}
   request_wdata_n    {^u_regport\.request_wdata\[0\]\$}
-  control_hold_n     {^u_regport\.control_hold\$}
-  finish_ready_n     {^u_sequencer\.finish_ready\$}
 } {
   dict set bindings $port [list net [eco_pin_net [eco_register $pattern] QN]]
 }
@@ -23,16 +21,21 @@ for {set bit 0} {$bit < 6} {incr bit} {
   dict set bindings "request_addr_n\[$bit\]" \
     [list net [eco_pin_net [eco_register "^u_regport\\.request_addr\\\[$bit\\\]\\\$"] QN]]
 }
-for {set bit 0} {$bit < 3} {incr bit} {
-  dict set bindings "queued_n\[$bit\]" [list net [eco_pin_net [eco_register "^u_desc_queue\\.queued\\\[$bit\\\]\\\$"] QN]]
-  dict set bindings "state_n\[$bit\]" [list net [eco_pin_net [eco_register "^u_sequencer\\.state\\\[$bit\\\]\\\$"] QN]]
-}
 for {set bit 0} {$bit < 2} {incr bit} {
   dict set bindings "digit_current_n\[$bit\]" \
     [list net [eco_pin_net [eco_register "^u_sequencer\\.digit_current\\\[$bit\\\]\\\$"] QN]]
   dict set bindings "digit_next_n\[$bit\]" \
     [list net [eco_pin_net [eco_register "^u_sequencer\\.digit_next\\\[$bit\\\]\\\$"] QN]]
 }
+
+# SEGMENT LOAD
+# The sequencer's segment registers load through one clock gate, enabled by the start or
+# reset_core. The copy of CONTROL.SIGNED loads on that enable, beside its driver.
+set segment_gate [[ord::get_db_block] findInst u_sequencer.u_segment_gate.u_icg]
+if {$segment_gate eq "NULL"} {
+  utl::error ECO 55 "$change: the sequencer's segment clock gate is missing"
+}
+dict set bindings segment_load [list net [eco_pin_net $segment_gate ENA] exact]
 
 # NEXT STATES
 proc bind_next {port output pattern} {

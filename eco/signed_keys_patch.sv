@@ -9,14 +9,11 @@ module signed_keys_patch (
   input  logic       request_write_n,
   input  logic [5:0] request_addr_n,
   input  logic       request_wdata_n,      // bit 0
-  input  logic [2:0] queued_n,
-  input  logic       control_hold_n,
-  input  logic [2:0] state_n,
-  input  logic       finish_ready_n,
   input  logic [1:0] digit_current_n,
   input  logic [1:0] digit_next_n,
 
   // REVISION A NEXT STATES
+  input  logic       segment_load,         // enable of the sequencer's segment clock gate: start or reset
   input  logic       core_rdata_next,      // bit 0
   input  logic [3:0] digit_top_next,       // bit 7 of each lane's current digit
   input  logic [3:0] next_top_next,        // bit 7 of each lane's next digit
@@ -28,16 +25,17 @@ module signed_keys_patch (
 );
 
   localparam logic [5:0] ADDR_CONTROL = 6'h04;
-  localparam logic [2:0] IDLE = 3'd0;
-  localparam logic [2:0] FINISH = 3'd6;
 
   logic reset_core;
   logic access;
   logic control_addressed;
   logic write_control;
   logic read_control;
-  logic start;
   logic control_signed;
+  logic segment_data_n;
+  logic segment_data;
+  logic segment_hold;
+  logic segment_next;
   logic segment_signed;
   logic invert_current;
   logic invert_next;
@@ -61,20 +59,55 @@ module signed_keys_patch (
   assign core_rdata_next_b = core_rdata_next | (read_control & control_signed);
 
   // SEGMENT COPY
-  assign start = ~queued_n != 3'd0 & control_hold_n & (~state_n == IDLE | (~state_n == FINISH & ~finish_ready_n));
+  // Loaded on the enable of the sequencer's segment clock gate (start or reset_core), so that no
+  // start is decoded again. Drawn as cells, so that it reads reset_core_n where it stands and
+  // shares no reset inverter with CONTROL.SIGNED, 85 um away in the register port.
+  NAND2x1_ASAP7_75t_R u_segment_data_n (
+    .A (control_signed),
+    .B (reset_core_n),
+    .Y (segment_data_n)
+  );
+
+  INVx1_ASAP7_75t_R u_segment_data (
+    .A (segment_data_n),
+    .Y (segment_data)
+  );
+
+  INVx1_ASAP7_75t_R u_segment_hold (
+    .A (segment_load),
+    .Y (segment_hold)
+  );
+
+  AO22x1_ASAP7_75t_R u_segment_next (
+    .A1 (segment_load),
+    .A2 (segment_data),
+    .B1 (segment_hold),
+    .B2 (segment_signed),
+    .Y  (segment_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (reset_core) begin
-      segment_signed <= 1'b0;
-    end else if (start) begin
-      segment_signed <= control_signed;
-    end
+    segment_signed <= segment_next;
   end
 
   // DIGIT TOP BITS
+  // The XORs are drawn as cells, so that they come from the digit group beside the registers they
+  // feed; left to synthesis they were sometimes mapped into AO22s, which only the far groups hold.
   assign invert_current = segment_signed & ~digit_current_n == 2'd3;
   assign invert_next = segment_signed & ~digit_next_n == 2'd3;
-  assign digit_top_next_b = digit_top_next ^ {4{invert_current}};
-  assign next_top_next_b = next_top_next ^ {4{invert_next}};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    XOR2x1_ASAP7_75t_R u_current (
+      .A (digit_top_next[lane]),
+      .B (invert_current),
+      .Y (digit_top_next_b[lane])
+    );
+
+    XOR2x1_ASAP7_75t_R u_next (
+      .A (next_top_next[lane]),
+      .B (invert_next),
+      .Y (next_top_next_b[lane])
+    );
+  end
 
 endmodule

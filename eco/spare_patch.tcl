@@ -227,7 +227,8 @@ proc eco_take_spare_pick {master site groups near} {
 }
 
 # Spares that an earlier pass of the same change found with a landing that would clash with a
-# neighbour's (ECO_AVOID, one name a line) are not taken.
+# neighbour's (ECO_AVOID, one name a line) are not taken, nor are pins of revision A so listed
+# (INSTANCE/PIN) moved to a new net.
 set ::eco_avoid [dict create]
 if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
   set channel [open $::env(ECO_AVOID)]
@@ -237,6 +238,10 @@ if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
     }
   }
   close $channel
+}
+
+proc eco_avoided {iterm} {
+  return [dict exists $::eco_avoid "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 proc eco_take_spare_in {master site groups} {
@@ -744,8 +749,8 @@ proc eco_gate_net {change net loads enable role groups} {
   }
   set site [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
   set inst [eco_take_spare AO22x1_ASAP7_75t_R $site $groups 1]
-  regexp {^(spare_[a-z0-9]+)_} [$inst getName] -> group
-  set low [$block findNet ${group}_low_data]
+  # The unused pair stays on the spare's own tie.
+  set low [[$inst findITerm B1] getNet]
   set gated [odb::dbNet_create $block "eco_${change}_${role}_[dict size $::eco_port_nets]"]
   dict set ::eco_port_nets $change.[$gated getName] $gated
   foreach spare_pin [$inst getITerms] {
@@ -879,6 +884,9 @@ proc eco_apply_patch {change path bindings groups names} {
     }
     dict set anchor $port $points
   }
+  # A flop goes beside the logic at its D input, so that a long wire from it has a whole cycle.
+  # CONTROL.SIGNED is read back in the register port and copied in the sequencer, 85 um apart;
+  # placed between them, it drew its write decode into the middle, which missed setup by 0.1 ns.
   set sites [dict create]
   for {set round 0} {$round < 6} {incr round} {
     foreach cell $cells {
@@ -887,6 +895,9 @@ proc eco_apply_patch {change path bindings groups names} {
       set sum_y 0.0
       set count 0
       dict for {pin net_name} $pins {
+        if {[string match DFF* $master] && $pin ne "D"} {
+          continue
+        }
         set points {}
         if {[dict exists $anchor $net_name]} {
           set points [dict get $anchor $net_name]
@@ -970,15 +981,18 @@ proc eco_apply_patch {change path bindings groups names} {
 
   # Inputs bound to a spreading net are read from the copy nearest the spares that read them.
   set copy_sites [dict create]
+  set copy_readers [dict create]
   foreach cell $cells {
     lassign $cell name master pins
     dict for {pin net_name} $pins {
       if {[dict exists $bindings $net_name] && [lindex [dict get $bindings $net_name] 0] eq "net"
           && [lindex [dict get $bindings $net_name] 2] ne "exact"} {
         dict lappend copy_sites $net_name [eco_center [dict get $taken $name]]
+        dict lappend copy_readers $net_name $name
       }
     }
   }
+  set cell_nets [dict create]
   # Where the nearest copy of the same polarity lies over 30 um away and one of the other
   # polarity within it, that one is read through a spare inverter beside the cells.
   dict for {port points} $copy_sites {
@@ -998,8 +1012,19 @@ proc eco_apply_patch {change path bindings groups names} {
       eco_connect [$inverter findITerm Y] $copy
       lappend record [list [$inverter getName] [[$inverter getMaster] getName] copy_inverter]
       utl::info ECO 11 "$change: $port read from [$inverse getName] through [$inverter getName]"
-    } elseif {$copy ne [dict get $nets $port]} {
-      utl::info ECO 11 "$change: $port read from [$copy getName]"
+    } else {
+      # Each spare reads the copy nearest itself, where the readers lie apart (the reset read in
+      # the register port and in the sequencer, 85 um apart, gave a wire of 0.4 ns slew).
+      foreach reader [lsort -unique [dict get $copy_readers $port]] {
+        lassign [eco_nearest_copy [dict get $nets $port] [eco_center [dict get $taken $reader]] 0] own own_distance
+        if {$own ne "" && $own ne $copy} {
+          dict set cell_nets $reader,$port $own
+          utl::info ECO 56 "$change: $reader reads $port from [$own getName]"
+        }
+      }
+      if {$copy ne [dict get $nets $port]} {
+        utl::info ECO 11 "$change: $port read from [$copy getName]"
+      }
     }
     dict set nets $port $copy
   }
@@ -1018,7 +1043,11 @@ proc eco_apply_patch {change path bindings groups names} {
       if {$net_name eq "clk"} {
         continue
       }
-      eco_connect [$inst findITerm $pin] [dict get $nets $net_name]
+      if {[dict exists $cell_nets $name,$net_name]} {
+        eco_connect [$inst findITerm $pin] [dict get $cell_nets $name,$net_name]
+      } else {
+        eco_connect [$inst findITerm $pin] [dict get $nets $net_name]
+      }
     }
     if {$spare_master ne $master} {
       lappend flops $inst
