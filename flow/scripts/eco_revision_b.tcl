@@ -721,13 +721,34 @@ foreach entry $unkept {
 close $channel
 
 # Spare cells whose landings clash lose a cut, which a metal-only change must not; a second pass of
-# the change avoids them.
+# the change avoids them. So it does a pin of revision A that moved to a new net and lost its cut.
 set clashing [dict create]
 foreach entry $unkept {
   lassign $entry iterm net reason
   set name [[$iterm getInst] getName]
-  if {[string match spare_* $name] && [string match "*would clash*" $reason]} {
+  if {![string match "*would clash*" $reason]} {
+    continue
+  }
+  set moved [expr {[dict exists $pins_before $iterm] && [dict get $pins_before $iterm] ne $net}]
+  if {[string match spare_* $name] && $moved} {
     dict set clashing $name 1
+  } elseif {$moved} {
+    dict set clashing "$name/[[$iterm getMTerm] getName]" 1
+  } elseif {[dict exists $pins_before $iterm]} {
+    # A pin that kept its net gave way to a neighbour in its row, within 1 um, that left the same
+    # old net: that neighbour's spare is avoided (a free spare between two taken ones lost its
+    # tie's cut).
+    lassign [$iterm getAvgXY] found x y
+    foreach other [dict get $nets_before [dict get $pins_before $iterm]] {
+      set other_name [[$other getInst] getName]
+      if {$other eq $iterm || ![string match spare_* $other_name] || [$other getNet] eq [dict get $pins_before $iterm]} {
+        continue
+      }
+      lassign [$other getAvgXY] found other_x other_y
+      if {abs($other_y - $y) < $dbu / 10 && abs($other_x - $x) <= $dbu} {
+        dict set clashing $other_name 1
+      }
+    }
   }
 }
 set channel [open $::env(ECO_RECORD_DIR)/clashing_spares.txt w]
