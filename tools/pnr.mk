@@ -216,18 +216,21 @@ pnr_revision_pass = rm -rf $(call pnr_work,rsu_top)/results/asap7/rsu_top/$(1) $
     ECO_PATCH_DIR=$(PNR_ROOT)/build/eco ECO_RECORD_DIR=$(RSU_BUILD)/$(3)/eco ECO_AVOID='$(4)'
 
 # Each variant runs the change scripts of eco/ in order, with the patches synthesized from the
-# spare masters. A second pass avoids the spares whose landings the first found clashing.
+# spare masters. Up to two more passes avoid the spares and pins whose landings the passes before
+# found clashing.
 # $(1) variant, $(2) changes, $(3) level name of the result.
 define pnr_revision
 .PHONY: pnr-$(1)
 pnr-$(1): $(foreach change,$(2),$(PNR_ROOT)/build/eco/$(change)/$(change)_patch.v)
 	test -f $(pnr_eco_results)/6_final.odb
 	rm -f $(RSU_BUILD)/$(3)/eco/clashing_spares.txt $(RSU_BUILD)/$(3)/eco_avoid.txt
+	mkdir -p $(RSU_BUILD)/$(3) && touch $(RSU_BUILD)/$(3)/eco_avoid.txt
 	$(call pnr_revision_pass,$(1),$(2),$(3),)
-	if test -s $(RSU_BUILD)/$(3)/eco/clashing_spares.txt; then \
-	  cp $(RSU_BUILD)/$(3)/eco/clashing_spares.txt $(RSU_BUILD)/$(3)/eco_avoid.txt && \
-	  $(call pnr_revision_pass,$(1),$(2),$(3),$(RSU_BUILD)/$(3)/eco_avoid.txt); \
-	fi
+	for pass in 2 3; do \
+	  test -s $(RSU_BUILD)/$(3)/eco/clashing_spares.txt || break; \
+	  cat $(RSU_BUILD)/$(3)/eco/clashing_spares.txt >> $(RSU_BUILD)/$(3)/eco_avoid.txt && \
+	  $(call pnr_revision_pass,$(1),$(2),$(3),$(RSU_BUILD)/$(3)/eco_avoid.txt) || exit 1; \
+	done
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=$(1) do-6_report do-gds
 	mkdir -p $(call pnr_final,$(3))
 	$(call pnr_flow,rsu_top,$(RSU_TOP_NETLIST)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/export.tcl \
