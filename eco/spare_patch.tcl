@@ -615,7 +615,7 @@ proc eco_buffer_long_nets {change limit groups} {
     # Loads more than limit um from the driver are the far ones. The free spare buffer nearest
     # their centre, if it lies within half of limit of it, is a second stage, and each load takes
     # the nearer of the two stages. The grid groups hold no buffer, and their single inverters
-    # lie too far apart to serve as pairs.
+    # lie too far apart to serve as a far pair.
     set taps [list [list $x $y $input]]
     set far_loads {}
     set sum_x 0.0
@@ -633,64 +633,77 @@ proc eco_buffer_long_nets {change limit groups} {
       set stage [eco_take_spare_in BUFx2_ASAP7_75t_R $point {}]
       if {$stage ne ""} {
         lassign [eco_center $stage] stage_x stage_y
-        if {abs($stage_x - [lindex $point 0]) + abs($stage_y - [lindex $point 1]) <= $limit / 2.0} {
-          # MIDDLE STAGES
-          # Where the level's RSU_ECO_MIDDLE_STAGES is 1, the wire from the driver's side to the
-          # far stage is held to limit um as well: where it is longer, the free spare buffer
-          # nearest its middle drives it on, if no half is then longer than two thirds of the
-          # whole; failing that, two free spare inverters nearest its thirds, on the same terms.
-          # The groups along the way may hold single inverters only.
+        if {abs($stage_x - [lindex $point 0]) + abs($stage_y - [lindex $point 1]) > $limit / 2.0} {
+          set stage ""
+        }
+      }
+      # Without a far buffer the middle stages run to the far loads' centre, and the last of them
+      # drives those loads (single inverters 84 um from the loads gave 0.4 ns of slew).
+      if {$stage eq ""} {
+        lassign $point stage_x stage_y
+      }
+      set middle_stages [expr {[info exists ::env(RSU_ECO_MIDDLE_STAGES)] && $::env(RSU_ECO_MIDDLE_STAGES) eq "1"}]
+      if {$stage ne "" || $middle_stages} {
+        # MIDDLE STAGES
+        # Where the level's RSU_ECO_MIDDLE_STAGES is 1, the wire from the driver's side to the
+        # far stage is held to limit um as well: where it is longer, the free spare buffer
+        # nearest its middle drives it on, if no half is then longer than two thirds of the
+        # whole; failing that, two free spare inverters nearest its thirds, on the same terms.
+        # The groups along the way may hold single inverters only.
+        if {$stage ne ""} {
           dict set ::eco_spares_used $stage $change
-          set hop [expr {abs($stage_x - $x) + abs($stage_y - $y)}]
-          set middle_stages [expr {[info exists ::env(RSU_ECO_MIDDLE_STAGES)] && $::env(RSU_ECO_MIDDLE_STAGES) eq "1"}]
-          if {$middle_stages && $hop > $limit} {
-            set chain {}
-            set middle_point [list [expr {($stage_x + $x) / 2.0}] [expr {($stage_y + $y) / 2.0}]]
-            set middle [eco_take_spare_in BUFx2_ASAP7_75t_R $middle_point {}]
-            if {$middle ne ""} {
-              lassign [eco_center $middle] middle_x middle_y
-              if {abs($middle_x - $x) + abs($middle_y - $y) <= 2.0 * $hop / 3.0 &&
-                  abs($stage_x - $middle_x) + abs($stage_y - $middle_y) <= 2.0 * $hop / 3.0} {
-                set chain [list $middle]
-              }
+        }
+        set hop [expr {abs($stage_x - $x) + abs($stage_y - $y)}]
+        if {$middle_stages && $hop > $limit} {
+          set chain {}
+          set middle_point [list [expr {($stage_x + $x) / 2.0}] [expr {($stage_y + $y) / 2.0}]]
+          set middle [eco_take_spare_in BUFx2_ASAP7_75t_R $middle_point {}]
+          if {$middle ne ""} {
+            lassign [eco_center $middle] middle_x middle_y
+            if {abs($middle_x - $x) + abs($middle_y - $y) <= 2.0 * $hop / 3.0 &&
+                abs($stage_x - $middle_x) + abs($stage_y - $middle_y) <= 2.0 * $hop / 3.0} {
+              set chain [list $middle]
             }
-            if {![llength $chain]} {
-              set third [list [expr {$x + ($stage_x - $x) / 3.0}] [expr {$y + ($stage_y - $y) / 3.0}]]
-              set two_thirds [list [expr {$x + 2.0 * ($stage_x - $x) / 3.0}] [expr {$y + 2.0 * ($stage_y - $y) / 3.0}]]
-              set first [eco_take_spare_in INVx1_ASAP7_75t_R $third {}]
-              if {$first ne ""} {
-                dict set ::eco_spares_used $first $change
-                set second [eco_take_spare_in INVx1_ASAP7_75t_R $two_thirds {}]
-                dict unset ::eco_spares_used $first
-                if {$second ne ""} {
-                  set points [list [list $x $y] [eco_center $first] [eco_center $second] [list $stage_x $stage_y]]
-                  set longest 0.0
-                  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-                    set longest [expr {max($longest, abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1]))}]
-                  }
-                  if {$longest <= 2.0 * $hop / 3.0} {
-                    set chain [list $first $second]
-                  }
+          }
+          if {![llength $chain]} {
+            set third [list [expr {$x + ($stage_x - $x) / 3.0}] [expr {$y + ($stage_y - $y) / 3.0}]]
+            set two_thirds [list [expr {$x + 2.0 * ($stage_x - $x) / 3.0}] [expr {$y + 2.0 * ($stage_y - $y) / 3.0}]]
+            set first [eco_take_spare_in INVx1_ASAP7_75t_R $third {}]
+            if {$first ne ""} {
+              dict set ::eco_spares_used $first $change
+              set second [eco_take_spare_in INVx1_ASAP7_75t_R $two_thirds {}]
+              dict unset ::eco_spares_used $first
+              if {$second ne ""} {
+                set points [list [list $x $y] [eco_center $first] [eco_center $second] [list $stage_x $stage_y]]
+                set longest 0.0
+                foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+                  set longest [expr {max($longest, abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1]))}]
+                }
+                if {$longest <= 2.0 * $hop / 3.0} {
+                  set chain [list $first $second]
                 }
               }
             }
-            set parts {}
-            set from [list $x $y]
-            foreach repeater $chain {
-              set input [eco_repeat $change $repeater $input]
-              lappend record [list [$repeater getName] [[$repeater getMaster] getName] long_net]
-              set at [eco_center $repeater]
-              lappend parts [format "%s %.0f um" [$repeater getName] \
-                [expr {abs([lindex $at 0] - [lindex $from 0]) + abs([lindex $at 1] - [lindex $from 1])}]]
-              set from $at
-            }
-            # Only a stage that drives the net's own polarity takes loads.
-            if {[llength $chain] == 1 || [llength $chain] == 2} {
-              lappend taps [list {*}$from $input]
-            }
-            utl::info ECO 17 [format "%s: %s is %.0f um from its far stage %s; middle stages: %s" $change $name \
-              $hop [$stage getName] [expr {[llength $chain] ? [join $parts ", "] : "none that splits it"}]]
           }
+          set parts {}
+          set from [list $x $y]
+          foreach repeater $chain {
+            set input [eco_repeat $change $repeater $input]
+            lappend record [list [$repeater getName] [[$repeater getMaster] getName] long_net]
+            set at [eco_center $repeater]
+            lappend parts [format "%s %.0f um" [$repeater getName] \
+              [expr {abs([lindex $at 0] - [lindex $from 0]) + abs([lindex $at 1] - [lindex $from 1])}]]
+            set from $at
+          }
+          # Only a stage that drives the net's own polarity takes loads.
+          if {[llength $chain] == 1 || [llength $chain] == 2} {
+            lappend taps [list {*}$from $input]
+          }
+          utl::info ECO 17 [format "%s: %s is %.0f um from its far stage %s; middle stages: %s" $change $name \
+            $hop [expr {$stage ne "" ? [$stage getName] : "(none, the far loads)"}] \
+            [expr {[llength $chain] ? [join $parts ", "] : "none that splits it"}]]
+        }
+        if {$stage ne ""} {
           set input [eco_repeat $change $stage $input]
           lappend record [list [$stage getName] [[$stage getMaster] getName] long_net]
           lappend taps [list $stage_x $stage_y $input]
