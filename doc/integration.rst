@@ -358,7 +358,10 @@ ends keep clear of other metal; a landing left at its full length that then
 clashes with one cut back is cut back too, and all are placed again, until
 no clash names a landing at its full length; a pin whose landing still clashes, or finds no
 clear place, gives up its cut and is reached as any pin (the run records
-count them). Afterwards each kept cut is joined by an M2 piece to the
+count them). Up to two more passes of a change then avoid what gave way: a
+spare that was taken, a pin of revision A that moved to a new net, and the
+taken spare beside a free one in its row, within 1 um, that lost its tie's
+cut. Afterwards each kept cut is joined by an M2 piece to the
 router's wire in its landing: to the nearest foot of a via up from M2, else
 the nearest path point; on the grade's top, where the router reaches many
 landings from two sides as it would a pin, to one point of each branch of its

@@ -412,8 +412,13 @@ gate of its own in ``rsu_sram_64x64``, enabled by the port's read or write
 enable. The tree builder would clock such a gate with the registers and the SRAM
 a gate delay later, so the gates are taken off the clock net before tree
 building and each is joined after it to the tree level that brings its SRAM
-pin nearest the mean register arrival. ``clk_reg`` clocks only the register side
-of ``rsu_regport``.
+pin nearest the mean register arrival. The five staging SRAMs stand together,
+so their ten gates tend to join one net above the leaves, and their load slowed
+every register below it: on the mended RTL's first layout a BUFx3 there came
+0.1 ns late at SS and port skew failed at 99.7 ps. Where a join moves the mean
+arrival of a net's other loads by 10 ps or more, the net's driver takes the
+buffer size that brings it back nearest the arrival that the tree builder
+balanced. ``clk_reg`` clocks only the register side of ``rsu_regport``.
 
 A register request crosses into ``clk`` as a four-phase level handshake
 through ``rsu_sync``, with the address, data and direction held in ``clk_reg``
@@ -680,16 +685,23 @@ eco-count``). The hole also needs one AO22 for each of ``sc_ready``'s gates
 that it masks, which only the layout shows (eleven in revision A's layout).
 The top has three more groups of at least twice those counts, each at the
 centre of the registers that its patch reads and drives. Where those
-registers lie apart, as the digit registers do from release 1.7 on (the next
-digits of lanes 0 and 1 in the north record band, lane 3 in the south, 60 um
-from the rest), the digit group is split: its registers are joined into
-clusters of registers within 20 um of another, each cluster gets two XOR2 for
-each register it holds, and those away from the largest one also a buffer and
-an inverter. The largest cluster keeps the rest of the group and its ties, so
-the group stays one group with one pair of tie nets. From the group's centre
-the signed-key change missed setup by 5 ps with the group's own XOR and by
-25 ps with the nearest grid XOR (r24); beside the register it met with
-+19.2 ps in revision B (r25). The groups are sized
+registers lie apart, the group is split: its registers are joined into
+clusters of registers within 20 um of another, each cluster away from the
+largest gets the group's per-register cells for each register it holds and a
+few more, and the largest cluster keeps the rest. Each cluster has its own
+pair of tie cells. The digit registers lie apart from release 1.7 on (the
+next digits of lanes 0 and 1 in the north record band, lane 3 in the south,
+60 um from the rest), and the digit group gives two XOR2 a register there and
+a buffer and an inverter besides. From the group's centre the signed-key
+change missed setup by 5 ps with the group's own XOR and by 25 ps with the
+nearest grid XOR (r24); beside the register it met with +19.2 ps in revision B
+(r25). The control group's registers lie 85 um apart, ``CONTROL.HOLD`` and
+``core_rdata[0]`` in the register port and the sequencer's state and
+``finish_ready``. From their mean the ``CONTROL.SIGNED`` decode missed setup by
+158 ps on the mended RTL's first layout, so the register port's cluster takes
+a flop, six NAND2, five NOR2, four INV and an AO22 for each of its two
+registers, and a buffer. On the first cluster's ties those 35 cells gave
+67 tie pins 0.38 ns of slew at FF, hence the ties of each cluster's own. The groups are sized
 from the patches as revision B lays them out, since the hole's copy of
 ``beat_accepted``, its masks and the buffers of long wires come only with the
 layout: the hole takes 6 flops, 14 AO22, 17 INV, 16 NAND2 and NOR2 and 3 BUF,
@@ -722,15 +734,21 @@ on the groups below the signed keys take 5 BUF and the hole 16 INV (r10).
 
 The digit part of the signed-key patch is the XOR gates and the gates that
 feed only them. The buffers drive the long wires between the control and digit
-parts and delay the hole's copy of ``beat_accepted`` for hold. A new wire
+parts. Each patch cell goes near the revision A cells on its nets and its
+neighbours in the patch, a flop beside the logic at its D input, so that a
+long wire from a flop has a whole cycle (``CONTROL.SIGNED``, placed between
+the register port and the sequencer, drew its write decode out of the register port and
+missed setup by 0.1 ns). A spare that reads a register of revision A reads
+the copy of it nearest itself: the reset read in the register port and in
+the sequencer from one copy gave an 80 um wire of 0.4 ns slew. A new wire
 longer than 60 um gets a buffer beside its driver, and loads beyond 60 um get
-a second buffer near them where a free one lies within 30 um. On the grade's
-top (``RSU_ECO_MIDDLE_STAGES``), a wire from the driver's side to that second
+a second buffer near them where a free one lies within 30 um. On both tops
+(``RSU_ECO_MIDDLE_STAGES``), a wire from the driver's side to that second
 buffer longer than 60 um is split by a free spare buffer near its middle, or
 by two free spare inverters near its thirds, where no part is then longer than
 two thirds of the whole: the grade's 151 um wire missed the slew limit at the
-far buffer (0.336 ns against 0.32, r18). At 1.06 GHz the same wire meets it,
-and the inverter there would give up its kept cut. The hole's and
+far buffer (0.336 ns against 0.32, r18). Where no free buffer lies near the
+far loads, the middle stages run to the loads themselves. The hole's and
 the digit's groups are SLVT because their cells join the grant path and the
 digit registers' inputs, which are SLVT there too.
 
@@ -738,17 +756,27 @@ The changes are:
 
 * Signed keys. ``CONTROL.SIGNED`` is a spare flop written through the register
   port, decoded from the request registers as ``CONTROL.HOLD`` is. A second
-  spare flop copies it when a segment starts, the start being decoded again
-  from the queue count, ``CONTROL.HOLD``, the sequencer state and
-  ``finish_ready``. That copy inverts bit 7 of each lane's current digit when
-  the current digit is 3 and of each lane's next digit when the next digit is
-  3, by an XOR ahead of each of those eight digit-register inputs. The rank
-  compares digits for equality, so it needs no change.
+  spare flop copies it when a segment starts. It loads on the enable of the
+  sequencer's segment clock gate (the start or ``reset_core``), with
+  ``reset_core`` masking its data, so no start is decoded again: decoded from
+  the queue count, ``CONTROL.HOLD``, the state and ``finish_ready``, the start
+  spread over both control clusters and missed setup by 0.3 ns. That copy
+  inverts bit 7 of each lane's current digit when the current digit is 3 and
+  of each lane's next digit when the next digit is 3, by an XOR ahead of each
+  of those eight digit-register inputs. The patch draws the eight XORs as
+  cells, since synthesis otherwise may map them into AO22s, which only the far
+  groups hold. The rank compares digits for equality, so it needs no change.
 * Scatter hole. A 4-bit count of accepted beats and a flop ``at_last`` that
   holds count = 15, both cleared by ``reset_core``. The count reads a spare
-  copy of ``beat_accepted``, loaded from the acceptance gate's first buffer
-  through eight delay stages, because the register itself stands far from the
-  port. The hole is the copy and ``at_last``, both flops, and gates
+  copy of ``beat_accepted``, because the register itself stands far from the
+  port. The copy reads the acceptance at one of the nets from the acceptance
+  gate to the register's D, through revision A's hold buffers on that way. Its
+  load slows the gates ahead of the net it reads (from the first buffer it
+  took 29 ps off the register's setup), so the script times each net and
+  takes, among those where the copy's hold at the fast corner has 20 ps to
+  spare, the one that leaves the worse of the two setups best. Only where none
+  does, the copy gets delay stages of its own, a spare buffer or two inverters
+  at a time, until its hold does. The hole is the copy and ``at_last``, both flops, and gates
   ``sc_valid`` ahead of the port's buffer. In the hole cycle, with a beat
   offered, ``hold`` does what ``sc_ready`` low would do. The masks sit on the
   registered inputs of ``sc_ready``'s gates and after the gate that makes

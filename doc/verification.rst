@@ -105,16 +105,17 @@ shared. Where a proof needs the slice around the mutated unit, the part it
 takes is proved on its own. The run record on the mutant survivors gives the
 cases and their results.
 
-Release 1.7's gates moved sign-off's draw: revision A's proved survivors 96
-and 99 are now drawn as 97 and 100 (the proofs ``top_96`` and ``top_99`` keep
-their names), and two survivors lie in the new logic. Mutant 25 enables the
+The register port's mend moved sign-off's draw back by one from mutant 26
+on: the top's survivors are 25, 96, 99 and 109, with the notes of the changes
+that ``top_25``, ``top_96``, ``top_99`` and ``top_110`` prove (r24 and r25 drew
+the last three as 97, 100 and 110; the proofs keep their names). Mutant 25 enables the
 chain base's clock gate outside the scan state; ``top_25`` proves, on the
 sequencer and the chain against a model of how a slice takes the base, that it
 changes no base a slice adds (PDR, 10 s), and a variant that loads the base
 in the load state instead fails in step 33. In r24 the top's draw caught 29
 of 30 and 17 of 20 in control logic, the slice's 29 of 30 and 18 of 20.
 
-Mutant 110 holds lane 3 of slice 1's histogram valid on while ``pass_hist``
+Mutant 109 (``top_110``) holds lane 3 of slice 1's histogram valid on while ``pass_hist``
 is low, which is only in the last pass and in reset, so that slice counts the
 last pass's digits into half 0 of its lane-3 histogram SRAM. No scan follows
 the last pass, and every segment starts with a clear of all 64 words before
