@@ -12,6 +12,7 @@ foreach {port pattern} {
   reset_core_n       {^reset_core\$}
   request_sync_n     {^u_regport\.u_request_sync\.stage2\$}
   core_ack_n         {^u_regport\.core_ack\$}
+  reg_running_n      {^u_regport\.reg_running_delay\[1\]\$}
   request_write_n    {^u_regport\.request_write\$}
   request_wdata_n    {^u_regport\.request_wdata\[0\]\$}
 } {

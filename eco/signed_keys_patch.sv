@@ -6,6 +6,7 @@ module signed_keys_patch (
   input  logic       reset_core_n,
   input  logic       request_sync_n,
   input  logic       core_ack_n,
+  input  logic       reg_running_n,        // rst_reg_n seen high, last core stage
   input  logic       request_write_n,
   input  logic [5:0] request_addr_n,
   input  logic       request_wdata_n,      // bit 0
@@ -43,7 +44,7 @@ module signed_keys_patch (
   assign reset_core = ~reset_core_n;
 
   // CONTROL.SIGNED
-  assign access = ~request_sync_n & core_ack_n & reset_core_n;
+  assign access = ~request_sync_n & core_ack_n & reset_core_n & ~reg_running_n;
   assign control_addressed = ~request_addr_n == ADDR_CONTROL;
   assign write_control = access & ~request_write_n & control_addressed;
   assign read_control = access & request_write_n & control_addressed;
