@@ -964,7 +964,9 @@ proc eco_apply_patch {change path bindings groups names} {
     lassign $cell name master pins
     set spare_master [expr {[string match DFFHQN* $master] ? "SDFHx1_ASAP7_75t_R" : $master}]
     set site [dict get $sites $name]
-    set near [expr {$name in $near_cells}]
+    # A flop stays in the change's groups: a grid group's one flop, taken by the hole's copy of
+    # beat_accepted, left that group without one (the spare reach check counts it a fault).
+    set near [expr {$name in $near_cells && ![string match DFF* $master]}]
     # A flop takes the group of the logic at its D input, where its long wire, if any, is driven
     # by a buffer rather than by the D logic.
     set group_site $site
