@@ -14,8 +14,13 @@ Liberty views of both levels included. Release 1.8 changes no port, function
 or RTL either. Its spare cells stand elsewhere in the top, revision A's
 routed cells with setup slack to spare are LVT rather than SLVT, and
 revision B and the signed-key change alone close, so every layout, netlist
-and view differs from release 1.7's. The unit draws 46.31 mW in release 1.8
-(49.73 mW in release 1.6). Take release 1.8's views for every revision.
+and view differs from release 1.7's. Release 1.9 mends two faults of the RTL
+and keeps every port and budget. The core carries out no register access while
+it sees ``rst_reg_n`` low, which needs both resets asserted from power-up (the
+interface, Clocks and resets), and the staging FIFO lowers ``rec_ready`` only
+once its 64 entries are taken. The design is laid out again, so every netlist,
+layout and view differs from release 1.8's. The unit draws 46.57 mW in release
+1.9 (49.73 mW in release 1.6). Take release 1.9's views for every revision.
 
 Neighbours
 ----------
@@ -147,19 +152,18 @@ budgets keep their share of the period: ``sc_`` 581 ps, ``rec_`` and ``rd_``
 channel's height on the west edge (about 69 um above the south edge) rather
 than anywhere along it. ``make handoff-fast`` writes the grade's views, as
 listed below for revision A, to ``build/fast/handoff``. The grade draws
-48.78 mW at TT with each SRAM counted at 1.5 mW (r25, an estimate for the
-reasons below). In release 1.8 the grade's top fails sign-off on port skew
-(53.2 ps against 44.65 ps at SS), so its views are not signed off.
+49.13 mW at TT with each SRAM counted at 1.5 mW (r27, an estimate for the
+reasons below). In release 1.9 the grade's top fails sign-off on port skew
+(45.5 ps against 44.65 ps at SS), so its views are not signed off.
 
 Power and estimates
 -------------------
 
-The unit draws 46.31 mW at TT in revision A (46.21 mW in revision B, 46.19 mW
-with the hole alone, 46.32 mW with the signed-key change alone), 39.43 mW of it
+The unit draws 46.57 mW at TT in revision A (46.48 mW in revision B, 46.45 mW with the hole alone, 46.60 mW with the signed-key change alone), 38.71 mW of it
 in the four slices and the five staging SRAMs, each SRAM counted at 1.5 mW.
-Without the SRAMs' 31.5 mW the logic draws 14.81 mW, 7.60 mW at the top and
-1.80 mW in each slice. Its static drop is 1.378% at the top and 1.793% with a
-slice's own, within 3% a rail (r25). The kit's SRAM view is an abstract with
+Without the SRAMs' 31.5 mW the logic draws 15.07 mW, 7.87 mW at the top and
+1.80 mW in each slice. Its static drop is 1.374% at the top and 1.789% with a
+slice's own, within 3% a rail (r27). The kit's SRAM view is an abstract with
 a typical timing view only, so these power and drop figures are estimates, as
 is the timing of every path through an SRAM pin, which is taken from the
 typical view with 10% of derate at every corner. The worst setup and hold
@@ -307,8 +311,9 @@ Each script can run alone on revision A. Run in that order, the two give
 revision B. The RTL of each change is a patch in ``eco/`` that ``make rtl-b``
 applies to copies of the RTL. Each variant is proved equivalent to its
 patched RTL and signed off in full to revision A's targets with its frozen
-comparison, in release 1.8's run (r25); the table below gives the revision
-to take for each outcome of the approvals.
+comparison, in release 1.9's run (r27, and r27c for revision B and each
+change alone); the table below gives the revision to take for each outcome of
+the approvals.
 
 .. list-table::
    :header-rows: 1
@@ -320,27 +325,27 @@ to take for each outcome of the approvals.
    * - both changes
      - revision B
      - ``rsu_top_b/``
-     - r25: SIGNOFF PASS, release bar passed; flat FF hold -2.7 ps and flat
-       SS setup +7.8 ps (the README's open items)
+     - r27c: SIGNOFF OPEN on four slews of the signed-key change's long
+       wires; flat FF hold -0.4 ps (the README's open items); release bar
+       not run
    * - the scatter hole alone
      - the hole alone
      - ``rsu_top_hole/``
-     - r25: SIGNOFF PASS, release bar passed; flat FF hold -3.1 ps and flat
-       SS setup +6.4 ps (the README's open items)
+     - r27c: SIGNOFF PASS; flat FF hold +0.2 ps; release bar not run
    * - the signed-key change alone
      - the signed-key change alone
      - ``rsu_top_keys/``
-     - r25: SIGNOFF PASS, release bar passed; its bench runs
+     - r27c: SIGNOFF OPEN on four slews, as revision B; its bench runs
        ``registers``, ``signed``, ``signed_switch`` and revision A's runs in
        its own mode (the verification plan, section Each change alone)
    * - neither
      - revision A
      - ``rsu_top/``
-     - r25: SIGNOFF PASS, release bar passed
+     - r27: SIGNOFF PASS, release bar passed
 
 On the 1.12 GHz grade, revision B and the hole alone are laid out as a test of
 the scripts' queries. Neither is signed off there: revision B runs the whole
-sign-off and gives SIGNOFF FAIL in r25 (the README's open items), and the hole
+sign-off and gives SIGNOFF FAIL in r27 (the README's open items), and the hole
 alone is held to lock, equivalence and the frozen comparison
 only.
 

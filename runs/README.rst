@@ -467,13 +467,44 @@ tree and routing. Area is standard-cell area without macros.
      - 0 (A, B, hole, keys)
      - 2,226 (A), 2,226 (grade)
      - ``r25_release_1_8.rst``
+   * - r27 release 1.9
+     - ``9b971c3`` to ``6c5fb6a``
+     - all levels and the grade; one clean clone of ``6c5fb6a``, empty
+       ``build/``
+     - the register port's mend and the full staging FIFO laid out again,
+       the SRAM gates' driver sized back, the control spare group split:
+       slice and A SIGNOFF PASS with release bars; logic power 15.07 mW;
+       flat FF hold of A +8.5 ps; B and the signed-key change alone failed
+       equivalence (the patch's access decode, mended in ``eb89323``); the
+       grade's top FAIL on port skew
+     - +19.3 ps (A), +16.1 ps (grade top)
+     - \-
+     - +10.5 ps (A), +4.8 ps (grade top)
+     - 633 (A)
+     - 0 (A)
+     - 2,338 (A)
+     - ``r27_release_1_9.rst``
+   * - r27c
+     - ``1c95e5e``
+     - the slice, B, the hole alone, the signed-key change alone; one clean
+       clone, empty ``build/``
+     - revision B and each change alone made again after the two mends: the
+       hole alone SIGNOFF PASS, B and the signed-key change alone OPEN on
+       four slews; flat FF hold of B -0.4 ps
+     - +3.1 ps (B), +5.4 ps (hole), +19.4 ps (keys)
+     - \-
+     - +10.7 ps (B), +10.5 ps (hole), +10.5 ps (keys)
+     - \-
+     - 0 (B, hole, keys)
+     - 2,338 (each)
+     - ``r27_release_1_9.rst``
    * - r26 CI
-     - ``a206f6e``
+     - ``6c5fb6a``
      - ``rsu_top``, ``rsu_slice``, ``rsu_top_b``, ``rsu_top_hole``; one clean
        clone through ``.ci/run``, empty HOME
      - ``make ci`` with coverage at both levels, the slice's bench and
        mutants, and the benches of revision B and of the hole alone: status
-       0 in 896 s, machine shared
+       0 in 809 s, beside the release run r27
      - \-
      - \-
      - \-
@@ -599,8 +630,20 @@ Releases
        FAIL for the grade's top and B; ``make handoff``, ``make
        handoff-fast`` and the fail-once targets status 0
 
+   * - 1.9
+     - release 1.8 with the register port's mend and the staging FIFO's
+       64-entry grant, laid out again; the SRAM gates' driver sized back;
+       the control spare group split; revision B's scripts mended for the
+       new layout
+     - ``1c95e5e``
+     - r27 (``6c5fb6a``): slice and revision A SIGNOFF PASS with release
+       bars, logic power 15.07 mW, ``make handoff`` and the fail-once
+       targets status 0, grade slice PASS, top FAIL on port skew; r27c
+       (``1c95e5e``): the hole alone SIGNOFF PASS, revision B and the
+       signed-key change alone OPEN on slew, their release bars not run
+
 A release run is a clean clone of the release commit with an empty
 ``build/``.
 The excerpts of each release run are ``runs/signoff/rNN_*.txt``: r14 for
 release 1.0, r16 for 1.1, r18 for 1.2, r19 for 1.3, r20 for 1.4, r21 for
-1.5, r22 for 1.6, r24 for 1.7 and r25 for 1.8.
+1.5, r22 for 1.6, r24 for 1.7, r25 for 1.8, and r27 and r27c for 1.9.

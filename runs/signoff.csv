@@ -32,108 +32,108 @@ rsu_slice_fast,wire_length_um,87435
 rsu_top,bench_record_latency_max,10
 rsu_top,bench_sort_cycles,5537
 rsu_top,bench_sort_records,4096
-rsu_top,cell_area_um2,2226.12
+rsu_top,cell_area_um2,2338.06
 rsu_top,core_area_um2,32702.1
 rsu_top,die_area_um2,33510.2
-rsu_top,excepted_endpoints,644
+rsu_top,excepted_endpoints,648
 rsu_top,exceptions,7
-rsu_top,hold_slack_ns,0.01113
+rsu_top,hold_slack_ns,0.010477
 rsu_top,max_delays_ns,10.943
 rsu_top,period_ns,0.943
-rsu_top,power_mw,46.3084
-rsu_top,setup_slack_ns,0.028298
+rsu_top,power_mw,46.5747
+rsu_top,setup_slack_ns,0.019283
 rsu_top,sort_cycles_over_bound,-83
-rsu_top,synth_cells,8142
-rsu_top,timed_endpoints,13444
-rsu_top,wire_length_um,178304
+rsu_top,synth_cells,8178
+rsu_top,timed_endpoints,13460
+rsu_top,wire_length_um,198118
 rsu_top_b,bench_hole_cycles,255
 rsu_top_b,bench_record_latency_max,11
 rsu_top_b,bench_sort_cycles,5468
 rsu_top_b,bench_sort_cycles_raw,5723
 rsu_top_b,bench_sort_records,4096
-rsu_top_b,cell_area_um2,2226.12
+rsu_top_b,cell_area_um2,2338.06
 rsu_top_b,core_area_um2,32702.1
 rsu_top_b,die_area_um2,33510.2
-rsu_top_b,excepted_endpoints,648
+rsu_top_b,excepted_endpoints,652
 rsu_top_b,exceptions,7
-rsu_top_b,hold_slack_ns,0.010977
+rsu_top_b,hold_slack_ns,0.010743
 rsu_top_b,max_delays_ns,10.943
 rsu_top_b,period_ns,0.943
-rsu_top_b,power_mw,46.2056
-rsu_top_b,setup_slack_ns,0.019206
+rsu_top_b,power_mw,46.4768
+rsu_top_b,setup_slack_ns,0.003061
 rsu_top_b,sort_cycles_over_bound,-152
-rsu_top_b,synth_cells,8175
-rsu_top_b,timed_endpoints,13476
-rsu_top_b,wire_length_um,180163
+rsu_top_b,synth_cells,8181
+rsu_top_b,timed_endpoints,13492
+rsu_top_b,wire_length_um,199800
 rsu_top_b_fast,bench_hole_cycles,255
 rsu_top_b_fast,bench_record_latency_max,11
 rsu_top_b_fast,bench_sort_cycles,5468
 rsu_top_b_fast,bench_sort_cycles_raw,5723
 rsu_top_b_fast,bench_sort_records,4096
-rsu_top_b_fast,cell_area_um2,2226.35
+rsu_top_b_fast,cell_area_um2,2394.23
 rsu_top_b_fast,core_area_um2,32702.1
 rsu_top_b_fast,die_area_um2,33510.2
-rsu_top_b_fast,excepted_endpoints,648
+rsu_top_b_fast,excepted_endpoints,652
 rsu_top_b_fast,exceptions,7
-rsu_top_b_fast,hold_slack_ns,-0.035795
+rsu_top_b_fast,hold_slack_ns,0.002342
 rsu_top_b_fast,max_delays_ns,10.893
 rsu_top_b_fast,period_ns,0.893
-rsu_top_b_fast,power_mw,48.6953
-rsu_top_b_fast,setup_slack_ns,-0.075038
+rsu_top_b_fast,power_mw,49.0265
+rsu_top_b_fast,setup_slack_ns,-0.335977
 rsu_top_b_fast,sort_cycles_over_bound,-152
-rsu_top_b_fast,synth_cells,8140
-rsu_top_b_fast,timed_endpoints,13476
-rsu_top_b_fast,wire_length_um,180345
+rsu_top_b_fast,synth_cells,8203
+rsu_top_b_fast,timed_endpoints,13492
+rsu_top_b_fast,wire_length_um,185735
 rsu_top_fast,bench_record_latency_max,10
 rsu_top_fast,bench_sort_cycles,5537
 rsu_top_fast,bench_sort_records,4096
-rsu_top_fast,cell_area_um2,2226.35
+rsu_top_fast,cell_area_um2,2394.23
 rsu_top_fast,core_area_um2,32702.1
 rsu_top_fast,die_area_um2,33510.2
-rsu_top_fast,excepted_endpoints,644
+rsu_top_fast,excepted_endpoints,648
 rsu_top_fast,exceptions,7
-rsu_top_fast,hold_slack_ns,0.002753
+rsu_top_fast,hold_slack_ns,0.004776
 rsu_top_fast,max_delays_ns,10.893
 rsu_top_fast,period_ns,0.893
-rsu_top_fast,power_mw,48.7826
-rsu_top_fast,setup_slack_ns,0.018295
+rsu_top_fast,power_mw,49.1313
+rsu_top_fast,setup_slack_ns,0.016058
 rsu_top_fast,sort_cycles_over_bound,-83
-rsu_top_fast,synth_cells,8159
-rsu_top_fast,timed_endpoints,13444
-rsu_top_fast,wire_length_um,178163
+rsu_top_fast,synth_cells,8217
+rsu_top_fast,timed_endpoints,13460
+rsu_top_fast,wire_length_um,183791
 rsu_top_hole,bench_hole_cycles,255
 rsu_top_hole,bench_record_latency_max,11
 rsu_top_hole,bench_sort_cycles,5468
 rsu_top_hole,bench_sort_cycles_raw,5723
 rsu_top_hole,bench_sort_records,4096
-rsu_top_hole,cell_area_um2,2226.12
+rsu_top_hole,cell_area_um2,2338.06
 rsu_top_hole,core_area_um2,32702.1
 rsu_top_hole,die_area_um2,33510.2
-rsu_top_hole,excepted_endpoints,644
+rsu_top_hole,excepted_endpoints,648
 rsu_top_hole,exceptions,7
-rsu_top_hole,hold_slack_ns,0.010986
+rsu_top_hole,hold_slack_ns,0.010506
 rsu_top_hole,max_delays_ns,10.943
 rsu_top_hole,period_ns,0.943
-rsu_top_hole,power_mw,46.1912
-rsu_top_hole,setup_slack_ns,0.016472
+rsu_top_hole,power_mw,46.4541
+rsu_top_hole,setup_slack_ns,0.00543
 rsu_top_hole,sort_cycles_over_bound,-152
-rsu_top_hole,synth_cells,8163
-rsu_top_hole,timed_endpoints,13468
-rsu_top_hole,wire_length_um,178611
+rsu_top_hole,synth_cells,8191
+rsu_top_hole,timed_endpoints,13484
+rsu_top_hole,wire_length_um,198479
 rsu_top_keys,bench_record_latency_max,10
 rsu_top_keys,bench_sort_cycles,5537
 rsu_top_keys,bench_sort_records,4096
-rsu_top_keys,cell_area_um2,2226.12
+rsu_top_keys,cell_area_um2,2338.06
 rsu_top_keys,core_area_um2,32702.1
 rsu_top_keys,die_area_um2,33510.2
-rsu_top_keys,excepted_endpoints,648
+rsu_top_keys,excepted_endpoints,652
 rsu_top_keys,exceptions,7
-rsu_top_keys,hold_slack_ns,0.009833
+rsu_top_keys,hold_slack_ns,0.010508
 rsu_top_keys,max_delays_ns,10.943
 rsu_top_keys,period_ns,0.943
-rsu_top_keys,power_mw,46.3241
-rsu_top_keys,setup_slack_ns,0.028454
+rsu_top_keys,power_mw,46.5987
+rsu_top_keys,setup_slack_ns,0.01937
 rsu_top_keys,sort_cycles_over_bound,-83
-rsu_top_keys,synth_cells,8155
-rsu_top_keys,timed_endpoints,13452
-rsu_top_keys,wire_length_um,179837
+rsu_top_keys,synth_cells,8197
+rsu_top_keys,timed_endpoints,13468
+rsu_top_keys,wire_length_um,199457
