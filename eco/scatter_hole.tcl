@@ -278,10 +278,16 @@ dict lappend ::eco_record $change {*}[eco_buffer_long_nets $change 60 {output}]
 # A NAND2 is slower than the inverter it stands in for, on the grant path from sc_ready, and most
 # buffers between advance's gate and that inverter are revision A's hold buffers. Each NAND2 reads
 # advance from the earliest net of that chain at which the worst hold slack through it, over the
-# corners, is still tap_hold_margin. Wires are revision A's extracted ones, except on nets whose
-# pins changed, which the timer then takes without wire; that read within 3 ps of the routed
-# result, and flat timing reads hold a few ps worse than the top alone.
-set tap_hold_margin 20.0
+# corners, is still tap_hold_margin. Where none is, delay stages of its own, a spare buffer or a
+# pair of inverters at a time, go ahead of its advance input until its hold is, while its setup
+# slack is still stage_setup (a stage at SS takes about 25 ps of it). Wires are revision A's
+# extracted ones, except on nets whose pins changed, which the timer then takes without wire;
+# that read within 3 ps of the routed result. Flat timing reads these paths from sc_ready up to
+# 17 ps worse than the top alone: release 1.9's first layout of the hole had a NAND2 into
+# prefetch_head, on the advance gate's own net, at 16.8 ps here and +0.2 ps flat. The margin of
+# 25 ps leaves flat timing about 8 ps, as revision A has.
+set tap_hold_margin 25.0
+set stage_setup 40.0
 proc advance_chain {net} {
   set chain [list $net]
   while {1} {
@@ -317,6 +323,44 @@ foreach nand $advance_nands {
     eco_connect $pin $chosen
   }
   utl::info ECO 47 "$change: [$nand getName] reads advance from [$chosen getName]"
+
+  set site [eco_center $nand]
+  set stages 0
+  while {1} {
+    set hold [get_property $output slack_min]
+    set setup [get_property $output slack_max]
+    utl::info ECO 58 [format "%s: %s behind %d delay stages: hold %.1f ps, setup %.1f ps" \
+      $change [$nand getName] $stages $hold $setup]
+    if {$hold >= $tap_hold_margin || $setup < $stage_setup || $stages >= 4} {
+      break
+    }
+    set buffer [eco_take_spare_in BUFx2_ASAP7_75t_R $site {output}]
+    if {$buffer ne ""} {
+      set cells [list $buffer]
+    } else {
+      set first [eco_take_spare_in INVx1_ASAP7_75t_R $site {output}]
+      if {$first eq ""} {
+        utl::error ECO 59 "$change: no spare buffer or inverter left for the hold of [$nand getName]"
+      }
+      dict set ::eco_spares_used $first $change
+      set second [eco_take_spare_in INVx1_ASAP7_75t_R $site {output}]
+      dict unset ::eco_spares_used $first
+      if {$second eq ""} {
+        utl::error ECO 59 "$change: no spare buffer or inverter left for the hold of [$nand getName]"
+      }
+      set cells [list $first $second]
+    }
+    set input [$pin getNet]
+    foreach cell $cells {
+      set input [eco_repeat $change $cell $input]
+      dict lappend ::eco_record $change [list [$cell getName] [[$cell getMaster] getName] advance_delay]
+      incr stages
+    }
+    eco_connect $pin $input
+  }
+  if {$hold < $tap_hold_margin} {
+    utl::warn ECO 60 [format "%s: %s stays at %.1f ps of hold" $change [$nand getName] $hold]
+  }
 }
 
 # COPY TAP AND HOLD

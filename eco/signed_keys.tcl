@@ -51,8 +51,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
   bind_next "next_top_next\[$lane\]" "next_top_next_b\[$lane\]" "^u_digit\\.next_reg\\\[$lane\\\]\\\[7\\\]\\\$"
 }
 
+# The decode of digit 3 stands in the digit group, beside the digit registers that it reads.
 dict lappend ::eco_record $change {*}[eco_apply_patch $change $::env(ECO_PATCH_DIR)/$change/${change}_patch.v $bindings \
-  {digit control} {^control_signed u_regport.%s ^segment_signed u_sequencer.%s}]
+  {digit control} {^control_signed u_regport.%s ^segment_signed u_sequencer.%s} \
+  {{^u_(current|next)_low(_n)?$|^u_invert_(current|next)$} digit}]
 
 # LONG NETS
 dict lappend ::eco_record $change {*}[eco_buffer_long_nets $change 60 {digit control}]

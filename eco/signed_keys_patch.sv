@@ -38,6 +38,11 @@ module signed_keys_patch (
   logic segment_hold;
   logic segment_next;
   logic segment_signed;
+  logic segment_signed_n;
+  logic current_low;
+  logic current_low_n;
+  logic next_low;
+  logic next_low_n;
   logic invert_current;
   logic invert_next;
 
@@ -92,10 +97,48 @@ module signed_keys_patch (
   end
 
   // DIGIT TOP BITS
-  // The XORs are drawn as cells, so that they come from the digit group beside the registers they
-  // feed; left to synthesis they were sometimes mapped into AO22s, which only the far groups hold.
-  assign invert_current = segment_signed & ~digit_current_n == 2'd3;
-  assign invert_next = segment_signed & ~digit_next_n == 2'd3;
+  // The decode of digit 3 and the XORs are drawn as cells of masters that the digit group holds
+  // (it has no NAND2), and the script takes them from that group, beside the digit registers of
+  // the sequencer and the digit unit that they read and feed. The inverted segment copy is then
+  // the one wire from the sequencer's control cluster, 83 um west. Left to synthesis, the
+  // decode's NAND2s came from the control cluster and its inverters from the digit group, so that
+  // four wires crossed, two of them on single inverters (0.39 ns of slew). Left to synthesis,
+  // the XORs were sometimes mapped into AO22s, which only the far groups hold.
+  assign segment_signed_n = ~segment_signed;
+
+  NOR2x1_ASAP7_75t_R u_current_low (
+    .A (segment_signed_n),
+    .B (digit_current_n[0]),
+    .Y (current_low)
+  );
+
+  INVx1_ASAP7_75t_R u_current_low_n (
+    .A (current_low),
+    .Y (current_low_n)
+  );
+
+  NOR2x1_ASAP7_75t_R u_invert_current (
+    .A (current_low_n),
+    .B (digit_current_n[1]),
+    .Y (invert_current)
+  );
+
+  NOR2x1_ASAP7_75t_R u_next_low (
+    .A (segment_signed_n),
+    .B (digit_next_n[0]),
+    .Y (next_low)
+  );
+
+  INVx1_ASAP7_75t_R u_next_low_n (
+    .A (next_low),
+    .Y (next_low_n)
+  );
+
+  NOR2x1_ASAP7_75t_R u_invert_next (
+    .A (next_low_n),
+    .B (digit_next_n[1]),
+    .Y (invert_next)
+  );
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     XOR2x1_ASAP7_75t_R u_current (

@@ -841,8 +841,10 @@ proc eco_gate_pin {change iterm enable role groups} {
 # A spare flop takes the name of the register it stands for, the patch's name put into the
 # template of the first pattern of names that it matches, so that equivalence pairs it with the
 # RTL's register.
+# placed pairs a pattern of the patch's cell names with the group that such cells are taken from,
+# whatever their site; a group with no free spare of the master stops the script.
 # Returns the rows of the record: instance, master, role.
-proc eco_apply_patch {change path bindings groups names} {
+proc eco_apply_patch {change path bindings groups names {placed {}}} {
   set ::eco_change $change
   set block [ord::get_db_block]
   lassign [eco_read_patch $path] ports cells
@@ -991,6 +993,15 @@ proc eco_apply_patch {change path bindings groups names} {
       }
     }
     set group [expr {[llength $stocked] ? [eco_nearest_group $group_site $stocked] : ""}]
+    foreach {pattern placed_group} $placed {
+      if {[regexp $pattern $name]} {
+        if {$placed_group ni $stocked} {
+          utl::error ECO 57 "$change: $name belongs in the $placed_group group, which has no free $spare_master"
+        }
+        set group $placed_group
+        set near 0
+      }
+    }
     dict set taken $name [eco_take_spare $spare_master $site $group $near]
   }
 
