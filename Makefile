@@ -310,13 +310,15 @@ signoff-fast:
 	$(MAKE) --no-print-directory RSU_GRADE=fast grade-signoff
 
 # Revision B's layout runs first, and alone: under -j the flow would write its report and merge
-# its GDS side by side, and the merge would start before the report has written the DEF.
+# its GDS side by side, and the merge would start before the report has written the DEF. The
+# checks go on past a failing one, so that the grade's flat timing does not stop its targets,
+# scan flush and four-state check.
 grade-signoff: layout
 	$(MAKE) --no-print-directory layout-b
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-slice || { echo "signoff-fast: signoff-slice failed"; status=1; }; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-top grade-b || { echo "signoff-fast: the top or revision B failed"; status=1; }; \
-	$(MAKE) --no-print-directory checks || { echo "signoff-fast: the checks failed"; status=1; }; \
+	$(MAKE) --no-print-directory -k checks || { echo "signoff-fast: the checks failed"; status=1; }; \
 	exit $$status
 
 grade-b: $(SRAM_VIEW)
