@@ -19,8 +19,13 @@ and keeps every port and budget. The core carries out no register access while
 it sees ``rst_reg_n`` low, which needs both resets asserted from power-up (the
 interface, Clocks and resets), and the staging FIFO lowers ``rec_ready`` only
 once its 64 entries are taken. The design is laid out again, so every netlist,
-layout and view differs from release 1.8's. The unit draws 46.57 mW in release
-1.9 (49.73 mW in release 1.6). Take release 1.9's views for every revision.
+layout and view differs from release 1.8's. Release 1.10 keeps revision A's
+RTL, netlists, layouts and views (its run made the DEFs again byte for byte)
+and changes the ECO scripts: in revision B and the signed-key change alone
+the decode of digit 3 stands in the digit group, and in revision B and the
+hole alone one NAND2 of the hole has a delay stage, so their layouts and
+views differ from release 1.9's. The unit draws 46.57 mW (49.73 mW in release
+1.6). Take release 1.10's views for every revision.
 
 Neighbours
 ----------
@@ -152,18 +157,18 @@ budgets keep their share of the period: ``sc_`` 581 ps, ``rec_`` and ``rd_``
 channel's height on the west edge (about 69 um above the south edge) rather
 than anywhere along it. ``make handoff-fast`` writes the grade's views, as
 listed below for revision A, to ``build/fast/handoff``. The grade draws
-49.13 mW at TT with each SRAM counted at 1.5 mW (r27, an estimate for the
-reasons below). In release 1.9 the grade's top fails sign-off on port skew
+49.13 mW at TT with each SRAM counted at 1.5 mW (r28b, an estimate for the
+reasons below). In release 1.10 the grade's top fails sign-off on port skew
 (45.5 ps against 44.65 ps at SS), so its views are not signed off.
 
 Power and estimates
 -------------------
 
-The unit draws 46.57 mW at TT in revision A (46.48 mW in revision B, 46.45 mW with the hole alone, 46.60 mW with the signed-key change alone), 38.71 mW of it
+The unit draws 46.57 mW at TT in revision A (46.47 mW in revision B, 46.45 mW with the hole alone, 46.60 mW with the signed-key change alone), 38.71 mW of it
 in the four slices and the five staging SRAMs, each SRAM counted at 1.5 mW.
 Without the SRAMs' 31.5 mW the logic draws 15.07 mW, 7.87 mW at the top and
 1.80 mW in each slice. Its static drop is 1.374% at the top and 1.789% with a
-slice's own, within 3% a rail (r27). The kit's SRAM view is an abstract with
+slice's own, within 3% a rail (r27, and r28 on the same layout). The kit's SRAM view is an abstract with
 a typical timing view only, so these power and drop figures are estimates, as
 is the timing of every path through an SRAM pin, which is taken from the
 typical view with 10% of derate at every corner. The worst setup and hold
@@ -311,9 +316,8 @@ Each script can run alone on revision A. Run in that order, the two give
 revision B. The RTL of each change is a patch in ``eco/`` that ``make rtl-b``
 applies to copies of the RTL. Each variant is proved equivalent to its
 patched RTL and signed off in full to revision A's targets with its frozen
-comparison, in release 1.9's run (r27, and r27c for revision B and each
-change alone); the table below gives the revision to take for each outcome of
-the approvals.
+comparison, in release 1.10's run (r28); the table below gives the revision
+to take for each outcome of the approvals.
 
 .. list-table::
    :header-rows: 1
@@ -325,29 +329,28 @@ the approvals.
    * - both changes
      - revision B
      - ``rsu_top_b/``
-     - r27c: SIGNOFF OPEN on four slews of the signed-key change's long
-       wires; flat FF hold -0.4 ps (the README's open items); release bar
-       not run
+     - r28: SIGNOFF PASS, release bar passed; flat timing passes
    * - the scatter hole alone
      - the hole alone
      - ``rsu_top_hole/``
-     - r27c: SIGNOFF PASS; flat FF hold +0.2 ps; release bar not run
+     - r28: SIGNOFF PASS, release bar passed; flat timing passes
    * - the signed-key change alone
      - the signed-key change alone
      - ``rsu_top_keys/``
-     - r27c: SIGNOFF OPEN on four slews, as revision B; its bench runs
-       ``registers``, ``signed``, ``signed_switch`` and revision A's runs in
-       its own mode (the verification plan, section Each change alone)
+     - r28: SIGNOFF PASS, release bar passed; flat timing passes; its bench
+       runs ``registers``, ``signed``, ``signed_switch`` and revision A's
+       runs in its own mode (the verification plan, section Each change
+       alone)
    * - neither
      - revision A
      - ``rsu_top/``
-     - r27: SIGNOFF PASS, release bar passed
+     - r28: SIGNOFF PASS, release bar passed
 
 On the 1.12 GHz grade, revision B and the hole alone are laid out as a test of
 the scripts' queries. Neither is signed off there: revision B runs the whole
-sign-off and gives SIGNOFF FAIL in r27 (the README's open items), and the hole
-alone is held to lock, equivalence and the frozen comparison
-only.
+sign-off and gives SIGNOFF FAIL in r28b on port skew alone, as the grade's
+revision A does (the README's open items), and the hole alone is held to
+lock, equivalence and the frozen comparison only.
 
 A script takes its logic from the spare cells alone and adds metal from M2 up.
 Cells, placement, clock buffers, M1 and V1 stay as in revision A
@@ -395,12 +398,15 @@ where CHANGE is ``signed_keys`` or ``scatter_hole``; the hole alone and the
 signed-key change alone write theirs to ``build/rsu_top_hole/eco`` and
 ``build/rsu_top_keys/eco``.
 
-The scatter hole reads timing once. Its NAND2s that stand in for revision A's
+The scatter hole reads timing. Its NAND2s that stand in for revision A's
 inverter of ``advance`` read that signal as far up revision A's buffer chain
-as keeps 20 ps of hold, so the session needs revision A's extracted SPEF at
-each corner and the top's constraints, which ``eco_revision_b.tcl`` reads
-before the changes. The choice, with the slacks it saw, is in the run's log
-(``ECO-0046`` and ``ECO-0047``).
+as keeps 25 ps of hold, or take delay stages of their own where no net of the
+chain does, and the copy of ``beat_accepted`` chooses its tap the same way, so
+the session needs revision A's extracted SPEF at each corner and the top's
+constraints, which ``eco_revision_b.tcl`` reads before the changes. The
+choices, with the slacks they saw, are in the run's log (``ECO-0046``,
+``ECO-0047`` and ``ECO-0058`` for the NAND2s, ``ECO-0053`` and ``ECO-0050`` for
+the copy).
 
 To apply a script by hand, load revision A's final top database in the layout
 tool with the flow's libraries, source ``flow/scripts/eco_revision_b.tcl``

@@ -765,7 +765,16 @@ The changes are:
   of each lane's next digit when the next digit is 3, by an XOR ahead of each
   of those eight digit-register inputs. The patch draws the eight XORs as
   cells, since synthesis otherwise may map them into AO22s, which only the far
-  groups hold. The rank compares digits for equality, so it needs no change.
+  groups hold. It draws the decode of digit 3 as cells too, two NOR2 and an
+  INV for each of the current and the next digit, masters that the digit group
+  holds, and the script takes them from that group, beside the sequencer's
+  digit registers that they read. The copy's inverted output is then the one
+  wire from the sequencer's control cluster to the digit group, 82 um on the
+  1.06 GHz top, on a buffer and two middle inverters. Left to synthesis, the
+  decode's NAND2s came from the control cluster, which alone holds NAND2s, and
+  its inverters from the digit group, so that four wires crossed, two of them
+  on single inverters: 0.39 ns of slew against the 0.32 ns limit (r27c). The
+  rank compares digits for equality, so it needs no change.
 * Scatter hole. A 4-bit count of accepted beats and a flop ``at_last`` that
   holds count = 15, both cleared by ``reset_core``. The count reads a spare
   copy of ``beat_accepted``, because the register itself stands far from the
@@ -773,7 +782,7 @@ The changes are:
   gate to the register's D, through revision A's hold buffers on that way. Its
   load slows the gates ahead of the net it reads (from the first buffer it
   took 29 ps off the register's setup), so the script times each net and
-  takes, among those where the copy's hold at the fast corner has 20 ps to
+  takes, among those where the copy's hold at the fast corner has 25 ps to
   spare, the one that leaves the worse of the two setups best. Only where none
   does, the copy gets delay stages of its own, a spare buffer or two inverters
   at a time, until its hold does. The hole is the copy and ``at_last``, both flops, and gates
@@ -790,8 +799,14 @@ The changes are:
   the gates it drives. A NAND2 is slower than the inverter it stands in for,
   and most buffers ahead of that inverter are revision A's hold buffers, so
   each NAND2 reads ``advance`` from the earliest buffer of that chain at which
-  its paths still meet hold at the fast corner with 20 ps to spare, judged
-  on estimated wires in the script's own timing run.
+  its paths still meet hold at the fast corner with 25 ps to spare, judged
+  on estimated wires in the script's own timing run. Where no net of the
+  chain does, the NAND2 gets delay stages of its own ahead of its ``advance``
+  input, a spare buffer or two inverters at a time, while its setup keeps
+  40 ps. Flat timing reads these paths up to 17 ps worse than the top alone:
+  a NAND2 into ``prefetch_head`` on the ``advance`` gate's own net had 16.8 ps
+  in the script and +0.2 ps flat (release 1.9's layout); behind one buffer
+  flat hold at FF is +8.5 ps in revision B and the hole alone (r28).
 
 The new flops are clocked from the nearest leaf of the ungated ``clk`` tree,
 never from a leaf behind a clock gate (there the hole would stop its own

@@ -498,6 +498,34 @@ tree and routing. Area is standard-cell area without macros.
      - 0 (B, hole, keys)
      - 2,338 (each)
      - ``r27_release_1_9.rst``
+   * - r28 release 1.10
+     - ``3bc95d6``
+     - all levels at 1.06 GHz; one clean clone, empty ``build/``
+     - the signed-key decode in the digit group and a delay stage for the
+       hole's NAND2 into ``prefetch_head``: slice, A, B, the hole alone and
+       the signed-key change alone SIGNOFF PASS with release bars; flat
+       timing passes on every top (FF hold +8.5 ps); ``make signoff``
+       status 0; revision A's layouts are r27's byte for byte
+     - +19.3 ps (A), +4.1 ps (B), +7.3 ps (hole), +19.3 ps (keys)
+     - \-
+     - +10.5 ps (A), +11.3 ps (B), +10.5 ps (hole), +11.7 ps (keys)
+     - 633 (A)
+     - 0 (A, B, hole, keys)
+     - 2,338 (A)
+     - ``r28_release_1_10.rst``
+   * - r28b
+     - ``3bc95d6``
+     - the 1.12 GHz grade; one clean clone, empty ``build/``
+     - the grade's slice SIGNOFF PASS with release bar; its top and revision
+       B FAIL on port skew alone (45.5 and 50.9 ps against 44.65 ps); flat
+       hold -12.2 / -14.0 ps; the grade's layouts are r27's
+     - +16.1 ps (grade top), +7.5 ps (grade B)
+     - \-
+     - +4.8 ps (grade top), +3.2 ps (grade B)
+     - \-
+     - 0 (grade top, grade B)
+     - \-
+     - ``r28_release_1_10.rst``
    * - r26 CI
      - ``6c5fb6a``
      - ``rsu_top``, ``rsu_slice``, ``rsu_top_b``, ``rsu_top_hole``; one clean
@@ -641,9 +669,19 @@ Releases
        targets status 0, grade slice PASS, top FAIL on port skew; r27c
        (``1c95e5e``): the hole alone SIGNOFF PASS, revision B and the
        signed-key change alone OPEN on slew, their release bars not run
+   * - 1.10
+     - release 1.9 with the signed-key decode taken from the digit group
+       and a delay stage for one NAND2 of the hole; revision A unchanged
+     - ``3bc95d6``
+     - r28: one clean clone; slice, revision A, revision B, the hole alone
+       and the signed-key change alone SIGNOFF PASS with release bars,
+       ``make signoff``, ``make release``, ``make handoff`` and the fail-once
+       targets status 0; r28b: grade slice PASS with release bar, top and
+       revision B FAIL on port skew, ``make handoff-fast`` status 0
 
 A release run is a clean clone of the release commit with an empty
 ``build/``.
 The excerpts of each release run are ``runs/signoff/rNN_*.txt``: r14 for
 release 1.0, r16 for 1.1, r18 for 1.2, r19 for 1.3, r20 for 1.4, r21 for
-1.5, r22 for 1.6, r24 for 1.7, r25 for 1.8, and r27 and r27c for 1.9.
+1.5, r22 for 1.6, r24 for 1.7, r25 for 1.8, r27 and r27c for 1.9, and r28
+and r28b for 1.10.

@@ -56,15 +56,15 @@ rsu_top_b,core_area_um2,32702.1
 rsu_top_b,die_area_um2,33510.2
 rsu_top_b,excepted_endpoints,652
 rsu_top_b,exceptions,7
-rsu_top_b,hold_slack_ns,0.010743
+rsu_top_b,hold_slack_ns,0.011307
 rsu_top_b,max_delays_ns,10.943
 rsu_top_b,period_ns,0.943
-rsu_top_b,power_mw,46.4768
-rsu_top_b,setup_slack_ns,0.003061
+rsu_top_b,power_mw,46.4745
+rsu_top_b,setup_slack_ns,0.004136
 rsu_top_b,sort_cycles_over_bound,-152
 rsu_top_b,synth_cells,8181
 rsu_top_b,timed_endpoints,13492
-rsu_top_b,wire_length_um,199800
+rsu_top_b,wire_length_um,199477
 rsu_top_b_fast,bench_hole_cycles,255
 rsu_top_b_fast,bench_record_latency_max,11
 rsu_top_b_fast,bench_sort_cycles,5468
@@ -75,15 +75,15 @@ rsu_top_b_fast,core_area_um2,32702.1
 rsu_top_b_fast,die_area_um2,33510.2
 rsu_top_b_fast,excepted_endpoints,652
 rsu_top_b_fast,exceptions,7
-rsu_top_b_fast,hold_slack_ns,0.002342
+rsu_top_b_fast,hold_slack_ns,0.003166
 rsu_top_b_fast,max_delays_ns,10.893
 rsu_top_b_fast,period_ns,0.893
-rsu_top_b_fast,power_mw,49.0265
-rsu_top_b_fast,setup_slack_ns,-0.335977
+rsu_top_b_fast,power_mw,49.0262
+rsu_top_b_fast,setup_slack_ns,0.007511
 rsu_top_b_fast,sort_cycles_over_bound,-152
 rsu_top_b_fast,synth_cells,8203
 rsu_top_b_fast,timed_endpoints,13492
-rsu_top_b_fast,wire_length_um,185735
+rsu_top_b_fast,wire_length_um,185265
 rsu_top_fast,bench_record_latency_max,10
 rsu_top_fast,bench_sort_cycles,5537
 rsu_top_fast,bench_sort_records,4096
@@ -111,15 +111,15 @@ rsu_top_hole,core_area_um2,32702.1
 rsu_top_hole,die_area_um2,33510.2
 rsu_top_hole,excepted_endpoints,648
 rsu_top_hole,exceptions,7
-rsu_top_hole,hold_slack_ns,0.010506
+rsu_top_hole,hold_slack_ns,0.010522
 rsu_top_hole,max_delays_ns,10.943
 rsu_top_hole,period_ns,0.943
-rsu_top_hole,power_mw,46.4541
-rsu_top_hole,setup_slack_ns,0.00543
+rsu_top_hole,power_mw,46.4545
+rsu_top_hole,setup_slack_ns,0.007319
 rsu_top_hole,sort_cycles_over_bound,-152
 rsu_top_hole,synth_cells,8191
 rsu_top_hole,timed_endpoints,13484
-rsu_top_hole,wire_length_um,198479
+rsu_top_hole,wire_length_um,198465
 rsu_top_keys,bench_record_latency_max,10
 rsu_top_keys,bench_sort_cycles,5537
 rsu_top_keys,bench_sort_records,4096
@@ -128,12 +128,12 @@ rsu_top_keys,core_area_um2,32702.1
 rsu_top_keys,die_area_um2,33510.2
 rsu_top_keys,excepted_endpoints,652
 rsu_top_keys,exceptions,7
-rsu_top_keys,hold_slack_ns,0.010508
+rsu_top_keys,hold_slack_ns,0.011677
 rsu_top_keys,max_delays_ns,10.943
 rsu_top_keys,period_ns,0.943
-rsu_top_keys,power_mw,46.5987
-rsu_top_keys,setup_slack_ns,0.01937
+rsu_top_keys,power_mw,46.5953
+rsu_top_keys,setup_slack_ns,0.019344
 rsu_top_keys,sort_cycles_over_bound,-83
 rsu_top_keys,synth_cells,8197
 rsu_top_keys,timed_endpoints,13468
-rsu_top_keys,wire_length_um,199457
+rsu_top_keys,wire_length_um,199120
