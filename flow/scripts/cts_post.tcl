@@ -204,6 +204,86 @@ foreach line $joined {
   puts "  $line"
 }
 
+# SPLIT TRUNK NETS
+# On the grade's top one BUFx16f of the tree drove 25 leaf buffers and, once joined, the ten SRAM
+# gates, over 275 um of routed wire: 123 ps of slew at the far leaves, which came out of routing
+# 30 to 60 ps after the rest of the tree, so that the staging FIFO's port registers stood 45.5 ps
+# after their mean (r27, r28b) and the repair had balanced the grant paths on a tree that routing
+# then changed. Where RSU_CLOCK_SPLIT_LOADS is set, a net of the tree that drives only buffers and
+# clock gates, more of them than that, gets a second driver of the same master, on the same
+# input: its loads are split at the median along the longer side of their spread, and the new
+# driver stands at the centre of the half that it takes.
+if {[info exists ::env(RSU_CLOCK_SPLIT_LOADS)]} {
+  set split_limit $::env(RSU_CLOCK_SPLIT_LOADS)
+  set split_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|ICG)} $name]} {
+        set trunk 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {!$trunk || [llength $loads] <= $split_limit} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    # The driver keeps the half on its own side.
+    set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
+    set own [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set moved [expr {abs($own - $low_mean) <= abs($own - $high_mean) ? $high : $low}]
+    set source_inst [$driver getInst]
+    set input [[$source_inst findITerm A] getNet]
+    set name "clkbuf_split_${split_count}_[$net getName]"
+    set copy [odb::dbInst_create $block [$source_inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block "clknet_split_${split_count}_[$net getName]"]
+    $copy_net setSigType CLOCK
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $moved {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    $copy setLocation [expr {int($sum_x / [llength $moved])}] [expr {int($sum_y / [llength $moved])}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach load $moved {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    utl::info FLW 926 [format "Clock tree: %s drove %d buffers and gates; %s takes %d of them." \
+      [$source_inst getName] [llength $loads] $name [llength $moved]]
+    incr split_count
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
 foreach entry $::detached_clock_gates {
   lassign $entry clock_iterm root_name sram_iterm
   utl::info FLW 925 [format "Clock tree: %s %s at %.1f ps." [[$sram_iterm getInst] getName] \

@@ -175,8 +175,10 @@ puts "eco_hold: [llength $trimmed] hold buffers trimmed, setup [sta::time_sta_ui
 # one that keeps it to the ends under the margin rather than padding those that meet it.
 set extra_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
 # The repair keeps the setup slack that the branch buffers below keep: with none kept, the flat
-# reference's inputs took sc_ready's grant paths to 1 ps.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 15 -verbose {*}$extra_args
+# reference's inputs took sc_ready's grant paths to 1 ps. ECO_BRANCH_SETUP sets it (15 ps unless
+# set).
+set branch_setup [expr {[info exists ::env(ECO_BRANCH_SETUP)] ? double($::env(ECO_BRANCH_SETUP)) : 15.0}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $branch_setup -verbose {*}$extra_args
 
 # BRANCH HOLD BUFFERS
 # The repair puts its buffers at the ends. An end whose own setup slack cannot take one may still
@@ -188,11 +190,20 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 15 -verbo
 # adds a gate on the grant paths from sc_ready, which cost them 14.2 ps in sign-off on the
 # grade's top, where the flow's wires read them 3.6 ps worse than sign-off's (r19): 15 ps here
 # leaves revision B about 4 ps.
-set branch_setup 15.0
+# Where ECO_HOLD_GO_ON is 1, an end that takes nothing is left and the next worst end is tried;
+# otherwise the search stops there.
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set go_on [expr {[info exists ::env(ECO_HOLD_GO_ON)] && $::env(ECO_HOLD_GO_ON) eq "1"}]
+set settled_ends {}
 set branch_buffers 0
 for {set round 0} {$round < 40} {incr round} {
-  set worst [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_full_name [get_property $path endpoint]] ni $settled_ends} {
+      set worst $path
+      break
+    }
+  }
   if {$worst eq "" || [get_property $worst slack] >= $hold_margin} {
     break
   }
@@ -274,7 +285,11 @@ for {set round 0} {$round < 40} {incr round} {
   }
   if {$kept eq ""} {
     puts [format "eco_hold: %s stays at %.1f ps: no branch of its worst hold path takes a buffer" $end $slack_before]
-    break
+    if {!$go_on} {
+      break
+    }
+    lappend settled_ends $end
+    continue
   }
   incr branch_buffers
 }
