@@ -24,8 +24,10 @@ RTL, netlists, layouts and views (its run made the DEFs again byte for byte)
 and changes the ECO scripts: in revision B and the signed-key change alone
 the decode of digit 3 stands in the digit group, and in revision B and the
 hole alone one NAND2 of the hole has a delay stage, so their layouts and
-views differ from release 1.9's. The unit draws 46.57 mW (49.73 mW in release
-1.6). Take release 1.10's views for every revision.
+views differ from release 1.9's. The 1.12 GHz grade's top is laid out again
+with its clock trunk to the staging FIFO split in two, so its layouts and
+views differ too. The unit draws 46.57 mW (49.73 mW in release 1.6). Take
+release 1.10's views for every revision.
 
 Neighbours
 ----------
@@ -157,9 +159,10 @@ budgets keep their share of the period: ``sc_`` 581 ps, ``rec_`` and ``rd_``
 channel's height on the west edge (about 69 um above the south edge) rather
 than anywhere along it. ``make handoff-fast`` writes the grade's views, as
 listed below for revision A, to ``build/fast/handoff``. The grade draws
-49.13 mW at TT with each SRAM counted at 1.5 mW (r28b, an estimate for the
-reasons below). In release 1.10 the grade's top fails sign-off on port skew
-(45.5 ps against 44.65 ps at SS), so its views are not signed off.
+48.90 mW at TT with each SRAM counted at 1.5 mW (r29b, an estimate for the
+reasons below). In release 1.10 the grade's slice and top give SIGNOFF PASS
+(r29b), with the grade's clock trunk to the staging FIFO split in two (the
+specification, Clocks, resets and scan).
 
 Power and estimates
 -------------------
@@ -348,9 +351,9 @@ to take for each outcome of the approvals.
 
 On the 1.12 GHz grade, revision B and the hole alone are laid out as a test of
 the scripts' queries. Neither is signed off there: revision B runs the whole
-sign-off and gives SIGNOFF FAIL in r28b on port skew alone, as the grade's
-revision A does (the README's open items), and the hole alone is held to
-lock, equivalence and the frozen comparison only.
+sign-off and gives SIGNOFF FAIL in r29b on setup alone (-9.2 ps, the
+README's open items), and the hole alone is held to lock, equivalence and
+the frozen comparison only.
 
 A script takes its logic from the spare cells alone and adds metal from M2 up.
 Cells, placement, clock buffers, M1 and V1 stay as in revision A

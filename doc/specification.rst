@@ -418,7 +418,17 @@ every register below it: on the mended RTL's first layout a BUFx3 there came
 0.1 ns late at SS and port skew failed at 99.7 ps. Where a join moves the mean
 arrival of a net's other loads by 10 ps or more, the net's driver takes the
 buffer size that brings it back nearest the arrival that the tree builder
-balanced. ``clk_reg`` clocks only the register side of ``rsu_regport``.
+balanced. On the 1.12 GHz grade's top one BUFx16f of the tree drove 25 leaf
+buffers and the ten gates over 275 um of routed wire, 123 ps of slew at the
+far leaves, and that branch came out of routing 30 to 60 ps after the rest of
+the tree, with the staging FIFO's port registers 45.5 ps after their mean
+(port skew failed, r28b). There, a net of the tree that drives only buffers
+and clock gates, more than 16 of them (``RSU_CLOCK_SPLIT_LOADS``), gets a
+second driver of the same master on the same input, before timing repair: its
+loads are split at the median of the longer side of their spread, and the new
+driver stands at the centre of the far half. Port skew was then 23.9 ps
+(r29b). Revision A at 1.06 GHz has no such setting and no split net.
+``clk_reg`` clocks only the register side of ``rsu_regport``.
 
 A register request crosses into ``clk`` as a four-phase level handshake
 through ``rsu_sync``, with the address, data and direction held in ``clk_reg``
@@ -618,6 +628,11 @@ less the register's own distance from it, and mends their hold against the
 earlier of the two references. It keeps 15 ps of setup slack while it does
 so, since the grant paths from ``sc_ready`` into the prefetch registers have
 both the top's worst setup and its worst hold, on cells that the two share.
+On the grade's top it keeps 8 ps (``ECO_BRANCH_SETUP``), since its own timing
+read the grade's worst setup 5.6 ps under sign-off's, and where an end takes
+nothing it goes on to the next worst (``ECO_HOLD_GO_ON``): ``sc_valid`` takes
+no buffer there, while ``prefetch_count[0]`` and ``prefetch_head`` behind it
+do (flat hold at FF -0.5 -> 0.0 ps, the r29 record).
 
 The 1.12 GHz grade
 ------------------

@@ -131,7 +131,7 @@ alike, one word chosen freely and tracked (PDR, 250 s). A clear that covers
 the low half of each word only fails ``last_pass_slice`` in step 137, and the
 mutation moved to lane 2, whose broadcast the proof holds equal, fails ``top_110``
 in step 121. In r27 and r28 the draws caught as in r24 and r25, and ``make
-mutant-proofs`` proved all ten cases on the mended RTL (r28, and r28b for the
+mutant-proofs`` proved all ten cases on the mended RTL (r28, and r28b and r29b for the
 grade's build).
 
 Revision B

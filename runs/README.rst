@@ -526,6 +526,21 @@ tree and routing. Area is standard-cell area without macros.
      - 0 (grade top, grade B)
      - \-
      - ``r28_release_1_10.rst``
+   * - r29b
+     - ``5e1b58e``
+     - the 1.12 GHz grade; one clean clone, empty ``build/``; revision A and
+       B's variants at 1.06 GHz laid out beside it
+     - the grade's clock trunk split and its hold ECO going on past an end:
+       grade slice and top SIGNOFF PASS with release bars, port skew 23.9 ps,
+       flat timing passes (FF hold 0.0 ps); the grade's revision B FAIL on
+       setup; the five 1.06 GHz DEFs are r28's byte for byte
+     - +13.6 ps (grade top), -9.2 ps (grade B)
+     - \-
+     - +11.4 ps (grade top), +11.6 ps (grade B)
+     - \-
+     - 0 (grade top, grade B)
+     - \-
+     - ``r29_grade_trunk.rst``
    * - r26 CI
      - ``6c5fb6a``
      - ``rsu_top``, ``rsu_slice``, ``rsu_top_b``, ``rsu_top_hole``; one clean
@@ -671,17 +686,19 @@ Releases
        signed-key change alone OPEN on slew, their release bars not run
    * - 1.10
      - release 1.9 with the signed-key decode taken from the digit group
-       and a delay stage for one NAND2 of the hole; revision A unchanged
-     - ``3bc95d6``
-     - r28: one clean clone; slice, revision A, revision B, the hole alone
-       and the signed-key change alone SIGNOFF PASS with release bars,
-       ``make signoff``, ``make release``, ``make handoff`` and the fail-once
-       targets status 0; r28b: grade slice PASS with release bar, top and
-       revision B FAIL on port skew, ``make handoff-fast`` status 0
+       and a delay stage for one NAND2 of the hole; revision A unchanged at
+       1.06 GHz; the grade's clock trunk split
+     - ``5e1b58e``
+     - r28 (``3bc95d6``, the same five 1.06 GHz layouts): slice, revision A,
+       revision B, the hole alone and the signed-key change alone SIGNOFF
+       PASS with release bars, ``make signoff``, ``make release``, ``make
+       handoff`` and the fail-once targets status 0; r29b: grade slice and
+       top SIGNOFF PASS with release bars, the grade's revision B FAIL on
+       setup, ``make handoff-fast`` status 0
 
 A release run is a clean clone of the release commit with an empty
 ``build/``.
 The excerpts of each release run are ``runs/signoff/rNN_*.txt``: r14 for
 release 1.0, r16 for 1.1, r18 for 1.2, r19 for 1.3, r20 for 1.4, r21 for
 1.5, r22 for 1.6, r24 for 1.7, r25 for 1.8, r27 and r27c for 1.9, and r28
-and r28b for 1.10.
+and r29b for 1.10 (r28b: the grade before its trunk split).

@@ -132,4 +132,7 @@ Results of the 1.12 GHz grade (r28b)
 The CI dry run (``.ci/run``, empty HOME, clean clone) of ``3c85322`` passed
 in 757 s, beside r28's release bars.
 
+The grade's figures above are before r29, which splits its clock trunk and
+lays the grade out again (the r29 record); release 1.10's grade is r29b's.
+
 Excerpts: ``runs/signoff/r28_*.txt`` and ``runs/signoff/r28b_*.txt``.

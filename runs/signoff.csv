@@ -70,37 +70,37 @@ rsu_top_b_fast,bench_record_latency_max,11
 rsu_top_b_fast,bench_sort_cycles,5468
 rsu_top_b_fast,bench_sort_cycles_raw,5723
 rsu_top_b_fast,bench_sort_records,4096
-rsu_top_b_fast,cell_area_um2,2394.23
+rsu_top_b_fast,cell_area_um2,2269.17
 rsu_top_b_fast,core_area_um2,32702.1
 rsu_top_b_fast,die_area_um2,33510.2
 rsu_top_b_fast,excepted_endpoints,652
 rsu_top_b_fast,exceptions,7
-rsu_top_b_fast,hold_slack_ns,0.003166
+rsu_top_b_fast,hold_slack_ns,0.011566
 rsu_top_b_fast,max_delays_ns,10.893
 rsu_top_b_fast,period_ns,0.893
-rsu_top_b_fast,power_mw,49.0262
-rsu_top_b_fast,setup_slack_ns,0.007511
+rsu_top_b_fast,power_mw,48.796
+rsu_top_b_fast,setup_slack_ns,-0.009249
 rsu_top_b_fast,sort_cycles_over_bound,-152
 rsu_top_b_fast,synth_cells,8203
 rsu_top_b_fast,timed_endpoints,13492
-rsu_top_b_fast,wire_length_um,185265
+rsu_top_b_fast,wire_length_um,181689
 rsu_top_fast,bench_record_latency_max,10
 rsu_top_fast,bench_sort_cycles,5537
 rsu_top_fast,bench_sort_records,4096
-rsu_top_fast,cell_area_um2,2394.23
+rsu_top_fast,cell_area_um2,2269.17
 rsu_top_fast,core_area_um2,32702.1
 rsu_top_fast,die_area_um2,33510.2
 rsu_top_fast,excepted_endpoints,648
 rsu_top_fast,exceptions,7
-rsu_top_fast,hold_slack_ns,0.004776
+rsu_top_fast,hold_slack_ns,0.011446
 rsu_top_fast,max_delays_ns,10.893
 rsu_top_fast,period_ns,0.893
-rsu_top_fast,power_mw,49.1313
-rsu_top_fast,setup_slack_ns,0.016058
+rsu_top_fast,power_mw,48.9008
+rsu_top_fast,setup_slack_ns,0.013634
 rsu_top_fast,sort_cycles_over_bound,-83
 rsu_top_fast,synth_cells,8217
 rsu_top_fast,timed_endpoints,13460
-rsu_top_fast,wire_length_um,183791
+rsu_top_fast,wire_length_um,180356
 rsu_top_hole,bench_hole_cycles,255
 rsu_top_hole,bench_record_latency_max,11
 rsu_top_hole,bench_sort_cycles,5468
