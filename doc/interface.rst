@@ -204,7 +204,7 @@ complete no earlier than 8 cycles after its last scatter beat.
 The first offer of a record is at most 11 cycles after its acceptance on the
 record stream (cycle 0) when every beat of a scatter pass accepted before it
 on the record stream has been accepted on the scatter port by its cycle 9. The
-unit offers every such record in cycle 10, hole cycles left out.
+unit offers every such record in cycle 10, or in cycle 11 where cycle 10 is a hole.
 
 Register port
 -------------
